@@ -1,0 +1,506 @@
+================================================================================
+WDEC interface
+================================================================================
+
+.. Ports, packet formats, registers and reset behaviour of the weight decoder
+
+1. Overview
+===========
+
+The weight decoder (WDEC) accepts residual vector-quantized weight groups on a
+256-bit ingress stream and delivers FP16 weights to one matrix engine on a
+512-bit bus. A group holds 128 weights: one E4M3 group scale and four code
+planes of 16 eight-bit codes. Each code names a centroid of eight FP16 values
+in the codebook of its residual stage. The four centroids of a vector are added
+in stage order, the sum is multiplied by the group scale, and the result is
+rounded to FP16.
+
+Codebooks are written by load packets on the same ingress stream. A register
+port on its own clock holds the load enable and four event counters.
+
+All sizes below are given for ``LANES`` = 4, the only configuration built.
+
+2. Ports
+========
+
+The ports of the top level ``wdec`` are listed in the table below. Every port
+except the scan outputs is timed to the clock named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - 
+     - Core reset, active low (section 7)
+   * - ``cfg_clk``
+     - in
+     - 
+     - Configuration clock, 250 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 
+     - Configuration reset, active low (section 7)
+   * - ``in_valid``
+     - in
+     - ``clk``
+     - Ingress beat valid
+   * - ``in_ready``
+     - out
+     - ``clk``
+     - Ingress beat accepted when high together with ``in_valid``
+   * - ``in_first``
+     - in
+     - ``clk``
+     - Beat is a packet header
+   * - ``in_data[255:0]``
+     - in
+     - ``clk``
+     - Ingress beat
+   * - ``me_valid``
+     - out
+     - ``clk``
+     - Output beat valid
+   * - ``me_ready``
+     - in
+     - ``clk``
+     - Output beat taken when high together with ``me_valid``
+   * - ``me_data[511:0]``
+     - out
+     - ``clk``
+     - Output beat, 32 FP16 weights
+   * - ``reg_req``
+     - in
+     - ``cfg_clk``
+     - Register request (four-phase)
+   * - ``reg_ack``
+     - out
+     - ``cfg_clk``
+     - Register acknowledge (four-phase)
+   * - ``reg_we``
+     - in
+     - ``cfg_clk``
+     - Write when high, read when low
+   * - ``reg_addr[3:0]``
+     - in
+     - ``cfg_clk``
+     - Word address
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``cfg_clk``
+     - Write data
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``cfg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable, held low in functional operation
+   * - ``scan_in[12:0]``
+     - in
+     - 
+     - Scan chain inputs
+   * - ``scan_out[12:0]``
+     - out
+     - 
+     - Scan chain outputs, low while ``scan_en`` is low
+
+Both streams follow the usual valid and ready rules. A beat is transferred on
+a rising edge of ``clk`` at which valid and ready are both high. ``in_ready``
+and ``me_valid`` are register outputs and never depend on ``in_valid`` or
+``me_ready`` in the same cycle. Once ``me_valid`` is high, it stays high and
+``me_data`` stays unchanged until the beat is taken. The sender on the ingress
+is expected to follow the same rule, but the design captures only beats that
+are transferred and does not depend on it.
+
+3. Ingress stream
+=================
+
+3.1 Packets and framing
+-----------------------
+
+The ingress carries packets. Every packet starts with one header beat, marked
+by ``in_first`` high, and continues with payload beats, marked by ``in_first``
+low. The header's kind field selects the packet type and its other fields give
+the number of payload beats that follow.
+
+A beat with ``in_first`` high always starts a new packet. A beat with
+``in_first`` low that no packet expects is discarded without any other effect.
+This happens after a core reset, after a dropped packet, and after the last
+payload beat of a packet when the sender sends more beats than the header
+announced. The ingress therefore finds the next header on its own after any
+framing error.
+
+The header fields are listed in the table below. Bits that the table does not
+name are reserved and ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``KIND``
+     - [255:252]
+     - 1: decode packet. 2: codebook load packet. Any other value: unknown
+   * - ``GROUPS_M1``
+     - [251:248]
+     - Decode: number of groups minus one (1 to 16 groups)
+   * - ``SCALE`` g
+     - [8g+7:8g]
+     - Decode: E4M3 scale of group g, for g = 0 to 15
+   * - ``PAIR``
+     - [251]
+     - Load: first stage pair (0: stages 0 and 1, 1: stages 2 and 3)
+   * - ``FIRST``
+     - [247:240]
+     - Load: first codebook entry
+   * - ``BEATS_M1``
+     - [232:224]
+     - Load: number of payload beats minus one (1 to 512 beats)
+
+3.2 Decode packet
+-----------------
+
+A decode packet of N groups carries 2N code beats after its header. Beat 2g
+holds planes 0 and 1 of group g, and beat 2g + 1 holds planes 2 and 3. Plane
+p is the code plane of residual stage p.
+
+The code positions are listed in the table below. Vector v of a group holds
+weights 8v to 8v + 7 of that group, for v = 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Beat
+     - Bits
+     - Contents
+   * - 2g
+     - [8v+7:8v]
+     - Plane 0 code of vector v
+   * - 2g
+     - [128+8v+7:128+8v]
+     - Plane 1 code of vector v
+   * - 2g + 1
+     - [8v+7:8v]
+     - Plane 2 code of vector v
+   * - 2g + 1
+     - [128+8v+7:128+8v]
+     - Plane 3 code of vector v
+
+A group is decoded once both of its code beats have been accepted. If a new
+header arrives before the second code beat of a group, the group's first beat
+is discarded.
+
+3.3 Codebook load packet
+------------------------
+
+A load packet carries ``BEATS_M1`` + 1 payload beats. Payload beat i writes
+linear entry e = 256 ``PAIR`` + ``FIRST`` + i. Entry e addresses stage pair
+e / 256 (0 or 1), at codebook address e mod 256 in both stages of that pair.
+Bits [127:0] of the beat go to the lower stage of the pair (stage 0 or 2) and
+bits [255:128] to the upper stage (stage 1 or 3). A full reload of all four
+codebooks is one packet with ``PAIR`` = 0, ``FIRST`` = 0 and 512 payload beats.
+
+A centroid is 128 bits wide and holds eight FP16 values. Value w, for w = 0 to
+7, lies at bits [16w+15:16w] and is added to weight w of the vector.
+
+Each codebook entry is written into all four replicas of the stage at once.
+A load takes effect in the stream's order: every group accepted before the
+load header is decoded with the old codebooks, and every group accepted after
+the load's last payload beat is decoded with the new ones, in every stage.
+
+3.4 Dropped packets
+-------------------
+
+A packet is dropped in each of the cases below. Each drop adds one to
+``DROP_COUNT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Unknown ``KIND``
+     - Header and every payload beat up to the next header are discarded
+   * - Load while ``LOAD_EN`` is 0
+     - Header and every payload beat up to the next header are discarded.
+       No codebook entry is written
+   * - Load past the last entry (256 ``PAIR`` + ``FIRST`` + ``BEATS_M1`` > 511)
+     - Header and every payload beat up to the next header are discarded.
+       No codebook entry is written
+   * - Packet cut short by a new header
+     - Groups whose two code beats arrived are decoded, and load entries whose
+       beats arrived are written. The rest of the packet is lost
+
+``LOAD_EN`` is read when the load header is parsed. A change of ``LOAD_EN``
+reaches the parser within four ``clk`` cycles after the register write is
+acknowledged. A load header that is parsed in that window sees either value.
+
+4. Output bus
+=============
+
+4.1 Beat layout
+---------------
+
+Each group is delivered as four beats, in the order in which the groups were
+accepted. Beat b of a group, for b = 0 to 3, carries vectors 4b to 4b + 3.
+
+The weight positions are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``me_data`` bits
+     - Contents
+   * - [128l+16w+15:128l+16w]
+     - Weight w of vector 4b + l, that is weight 32b + 8l + w of the group
+
+4.2 Arithmetic
+--------------
+
+Weight w of vector v in group g is computed as below, where c_k is value w of
+the centroid that the plane k code of vector v names in the codebook of stage
+k, and s is the group's scale.
+
+    y = round(((((-0 + c_0) + c_1) + c_2) + c_3) x s)
+
+Each addition is an IEEE 754 binary16 addition, rounded to nearest even. The
+final product is exact before it is rounded to binary16, to nearest even. The
+rules below complete the definition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Result
+   * - Subnormal operands and results
+     - Supported in every addition and in the product; never flushed to zero
+   * - Overflow
+     - Infinity of the result's sign
+   * - Exact zero sum of operands of opposite sign
+     - +0. The sum of two -0 operands is -0
+   * - Infinity + infinity of opposite signs, infinity x 0
+     - NaN
+   * - Any NaN operand or NaN scale
+     - NaN
+   * - Every NaN result
+     - The quiet NaN 0x7E00, whatever the operands' payloads
+   * - Sign of a product
+     - Exclusive OR of the signs, zero and infinity included
+
+The E4M3 scale has a sign bit [7], a four-bit exponent [6:3] with bias 7 and a
+three-bit fraction [2:0]. Exponent 0 encodes subnormal values f / 8 x 2^-6.
+The code 0x7F and 0xFF are NaN. All other codes with exponent 15 are normal
+numbers, up to 448. E4M3 has no infinity.
+
+4.3 Latency and throughput
+--------------------------
+
+The latency of a weight is counted in ``clk`` cycles from the rising edge that
+accepts its group's second code beat to the first rising edge at which the
+weight is presented with ``me_valid`` high. With ``me_ready`` held high and no
+load in progress, the first beat of a group is presented 19 cycles after that
+edge, and no weight waits longer than 26 cycles. The limit is 28 cycles.
+
+With ``me_ready`` held high and decode packets sent back to back, the design
+delivers one beat in every cycle, that is 32 weights per cycle. ``in_ready``
+is low about half of the time in that case, because a group needs two ingress
+beats and four output beats.
+
+When ``me_ready`` is low, up to eight beats are held inside the design and
+``in_ready`` falls once the group buffer is full. No accepted beat is ever
+lost. After ``me_ready`` returns high, later groups see the latency above
+again once the held beats have drained.
+
+A full reload of the four codebooks leaves the output without new beats for at
+most 516 cycles in addition to the reload's 512 payload beats' transfer, when
+the sender presents the load packet without gaps.
+
+5. Register port
+================
+
+5.1 Handshake
+-------------
+
+The register port is a four-phase request and acknowledge handshake,
+synchronous to ``cfg_clk``. A transfer runs as below.
+
+1. The requester drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. These inputs must stay stable while ``reg_req`` is high.
+2. The design performs the access and raises ``reg_ack``. After a read,
+   ``reg_rdata`` holds the value while ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The design lowers ``reg_ack``. The requester may raise ``reg_req`` again in
+   the cycle after ``reg_ack`` is seen low.
+
+``reg_ack`` rises no earlier than the second ``cfg_clk`` edge after
+``reg_req`` is seen high. An access to a register in the ``cfg_clk`` domain
+completes within four ``cfg_clk`` cycles. An access to a core register crosses
+to the core and back through two-flop synchronizers, and takes up to twelve
+``cfg_clk`` cycles while the core runs.
+
+5.2 Register map
+----------------
+
+The registers are listed in the table below. Addresses are word addresses on
+``reg_addr``. Unlisted addresses read as 0, ignore writes and acknowledge
+normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Contents
+   * - 0x0
+     - ``ID``
+     - cfg
+     - RO
+     - 0x57444543
+   * - 0x1
+     - ``CTRL``
+     - cfg
+     - RW
+     - Bit 0 ``LOAD_EN``: load packets are accepted when 1. Reset value 0.
+       Other bits read as 0
+   * - 0x4
+     - ``GROUP_COUNT``
+     - core
+     - RO, write clears
+     - Groups whose last vector has entered stage 0
+   * - 0x5
+     - ``LOAD_COUNT``
+     - core
+     - RO, write clears
+     - Load packets whose last payload beat has been written
+   * - 0x6
+     - ``DROP_COUNT``
+     - core
+     - RO, write clears
+     - Packets dropped (section 3.4)
+   * - 0x7
+     - ``STALL_COUNT``
+     - core
+     - RO, write clears
+     - ``clk`` cycles in which the decoding pipeline is held by backpressure
+
+The counters are 32 bits wide and wrap. A write to a counter sets it to 0,
+whatever the write data. When a clear and an event meet in the same ``clk``
+cycle, the clear wins and that event is not counted. A read returns the
+counter's value at one ``clk`` edge between the request and the acknowledge.
+
+5.3 Register accesses and other traffic
+---------------------------------------
+
+The outcomes where a register access meets other activity are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Counter clear and counter event in one ``clk`` cycle
+     - The clear wins
+   * - ``CTRL`` write and a load header parsed near it
+     - Order free within four ``clk`` cycles after the acknowledge
+       (section 3.4)
+   * - Core register access while the core is in reset
+     - Not acknowledged until the core reset has ended. The access is then
+       performed
+   * - Any access while the configuration logic is in reset
+     - Not acknowledged. A core register write that was already passed to the
+       core may or may not take effect
+
+6. Scan
+=======
+
+The design has 13 scan chains. Chain 0 holds the registers of the ``cfg_clk``
+domain, chains 1 and 2 the core registers of the top level, chains 3 to 10 the
+registers of stage partitions 0 to 3 (two chains each) and chains 11 and 12 the
+registers of the scale partition. ``scan_en`` high selects shift and opens
+every clock gate. The scan outputs are forced low while ``scan_en`` is low.
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is synchronized to ``clk`` by two flip-flops, and every core
+register with a reset is then reset synchronously. ``rst_n`` must be held low
+for at least 32 ``clk`` cycles and at least 6 ``cfg_clk`` cycles.
+
+From the fourth ``clk`` edge after ``rst_n`` falls until the reset has ended,
+``in_ready`` and ``me_valid`` are low, and core register accesses are not
+acknowledged. ``in_ready`` rises no earlier than the third ``clk`` edge after
+``rst_n`` rises. The core reset has the outcomes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State
+     - Outcome of a core reset
+   * - Beats in the group buffer, groups in the pipeline, beats in the output
+     - Discarded. No beat accepted before the reset is presented after it
+   * - Ingress framing
+     - Beats are discarded until the next beat with ``in_first`` high
+   * - Load in progress
+     - Abandoned. Entries already written stay written
+   * - Codebook contents
+     - Kept
+   * - Core counters
+     - Cleared to 0
+   * - ``CTRL`` and the register port
+     - Unchanged. A core register access in progress completes after the
+       reset, and returns the counter value after the reset
+
+7.2 Configuration reset
+-----------------------
+
+``cfg_rst_n`` is synchronized to ``cfg_clk`` by two flip-flops.
+``cfg_rst_n`` must be held low for at least 8 ``cfg_clk`` cycles and at least
+8 ``clk`` cycles. While the configuration logic is in reset, ``reg_ack`` is
+low and the core keeps decoding. The configuration reset has the outcomes
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State
+     - Outcome of a configuration reset
+   * - ``CTRL``
+     - Cleared, so ``LOAD_EN`` is 0 and the core refuses later load packets.
+       A load packet already accepted completes
+   * - Register transfer in progress
+     - Abandoned and not acknowledged. The requester must lower ``reg_req``
+       and start again after the reset
+   * - Decoding, loads and core counters
+     - Unaffected
+
+After either reset ends, the first access or beat is served normally. The
+requester may raise ``reg_req`` in the first ``cfg_clk`` cycle after
+``cfg_rst_n`` has risen, and the sender may present a header in the first
+cycle in which ``in_ready`` is high.
