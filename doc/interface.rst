@@ -108,11 +108,11 @@ except the scan outputs is timed to the clock named in its row.
      - Scan shift enable, held low in functional operation
    * - ``scan_in[12:0]``
      - in
-     - 
+     - see 6
      - Scan chain inputs
    * - ``scan_out[12:0]``
      - out
-     - 
+     - see 6
      - Scan chain outputs, low while ``scan_en`` is low
 
 Both streams follow the usual valid and ready rules. A beat is transferred on
@@ -323,14 +323,14 @@ delivers one beat in every cycle, that is 32 weights per cycle. ``in_ready``
 is low about half of the time in that case, because a group needs two ingress
 beats and four output beats.
 
-When ``me_ready`` is low, up to eight beats are held inside the design and
+When ``me_ready`` is low, the beats in flight are held inside the design and
 ``in_ready`` falls once the group buffer is full. No accepted beat is ever
 lost. After ``me_ready`` returns high, later groups see the latency above
 again once the held beats have drained.
 
-A full reload of the four codebooks leaves the output without new beats for at
-most 516 cycles in addition to the reload's 512 payload beats' transfer, when
-the sender presents the load packet without gaps.
+A full reload of the four codebooks, sent without gaps between decode packets
+that are also sent without gaps, leaves at most 516 cycles from the last
+output beat before the reload to the first output beat after it.
 
 5. Register port
 ================
@@ -436,7 +436,8 @@ table below.
 =======
 
 The design has 13 scan chains. Chain 0 holds the registers of the ``cfg_clk``
-domain, chains 1 and 2 the core registers of the top level, chains 3 to 10 the
+domain and is shifted by ``cfg_clk``. The other chains are shifted by ``clk``.
+Chains 1 and 2 the core registers of the top level, chains 3 to 10 the
 registers of stage partitions 0 to 3 (two chains each) and chains 11 and 12 the
 registers of the scale partition. ``scan_en`` high selects shift and opens
 every clock gate. The scan outputs are forced low while ``scan_en`` is low.
@@ -451,7 +452,7 @@ every clock gate. The scan outputs are forced low while ``scan_en`` is low.
 register with a reset is then reset synchronously. ``rst_n`` must be held low
 for at least 32 ``clk`` cycles and at least 6 ``cfg_clk`` cycles.
 
-From the fourth ``clk`` edge after ``rst_n`` falls until the reset has ended,
+From the fifth ``clk`` edge after ``rst_n`` falls until the reset has ended,
 ``in_ready`` and ``me_valid`` are low, and core register accesses are not
 acknowledged. ``in_ready`` rises no earlier than the third ``clk`` edge after
 ``rst_n`` rises. The core reset has the outcomes below.
@@ -474,7 +475,8 @@ acknowledged. ``in_ready`` rises no earlier than the third ``clk`` edge after
      - Cleared to 0
    * - ``CTRL`` and the register port
      - Unchanged. A core register access in progress completes after the
-       reset, and returns the counter value after the reset
+       reset. A read returns the counter value from before the reset or the
+       value after it, never a mix of the two
 
 7.2 Configuration reset
 -----------------------

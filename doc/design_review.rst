@@ -1,0 +1,233 @@
+================================================================================
+WDEC design review
+================================================================================
+
+.. Faults found in the plan, their fixes and the runs that cover them
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before any design work. Each
+finding below was shown with a concrete failing case, and the plan was then
+fixed. Rows R1 to R12 come from the review of the plan. Rows R13 onward were
+found while the specification was derived from it. Sections cited are those of
+the WDEC specification unless another document is named.
+
+Severity is serious where a target is missed or data is lost or corrupted,
+moderate where a margin or a check is lost, and minor where a figure or a
+statement is wrong without harm to data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - serious
+     - A lane count chosen by cell count alone could land on three lanes.
+       That gives 24 weights per cycle on a 384-bit bus, and a group then
+       takes six issue cycles, so a waiting group's last weight needs 30
+       cycles or more. Five lanes need a 640-bit bus and 20 macros, which the
+       stage floorplan cannot hold.
+     - Cells are counted at four lanes. Three lanes are ruled out by
+       throughput and latency. Five are taken only if their projected count
+       comes nearer 113,000 (a count at four below about 101,000), and only
+       after a redesign and a new review. Otherwise the planned size is
+       corrected, never reached by adding or removing logic (section 1).
+     - First synthesis record in runs/, with the count per level and the
+       projection for five lanes
+   * - R2
+     - serious
+     - ``me_ready`` low for two cycles, with no stall, left two beats in the
+       FIFO. The output register then kept serving the FIFO, so every later
+       weight came out two cycles late, 29 to 30 cycles in the worst case.
+     - ``stall_req`` is set by any FIFO entry or refused beat and cleared
+       only when the FIFO is empty, so the pipeline feeds the output
+       register directly again after every drop (section 5.2).
+     - ``+test=backpressure``, with latency checked on the traffic after
+       each drop
+   * - R3
+     - moderate
+     - A group could not start before its second code beat, yet its latency
+       was counted from the first, so a NoC gap between the beats was
+       charged to the design. The worst case reached 28 with no margin.
+     - Latency counts from the beat that completes a group's codes. The
+       group buffer is written straight from the port, and the output
+       register takes the rounded result while the FIFO is empty. The worst
+       case is 26 (section 3.3).
+     - ``+test=workload`` and ``+test=gaps``, whose
+       ``FIGURE latency_cycles`` is held to 28 by the locked goal
+   * - R4
+     - serious
+     - A registered ``me_ready`` loses or repeats beats on a valid/ready
+       bus. Taken through deep gating, it missed rev B's 590 ps by about
+       48 ps at SS, and rev B may not change clock cells.
+     - ``me_ready`` is the one unregistered port and reaches only about 40
+       endpoints next to its pins. Rev A's implementation constrains it at
+       590 ps (section 5.4).
+     - Routed timing of ``me_ready`` at 590 ps in rev A's run records, then
+       sign-off of ``wdec_revb``
+   * - R5
+     - minor
+     - A full reload sent as two packets, with a drain of the pipeline
+       before it, kept the lanes idle for 524 cycles, against 512 for the
+       payload alone.
+     - One packet covers all four codebooks. Its header is accepted while
+       the last groups decode, and the first write of each pair waits only
+       for that pair's last earlier read. The issue gap is at most 516
+       cycles (section 6.3). The remaining 4 cycles come from the ordering
+       rules and are kept.
+     - ``+test=loads``, measuring the issue gap and checking old and new
+       codebooks on either side of the load
+   * - R6
+     - serious
+     - The ingress froze with the stall while its registered ``in_ready``
+       was still high. The beat transferred at that edge was acknowledged
+       and lost.
+     - The group buffer and ``in_ready`` stay outside the stall, and
+       ``in_ready`` depends only on free space in the buffer (section 5.3).
+     - ``+test=backpressure`` at full ingress rate, with the scoreboard
+       counting every accepted beat
+   * - R7
+     - serious
+     - A core reset while the engine refused a beat could not clear the
+       output register, whose clock gate ``me_ready`` held closed. The stale
+       beat was delivered after the reset.
+     - The synchronized reset is ORed into the enable of every clock gate
+       that guards a flip-flop with a reset (section 7.2).
+     - ``+test=core_reset``, with ``me_valid`` low through the reset and no
+       stale beat after it
+   * - R8
+     - moderate
+     - A core reset during a register read cleared the held read data at a
+       time unrelated to ``cfg_clk``, so the read could capture a mix of old
+       and cleared bits.
+     - The held-data registers have no reset. A reset changes only its own
+       domain's request or acknowledge level (section 7.3).
+     - ``+test=core_reset`` and ``+test=cfg_reset`` in each phase of a
+       register read and write, and ``+test=reset_min``
+   * - R9
+     - serious
+     - After a core reset in mid-packet the NoC went on sending code beats,
+       and the parser took plane codes for a header, which could write a
+       codebook.
+     - ``in_first`` marks every header. After a reset or a framing error the
+       ingress discards beats until one is marked.
+     - ``+test=core_reset`` in mid-packet with the NoC still sending, and
+       ``+test=malformed``, checking decoding and the drop count
+   * - R10
+     - serious
+     - At 85 x 146 um a stage met neither reading of 53% utilization (36%
+       without its macros, 65% with them), and its macros and logic did not
+       fit.
+     - Utilization is the sign-off command's figure for a partition, cells
+       and macros over the core. The stage is about 95 x 160 um, the scale
+       partition 40 x 160 um and the die 466 x 186 um, recomputed from the
+       first synthesis (section 9).
+     - Floorplan check on each placed partition, and the first synthesis
+       record in runs/
+   * - R11
+     - serious
+     - 9 um pin channels got no taps, because the stock tap command skips
+       rows shorter than 14 um beside a macro. Hold buffers placed there
+       broke the 30 um tap rule.
+     - 14 um pin channels, and the project's tap script places a tap in
+       every channel row (section 9.2).
+     - ``signoff run --early`` tap rule on the placed stage, and the
+       floorplan check
+   * - R12
+     - moderate
+     - About 405 nets ran through a 9 um pin channel, which offers about 314
+       usable vertical tracks, 129% of its capacity.
+     - 14 um channels offer about 489 usable tracks, 83%. Read data may also
+       run over the macros on M5 and M6, where the straps leave 92% of the
+       M5 tracks open (section 9.2).
+     - Global-route overflow record of the stage in runs/, with its
+       congestion map
+   * - R13
+     - minor
+     - A four-way vector-set multiplexer between the group buffer and the
+       stage 0 code port breaks the rule that every partition boundary is
+       registered on both sides. An output register added to restore the
+       rule makes the first weight 20 cycles and the worst 27.
+     - The group buffer's issuing slot shifts by one vector set per cycle,
+       so its low bits drive the stage 0 code port and the skew lines
+       directly (section 3.1). The latency stays 19 to 26.
+     - ``+test=workload`` and ``+test=gaps``, first beat 19 cycles after the
+       completing beat
+   * - R14
+     - serious
+     - A short load of pair 0, sent behind decode traffic so that its write
+       waits 3 cycles, with a decode group held behind it. Issued in the
+       cycle after the last write, the group's stage 0 read meets the write
+       of stage 0's replicas in the same edge, and every lane reads a wrong
+       centroid.
+     - After the last write of a load, the next vector set leaves the group
+       buffer no earlier than two edges later (section 6.2).
+     - ``+test=loads`` with a one-beat pair-0 load between decode packets
+   * - R15
+     - moderate
+     - The stall loop puts at most four beats into the output FIFO, so its
+       entries 5 to 8 never hold a beat. They cost about 2,048 flip-flops
+       (about 740 um2, 12% of the scale partition), their coverage can never
+       be reached, and mutants in them survive. The interface specification
+       (section 4.3) also speaks of eight held beats.
+     - Open. Either the FIFO is cut to four entries, which changes section
+       4.2, or the spare entries are kept as room for up to four more stall
+       ranks, with their coverage and mutants excluded for that written
+       reason (section 5.2).
+     - Coverage and mutant checks of the sign-off command on the bench, and
+       ``+test=backpressure``
+   * - R16
+     - serious
+     - If a FIFO entry is written only when the output register does not
+       take the rounded result, ``me_ready`` reaches the clock gates of all
+       eight entries, 256 gates for 4,096 flip-flops, which cannot be met at
+       590 ps.
+     - The entry at the write pointer is written whenever the result is
+       valid, and only the pointer's advance depends on ``me_ready``, which
+       keeps its endpoints to about 40 (section 5.1).
+     - Routed timing of ``me_ready`` at 590 ps in rev A, and
+       ``+test=backpressure``
+   * - R17
+     - moderate
+     - With ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, the
+       scan-enable network to every scan flip-flop, clock gate and scan
+       output is timed in no mode, and sign-off's constraints check rejects
+       an inserted enable that keeps one value in every mode.
+     - Mode ``shift`` leaves ``scan_en`` free as a port with a 3 ns budget
+       (section 7.5).
+     - ``signoff run --early`` on every level, and the scan shift
+       simulation
+   * - R18
+     - minor
+     - ``rst_n`` falls just inside the setup window of the first ``clk``
+       edge, so the synchronizer takes it one edge late. The scale partition
+       registers ``rst_n`` on entry, so ``me_valid`` is low only from the
+       fifth edge, where the interface specification (section 7.1) promises
+       the fourth. Simulation cannot show it, because it never misses the
+       first edge.
+     - Open. The interface specification is to count the edges from the
+       first one at which the synchronizer samples ``rst_n`` low, so that
+       ``me_valid`` is low from the fourth in every case. The design is
+       unchanged (section 7.4).
+     - ``+test=core_reset`` and ``+test=reset_min``, checking ``in_ready``
+       and ``me_valid`` against the counted edge
+   * - R19
+     - minor
+     - The core raises its acknowledge for a counter read, and ``rst_n``
+       takes effect one cycle later. The configuration side may still see
+       the acknowledge and complete the read with the value from before the
+       reset, where the interface specification (section 7.1) promises the
+       value after it. If the core left reset before the request level
+       fell, it would also perform the access a second time.
+     - The configuration side lowers its request level as soon as it sees
+       the acknowledge, and the minimum core reset outlasts that (section
+       7.4), so no access is performed twice. The interface specification
+       is to list both outcomes of a read in progress (open).
+     - ``+test=core_reset`` in each phase of a register read, and
+       ``+test=reset_min`` in each cycle of a register transfer
