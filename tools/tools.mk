@@ -1,0 +1,65 @@
+# ============================================================================
+# tools.mk  Synthesis and equivalence rules
+# ============================================================================
+
+GATESYN           ?= gatesyn
+SYNTH_DIR         ?= build/synth
+SYNTH_THREADS     ?= 4
+SYNTH_EFFORT      ?= medium
+SYNTH_VTS         ?= RVT LVT SLVT
+SYNTH_PARAMETERS  ?=
+SYNTH_RTL         ?= $(wildcard rtl/*.v)
+SYNTH_LEVELS      := wdec wdec_stage wdec_scale
+
+# The partitions are hardened apart, so the top sees them as black boxes
+SYNTH_BLACKBOXES_wdec       := wdec_stage wdec_scale
+SYNTH_BLACKBOXES_wdec_stage :=
+SYNTH_BLACKBOXES_wdec_scale :=
+
+SYNTH_RESETS_wdec           := rst_n cfg_rst_n
+SYNTH_RESETS_wdec_stage     := rst_n
+SYNTH_RESETS_wdec_scale     := rst_n
+
+EQCHECK_CLOCKS_wdec       := clk cfg_clk
+EQCHECK_CLOCKS_wdec_stage := clk
+EQCHECK_CLOCKS_wdec_scale := clk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS))
+
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+
+$(foreach level,$(SYNTH_LEVELS),$(eval synth-$(level): $(SYNTH_DIR)/$(level)/netlist.v))
+
+$(SYNTH_DIR)/%/netlist.v: tools/synth.tcl constraints/%.func.sdc $(SYNTH_RTL)
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl \
+	  -top        $* \
+	  -sdc        constraints/$*.func.sdc \
+	  -out        $(@D) \
+	  -rtl        "$(SYNTH_RTL)" \
+	  -blackboxes "$(SYNTH_BLACKBOXES_$*)" \
+	  -parameters "$(SYNTH_PARAMETERS)" \
+	  -resets     "$(SYNTH_RESETS_$*)" \
+	  -vts        "$(SYNTH_VTS)" \
+	  -effort     $(SYNTH_EFFORT) \
+	  -threads    $(SYNTH_THREADS) \
+	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/summary.rpt
+
+# ============================================================================
+# Equivalence of the synthesized netlist
+# ============================================================================
+
+.PHONY: eqcheck $(addprefix eqcheck-,$(SYNTH_LEVELS))
+
+eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+
+$(foreach level,$(SYNTH_LEVELS),$(eval eqcheck-$(level): $(SYNTH_DIR)/$(level)/netlist.v))
+
+$(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%:
+	SYNTH_DIR=$(SYNTH_DIR) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$*)" tools/eqcheck.sh $*
