@@ -1,0 +1,225 @@
+# ============================================================================
+# place.tcl  Timing-driven global placement and its entry checks
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+load_stage 4_pdn
+bar_cells
+
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set reports [file join $build_dir reports]
+set failures {}
+
+# Misses are collected. With STRICT set, the run ends after the first group
+# of checks that finds one.
+proc miss {text} {
+  lappend ::failures $text
+  puts "MISS: $text"
+}
+
+proc stop_on_misses {} {
+  if {$::strict && [llength $::failures]} {
+    puts "placement stopped: [llength $::failures] misses"
+    exit 1
+  }
+}
+
+source $rc_script
+set_routing_layers -signal $routing_layers
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# Every object that a constraint names must exist, so warnings of objects not
+# found, or of commands left with nothing to act on, count as misses.
+proc read_checked_sdc {file mode} {
+  if {![file exists $file]} {
+    miss "$mode constraints $file are missing"
+    return
+  }
+  tee -variable text [list read_sdc -mode $mode $file]
+  foreach line [split $text \n] {
+    if {[regexp -nocase {not found|does nothing|matches nothing|no objects|empty} $line]} {
+      miss "$mode constraints: $line"
+    }
+  }
+}
+
+proc check_constraints {mode} {
+  set file [file join $::reports check_setup_$mode.rpt]
+  tee -variable text -quiet { check_setup -verbose }
+  set out [open $file w]
+  puts $out $text
+  close $out
+  set warnings [regexp -all -inline -line {^Warning: .*$} $text]
+  foreach warning $warnings { miss "$mode: $warning" }
+  if {![regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count]} { set count 0 }
+  puts "$mode: [llength $warnings] setup warnings, $count unconstrained endpoints (see $file)"
+}
+
+read_checked_sdc $sdc_func func
+set_mode func
+check_constraints func
+
+# ============================================================================
+# Macros
+# ============================================================================
+# Placement legality of the macros alone, since the standard cells are not yet
+# placed: fixed, inside the core, on the manufacturing grid, clear of each
+# other and of every row, and each signal pin on a track of its layer.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set grid  [$tech getManufacturingGrid]
+  set core  [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { miss "macro $name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      miss "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { miss "macro $name is off the manufacturing grid" }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        miss "macro $name overlaps [$other getName]"
+      }
+    }
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$box xMin] < [$rbox xMax] && [$rbox xMin] < [$box xMax] && [$box yMin] < [$rbox yMax] && [$rbox yMin] < [$box yMax]} {
+        miss "row [$row getName] runs under macro $name"
+        break
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL"} continue
+          set tracks [$block findTrackGrid $layer]
+          if {$tracks eq "NULL"} { miss "no tracks on [$layer getName]"; continue }
+          set pin_box [$iterm getBBox]
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set lines [$tracks getGridY]
+          } else {
+            set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set lines [$tracks getGridX]
+          }
+          if {[lsearch -exact -integer -sorted $lines $centre] < 0} {
+            miss "pin $name/[[$iterm getMTerm] getName] is off the [$layer getName] tracks"
+          }
+        }
+      }
+    }
+  }
+  puts "macros checked: [llength $macros]"
+}
+
+check_macros
+
+# ============================================================================
+# Supplies
+# ============================================================================
+# Every supply pin must be on a net of its kind, and each supply net whole.
+# Once cells are spread but not yet legal, their pins miss the rails, so the
+# grid is then checked without them.
+proc check_supplies {stage {grid_only 0}} {
+  global_connect
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr loose
+        if {$loose <= 10} { miss "$stage: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net" }
+      }
+    }
+  }
+  if {$loose > 10} { miss "$stage: [expr {$loose - 10}] more loose supply pins" }
+  foreach net {VDD VSS} {
+    set command [list check_power_grid -net $net -error_file [file join $::reports grid_${stage}_$net.rpt]]
+    if {$grid_only} { lappend command -floorplanning }
+    if {[catch $command error]} {
+      miss "$stage: supply net $net is not whole ($error)"
+    }
+  }
+}
+
+check_supplies before_placement
+stop_on_misses
+
+# ============================================================================
+# Global placement
+# ============================================================================
+set start [clock seconds]
+global_placement -timing_driven -density $place_density
+set place_seconds [expr {[clock seconds] - $start}]
+
+check_supplies after_placement 1
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set summary [open [file join $reports placed_summary.rpt] w]
+foreach {label value} [list \
+    "placement runtime (s)"          $place_seconds \
+    "standard cells with taps (um2)" [format %.1f $cell_area] \
+    "macros (um2)"                   [format %.1f $macro_area] \
+    "core (um2)"                     [format %.1f $core_area] \
+    "utilization"                    [format %.4f [expr {($cell_area + $macro_area) / $core_area}]] \
+    "setup worst slack, slow (ps)"    [format %.1f [worst_slack -max]] \
+    "setup TNS, slow corner (ps)"    [format %.1f [total_negative_slack -max]]] {
+  puts $summary [format "%-34s %s" $label $value]
+}
+close $summary
+puts [exec cat [file join $reports placed_summary.rpt]]
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > [file join $reports placed_setup.rpt]
+report_design_area
+report_cell_usage -verbose > [file join $reports placed_cells.rpt]
+
+save_stage placed
+
+# ============================================================================
+# Shift mode
+# ============================================================================
+read_checked_sdc $sdc_shift shift
+set_mode shift
+check_constraints shift
+
+if {[llength $failures]} {
+  puts "placement finished with [llength $failures] misses"
+  if {$strict} { exit 1 }
+} else {
+  puts "placement finished with no misses"
+}
