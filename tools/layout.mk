@@ -1,0 +1,54 @@
+# ============================================================================
+# layout.mk  Layout steps of each level, run by laypnr
+# ============================================================================
+
+LAYPNR         ?= laypnr
+LAYOUT_THREADS ?= 4
+LAYOUT_DIR     ?= build/pnr
+IF_CHANGED     := scripts/if_changed.sh
+
+LAYOUT_COMMON  := flow/setup.tcl
+LAYOUT_STEPS   := floorplan scan_swap taps pdn place
+
+# Each step reads the database of the step before it, so a step's stamp
+# holds the digest of its script, the shared setup and that database.
+layout_step = $(IF_CHANGED) $@ $(2) -- \
+  env LEVEL=$(1) $(3) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/$(4).tcl \
+  > $(LAYOUT_DIR)/$(1)/$(4).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1)/$(4).log; exit 1; }
+
+define partition_layout
+$(LAYOUT_DIR)/$(1)/floorplan.stamp: $(SYNTH_DIR)/$(1)/netlist.v flow/floorplan.tcl flow/$(1).cfg.tcl \
+    constraints/$(1).func.sdc $(LAYOUT_COMMON) $(2)
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@$$(call layout_step,$(1),$$^,,floorplan)
+
+$(LAYOUT_DIR)/$(1)/scan_swap.stamp: $(LAYOUT_DIR)/$(1)/floorplan.stamp flow/scan_swap.tcl $(LAYOUT_COMMON)
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/1_floorplan.odb,,scan_swap)
+
+$(LAYOUT_DIR)/$(1)/taps.stamp: $(LAYOUT_DIR)/$(1)/scan_swap.stamp flow/taps.tcl $(LAYOUT_COMMON)
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/2_scan.odb,,taps)
+
+$(LAYOUT_DIR)/$(1)/pdn.stamp: $(LAYOUT_DIR)/$(1)/taps.stamp flow/pdn.tcl $(LAYOUT_COMMON)
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/3_taps.odb,,pdn)
+
+$(LAYOUT_DIR)/$(1)/place.stamp: $(LAYOUT_DIR)/$(1)/pdn.stamp flow/place.tcl $(LAYOUT_COMMON) \
+    constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/4_pdn.odb,STRICT=1,place)
+
+$(LAYOUT_DIR)/$(1)/placed.def: $(LAYOUT_DIR)/$(1)/place.stamp
+
+.PHONY: place-$(1) floorplan-check-$(1) eqcheck-placed-$(1)
+place-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
+
+floorplan-check-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
+	env LEVEL=$(1) DESIGN=$(LAYOUT_DIR)/$(1)/placed.odb STAGE=placed \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl
+
+eqcheck-placed-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
+	SYNTH_DIR=$(SYNTH_DIR) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$(1))" EQCHECK_DIR=build/eqcheck/placed \
+	  tools/eqcheck.sh $(1) $(LAYOUT_DIR)/$(1)/placed.v
+endef
+
+# The scale partition takes the stage's height and partial-sum pin heights.
+$(eval $(call partition_layout,wdec_stage,))
+$(eval $(call partition_layout,wdec_scale,$(LAYOUT_DIR)/wdec_stage/floorplan.stamp))
