@@ -44,17 +44,30 @@ set macro_lefs   [list [file join $platform_dir lef fakeram_256x128.lef]]
 set macro_libs   [list [file join $lib_dir fakeram_256x128.lib]]
 set rc_script    [file join $platform_dir setRC.tcl]
 
-# Slow corner only: placement is timed at SS, 0.63 V, 100 C
-proc slow_libraries {} {
+set views_dir    [env_or VIEWS_DIR [file join $root_dir build pnr views]]
+
+# Placement is timed at the slow corner (SS, 0.63 V, 100 C). The fast corner
+# (FF) serves the timing views and hold.
+set corner       [env_or CORNER slow]
+set corner_tags  {slow SS fast FF}
+if {![dict exists $corner_tags $corner]} { error "CORNER must be slow or fast, not $corner" }
+
+proc corner_libraries {} {
+  set tag [dict get $::corner_tags $::corner]
   set files {}
+  # The kit ships a later SIMPLE library for FF RVT beside the one that the
+  # platform lists, so each group is pinned to the platform's release
   foreach flavor $::cell_suffix {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-      set found [glob -nocomplain [file join $::lib_dir asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]]
-      if {[llength $found] != 1} { error "expected one SS library for $group $flavor, found [llength $found]" }
+    foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      set found [glob -nocomplain [file join $::lib_dir asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_${release}.lib*]]
+      if {[llength $found] != 1} { error "expected one $tag library for $group $flavor, found [llength $found]" }
       lappend files [lindex $found 0]
     }
   }
   # Macro views go last: the first library read sets the time unit (ps)
+  foreach lib $::macro_libs {
+    if {![file exists $lib]} { error "macro view $lib is missing" }
+  }
   return [concat $files $::macro_libs]
 }
 
@@ -67,9 +80,11 @@ proc read_physical_libraries {} {
 }
 
 proc read_timing_libraries {} {
-  foreach lib [slow_libraries] { read_liberty $lib }
+  foreach lib [corner_libraries] { read_liberty $lib }
 }
 
+# A level is a partition unless its settings make it the top
+set level_kind   partition
 source [file join $flow_dir $level.cfg.tcl]
 
 # ----------------------------------------------------------------------------
@@ -108,9 +123,10 @@ proc load_stage {name} {
 }
 
 proc save_stage {name} {
-  write_db  [stage_file $name odb]
-  write_def [stage_file $name def]
-  puts "saved [stage_file $name odb] and .def"
+  write_db      [stage_file $name odb]
+  write_def     [stage_file $name def]
+  write_verilog [stage_file $name v]
+  puts "saved [stage_file $name odb], .def and .v"
 }
 
 # Scan twin of a flip-flop master, or "" for a cell that has none
@@ -127,4 +143,74 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDefUnits])}]
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan helpers
+# ----------------------------------------------------------------------------
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Taps in a row of the given width: one at each end and none further apart
+# than the tap pitch
+proc taps_in_row {width} {
+  return [expr {int(ceil($width / $::tap_pitch)) + 1}]
+}
+
+# Routing tracks from M1 up to the level's top layer. Each track set starts
+# half a wire width from the die origin, so wires of the least width sit on
+# the layer's pitch grid.
+proc make_layer_tracks {top_layer} {
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  foreach {layer pitch offset} {
+    M1 0.036 0.009
+    M3 0.036 0.009
+    M4 0.048 0.012
+    M5 0.048 0.012
+    M6 0.064 0.016
+    M7 0.064 0.016
+  } {
+    if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} continue
+    make_tracks $layer -x_pitch $pitch -x_offset $offset -y_pitch $pitch -y_offset $offset
+  }
+
+  # M2 runs along the cells' pins: the first track lies 0.045 above a rail,
+  # the others follow at 0.036, and one runs on the rail itself.
+  foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_pitch 0.036 -x_offset 0.009 -y_pitch 0.270 -y_offset $offset
+  }
+}
+
+# Nearest track coordinate on M4 or M5, which share pitch and offset
+proc on_track {value} {
+  return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
+}
+
+# Ports named by a row of a pin plan, in order: a scalar, every bit of a bus
+# from bit 0 up, or a bus range
+proc ports_of {spec} {
+  set block [ord::get_db_block]
+  if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $spec -> bus low high]} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      if {[$block findBTerm "$bus\[$bit\]"] eq "NULL"} { error "pin plan: no port $bus\[$bit\]" }
+      lappend names "$bus\[$bit\]"
+    }
+    return $names
+  }
+  if {[$block findBTerm $spec] ne "NULL"} { return [list $spec] }
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^[regsub -all {\W} $spec {\\&}]\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> bit]} {
+      lappend bits [list $bit [$bterm getName]]
+    }
+  }
+  if {![llength $bits]} { error "pin plan: no port matches $spec" }
+  return [lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
 }

@@ -1,0 +1,70 @@
+# ============================================================================
+# Makefile  Build, test and sign-off of the weight decoder
+# ============================================================================
+
+SHELL        := /bin/bash
+PYTHON       ?= python3
+THREADS      ?= 4
+PARTITIONS   := wdec_stage wdec_scale
+LEVELS       := wdec $(PARTITIONS)
+PNR_DIR      := build/pnr
+SIGNOFF_DIR  := build/signoff
+PNR          := LAYOUT_THREADS=$(THREADS)
+
+.SECONDARY:
+
+include tools/tools.mk
+include tools/layout.mk
+include tests/units/units.mk
+
+.PHONY: all test ci model cases bench synth place early floorplan-check signoff clean
+
+all: place
+
+# ============================================================================
+# Reference model and generated cases
+# ============================================================================
+
+model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+cases:
+	$(PYTHON) tests/cases/gen_cases.py --check
+
+# ============================================================================
+# Testbench, through the sign-off's function checks
+# ============================================================================
+
+bench:
+	signoff run signoff/wdec.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench_wdec -j $(THREADS)
+	signoff run signoff/wdec_stage.toml --only lock,design --out $(SIGNOFF_DIR)/design_wdec_stage -j $(THREADS)
+	signoff run signoff/wdec_scale.toml --only lock,design --out $(SIGNOFF_DIR)/design_wdec_scale -j $(THREADS)
+
+# ============================================================================
+# Layout through global placement
+# ============================================================================
+
+place: $(addprefix place-,$(PARTITIONS)) place-wdec
+
+floorplan-check: $(addprefix floorplan-check-,$(PARTITIONS))
+
+# ============================================================================
+# Early sign-off of constraints and taps
+# ============================================================================
+
+early: $(addprefix early-,$(LEVELS))
+
+early-%: $(PNR_DIR)/%/placed.def
+	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_DIR)/early_$* -j $(THREADS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# What every landing runs: the model and the cases, the arithmetic units, the
+# testbench, the main partition through global placement with its floorplan
+# check and its equivalence to the RTL, and the early sign-off of each level.
+test ci: model cases units bench place-wdec_stage floorplan-check-wdec_stage eqcheck-placed-wdec_stage early
+
+clean:
+	rm -rf build/*

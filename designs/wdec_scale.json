@@ -1,0 +1,78 @@
+{
+  "top": "wdec_scale",
+  "files": [
+    "rtl/wdec_clock_gate.v",
+    "rtl/wdec_fp16_scale_mul.v",
+    "rtl/wdec_out_fifo.v",
+    "rtl/wdec_scale.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wdec_tb",
+    "files": [
+      "rtl/wdec_sram.v",
+      "rtl/wdec_fp16_add.v",
+      "rtl/wdec_stage_lane.v",
+      "rtl/wdec_stage.v",
+      "rtl/wdec_sync.v",
+      "rtl/wdec_reset_sync.v",
+      "rtl/wdec_code_skew.v",
+      "rtl/wdec_ingress.v",
+      "rtl/wdec_regfile.v",
+      "rtl/wdec_core_regs.v",
+      "rtl/wdec.v",
+      "tb/wdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=gaps +seed=2",
+      "+test=loads",
+      "+test=malformed",
+      "+test=special",
+      "+test=registers +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=reg_reset +seed=5",
+      "+test=reset_sweep +seed=6"
+    ],
+    "instance": "dut.u_scale"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wdec_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_weights_per_cycle",
+    "claimed": 32.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "flow": {
+    "config": "flow/wdec_scale.cfg.tcl",
+    "sdc": [
+      "constraints/wdec_scale.func.sdc",
+      "constraints/wdec_scale.shift.sdc"
+    ]
+  }
+}

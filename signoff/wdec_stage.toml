@@ -1,0 +1,53 @@
+# ============================================================================
+# wdec_stage.toml  Sign-off configuration of wdec_stage
+# ============================================================================
+
+include = "signoff/wdec_stage.limits.toml"
+design  = "designs/wdec_stage.json"
+
+[files]
+synth = "build/synth/wdec_stage/netlist.v"
+def   = "build/pnr/wdec_stage/final.def"
+gds   = "build/pnr/wdec_stage/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wdec_stage.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wdec_stage.shift.sdc"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout, and scan_en is low in functional operation"
+
+# Partition port budgets, derived from the top's in the specification
+[[timing.port]]
+name      = "sum_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.456]
+output_ns = [0.0, 0.456]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.632]
+output_ns = [0.0, 0.632]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
