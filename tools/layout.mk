@@ -52,3 +52,58 @@ endef
 # The scale partition takes the stage's height and partial-sum pin heights.
 $(eval $(call partition_layout,wdec_stage,))
 $(eval $(call partition_layout,wdec_scale,$(LAYOUT_DIR)/wdec_stage/floorplan.stamp))
+
+# ============================================================================
+# Partition views and the top
+# ============================================================================
+
+VIEW_CORNERS := slow fast typical
+VIEW_DIR     := $(LAYOUT_DIR)/views
+
+view_step = $(IF_CHANGED) $@ $(2) -- \
+  env LEVEL=$(1) CORNER=$(3) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl \
+  > $(VIEW_DIR)/$(1).$(3).log 2>&1 || { tail -n 30 $(VIEW_DIR)/$(1).$(3).log; exit 1; }
+
+define level_views
+$(VIEW_DIR)/$(1).$(2).stamp: $(LAYOUT_DIR)/$(1)/place.stamp flow/views.tcl $(LAYOUT_COMMON) constraints/$(1).func.sdc
+	@mkdir -p $(VIEW_DIR)
+	@$$(call view_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/placed.odb,$(2))
+endef
+
+$(foreach level,wdec_stage wdec_scale,$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_views,$(level),$(corner)))))
+$(eval $(call level_views,wdec,slow))
+
+PARTITION_VIEWS := $(foreach level,wdec_stage wdec_scale,$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(level).$(corner).stamp))
+
+$(LAYOUT_DIR)/wdec/floorplan.stamp: $(SYNTH_DIR)/wdec/netlist.v flow/floorplan_top.tcl flow/wdec.cfg.tcl \
+    constraints/wdec.func.sdc $(LAYOUT_COMMON) $(PARTITION_VIEWS)
+	@mkdir -p $(LAYOUT_DIR)/wdec
+	@$(call layout_step,wdec,$^,,floorplan_top)
+
+$(LAYOUT_DIR)/wdec/scan_swap.stamp: $(LAYOUT_DIR)/wdec/floorplan.stamp flow/scan_swap.tcl $(LAYOUT_COMMON)
+	@$(call layout_step,wdec,$^ $(LAYOUT_DIR)/wdec/1_floorplan.odb,,scan_swap)
+
+$(LAYOUT_DIR)/wdec/taps.stamp: $(LAYOUT_DIR)/wdec/scan_swap.stamp flow/taps.tcl $(LAYOUT_COMMON)
+	@$(call layout_step,wdec,$^ $(LAYOUT_DIR)/wdec/2_scan.odb,,taps)
+
+$(LAYOUT_DIR)/wdec/pdn.stamp: $(LAYOUT_DIR)/wdec/taps.stamp flow/pdn.tcl $(LAYOUT_COMMON)
+	@$(call layout_step,wdec,$^ $(LAYOUT_DIR)/wdec/3_taps.odb,,pdn)
+
+# The top's scan outputs stay unconstrained until the chains are stitched, so
+# its placement reports its misses without stopping on them.
+$(LAYOUT_DIR)/wdec/place.stamp: $(LAYOUT_DIR)/wdec/pdn.stamp flow/place.tcl $(LAYOUT_COMMON) \
+    constraints/wdec.func.sdc constraints/wdec.shift.sdc
+	@$(call layout_step,wdec,$^ $(LAYOUT_DIR)/wdec/4_pdn.odb,STRICT=0,place)
+
+$(LAYOUT_DIR)/wdec/placed.def: $(LAYOUT_DIR)/wdec/place.stamp
+
+.PHONY: place-wdec flat-timing
+place-wdec: $(LAYOUT_DIR)/wdec/place.stamp
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+
+flat-timing: $(VIEW_DIR)/wdec.slow.stamp $(PARTITION_VIEWS)
+	env CORNER=slow $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+	env CORNER=fast $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
