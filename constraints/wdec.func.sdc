@@ -130,6 +130,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
+# The resets arrive at any time. Each gets an input delay on its own domain's
+# clock so that its port and synchronizer input are timed at all, and the
+# bound below then replaces the one-cycle setup check.
+set_input_delay {*}$core_edge   0 [get_ports rst_n]
+set_input_delay {*}$config_edge 0 [get_ports cfg_rst_n]
 # rst_n is asynchronous and feeds only its two-flop reset synchronizer, so its
 # wire is bounded in place of an input delay.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]

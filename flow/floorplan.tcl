@@ -20,14 +20,6 @@ if {$site eq ""} { error "site $site_name not found" }
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 
-proc master_area {master} {
-  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 # ============================================================================
 # Area
 # ============================================================================
@@ -65,12 +57,6 @@ set tap         [$db findMaster $tap_master]
 set hold_area   [expr {$macro_inputs * $hold_buffers_per_input * [master_area $hold_master]}]
 set growth_area [expr {$tree_repair_allowance * ($cell_area + $scan_delta)}]
 set tap_area    [master_area $tap]
-
-# Taps in a row of the given width: one at each end and none further apart
-# than the tap pitch
-proc taps_in_row {width} {
-  return [expr {int(ceil($width / $::tap_pitch)) + 1}]
-}
 
 # ============================================================================
 # Macro row
@@ -173,28 +159,7 @@ puts [exec cat [file join $build_dir reports floorplan_sizing.rpt]]
 # ============================================================================
 # Tracks
 # ============================================================================
-# Each track set starts half a wire width from the die origin, so wires of the
-# least width sit on the layer's pitch grid.
-foreach {layer pitch offset} {
-  M1 0.036 0.009
-  M3 0.036 0.009
-  M4 0.048 0.012
-  M5 0.048 0.012
-  M6 0.064 0.016
-} {
-  make_tracks $layer -x_pitch $pitch -x_offset $offset -y_pitch $pitch -y_offset $offset
-}
-
-# M2 runs along the cells' pins: the first track lies 0.045 above a rail, the
-# others follow at 0.036, and one runs on the rail itself.
-foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-  make_tracks M2 -x_pitch 0.036 -x_offset 0.009 -y_pitch 0.270 -y_offset $offset
-}
-
-# Nearest track coordinate on M4 or M5, which share pitch and offset
-proc on_track {value} {
-  return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
-}
+make_layer_tracks $top_layer
 
 # ============================================================================
 # Macros
@@ -256,29 +221,6 @@ foreach channel $channels {
 # ============================================================================
 # Pins
 # ============================================================================
-# Ports named by a row of the plan, in order: a scalar, every bit of a bus
-# from bit 0 up, or a bus range
-proc ports_of {spec} {
-  set block [ord::get_db_block]
-  if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $spec -> bus low high]} {
-    set names {}
-    for {set bit $low} {$bit <= $high} {incr bit} {
-      if {[$block findBTerm "$bus\[$bit\]"] eq "NULL"} { error "pin plan: no port $bus\[$bit\]" }
-      lappend names "$bus\[$bit\]"
-    }
-    return $names
-  }
-  if {[$block findBTerm $spec] ne "NULL"} { return [list $spec] }
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^[regsub -all {\W} $spec {\\&}]\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> bit]} {
-      lappend bits [list $bit [$bterm getName]]
-    }
-  }
-  if {![llength $bits]} { error "pin plan: no port matches $spec" }
-  return [lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
-}
-
 # Sum band: the partial sum's heights, shared by every partition in the row
 if {$outline_from eq ""} {
   set band_low  [expr {$core_ly + $macro_height + $macro_keepout}]

@@ -24,38 +24,141 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7. Sets of straps stand 10.8 um (40 rows) apart. A set blocks about 10 of
 # the 225 M5 tracks and 13 of the 169 M6 tracks in each pitch, so read data
 # keeps nearly all tracks over the macros.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# The top's rows in the channels between partitions are under 8 um wide, so
+# its M5 sets stand 5.4 um apart to reach every one of them.
+set rail_strap_pitch [expr {$level_kind eq "top" ? 5.4 : 10.8}]
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $rail_strap_pitch -offset [expr {$rail_strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# ----------------------------------------------------------------------------
-# Macro grid
-# ----------------------------------------------------------------------------
-# Each SRAM gets two sets of M5 straps of its own across its M4 supply
-# stripes, whatever the phase of the core straps, and the core's M6 straps
-# cross them. They block about 20 of the 348 M5 tracks over a macro.
-set macro_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_cells [[$inst getMaster] getName] }
-}
-set macro_cells [lsort -unique $macro_cells]
-if {[llength $macro_cells] > 0} {
-  define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
-    -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
-  add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 8.0 -offset 3.0
-  add_pdn_connect -grid macros -layers {M4 M5}
-  add_pdn_connect -grid macros -layers {M5 M6}
+if {$level_kind eq "top"} {
+  # --------------------------------------------------------------------------
+  # Top mesh
+  # --------------------------------------------------------------------------
+  # M7 pairs cross the partitions' M6 supply pins. M8 and M9 pairs stand under
+  # every bump row and column of the checkerboard and midway between them,
+  # each pair centred on its line, so that a bump of either rail lands on a
+  # strap of its own.
+  # The kit's V6 and V8 spacing needs wider cut pitches than the default
+  # via arrays.
+  set bump_columns [expr {int(floor(([microns [[$block getDieArea] dx]] - 2 * $bump_edge) / $bump_pitch)) + 1}]
+  set bump_rows    [expr {int(floor(([microns [[$block getDieArea] dy]] - 2 * $bump_edge) / $bump_pitch)) + 1}]
+  set bump_x0      [expr {([microns [[$block getDieArea] dx]] - ($bump_columns - 1) * $bump_pitch) / 2}]
+  set bump_y0      [expr {([microns [[$block getDieArea] dy]] - ($bump_rows - 1) * $bump_pitch) / 2}]
+  set mesh_width   1.6
+  set mesh_spacing 1.6
+  set mesh_pitch   [expr {$bump_pitch / 2}]
+  set core         [$block getCoreArea]
+
+  # Offset of the first strap's centre line from the core edge, for a pair
+  # centred on the line through the origin
+  proc pair_offset {origin core_edge pitch width spacing} {
+    set first [expr {$origin - ($spacing + $width) / 2}]
+    set offset [expr {fmod($first - $core_edge, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    return [format %.3f $offset]
+  }
+
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [pair_offset $bump_y0 [microns [$core yMin]] $mesh_pitch $mesh_width $mesh_spacing]
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [pair_offset $bump_x0 [microns [$core xMin]] $mesh_pitch $mesh_width $mesh_spacing]
+
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # --------------------------------------------------------------------------
+  # Partition grid
+  # --------------------------------------------------------------------------
+  # Only vias: the core's M7 straps run over each partition and land on its
+  # M6 supply pins.
+  define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+  # The kit's technology gives M8 and M9 no resistance, which stops drop
+  # analysis, so they take the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+} else {
+  # --------------------------------------------------------------------------
+  # Macro grid
+  # --------------------------------------------------------------------------
+  # Each SRAM gets two sets of M5 straps of its own across its M4 supply
+  # stripes, whatever the phase of the core straps, and the core's M6 straps
+  # cross them. They block about 20 of the 348 M5 tracks over a macro.
+  set macro_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_cells [[$inst getMaster] getName] }
+  }
+  set macro_cells [lsort -unique $macro_cells]
+  if {[llength $macro_cells] > 0} {
+    define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
+      -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
+    add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 8.0 -offset 3.0
+    add_pdn_connect -grid macros -layers {M4 M5}
+    add_pdn_connect -grid macros -layers {M5 M6}
+  }
 }
 
 set failed_vias [file join $build_dir reports pdn_failed_vias.rpt]
 file delete $failed_vias
 pdngen -failed_via_report $failed_vias
 if {[file exists $failed_vias]} { error "the grid left vias out: see $failed_vias" }
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Each bump of the checkerboard feeds its rail at three points on the M9
+# strap under its pad: the centre and the feed offset either side. The list
+# is written for the sign-off's power sources.
+if {$level_kind eq "top"} {
+  set straps {VDD {} VSS {}}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_pin_layer} continue
+        dict lappend straps $net [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+  set feeds {VDD {} VSS {}}
+  for {set column 0} {$column < $bump_columns} {incr column} {
+    for {set row 0} {$row < $bump_rows} {incr row} {
+      set x   [expr {$bump_x0 + $column * $bump_pitch}]
+      set y   [expr {$bump_y0 + $row * $bump_pitch}]
+      set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      set landing ""
+      foreach strap [dict get $straps $net] {
+        lassign $strap lx ly ux uy
+        if {$lx >= $x - $bump_pad / 2 && $ux <= $x + $bump_pad / 2 && $ly <= $y - $bump_feed_offset && $uy >= $y + $bump_feed_offset} {
+          set landing [expr {($lx + $ux) / 2}]
+        }
+      }
+      if {$landing eq ""} { error [format "no %s strap under the bump at %.3f %.3f" $net $x $y] }
+      foreach offset [list -$bump_feed_offset 0 $bump_feed_offset] {
+        dict lappend feeds $net [format {["%s", %.3f, %.3f]} $supply_pin_layer $landing [expr {$y + $offset}]]
+      }
+    }
+  }
+  set bumps [open [file join $build_dir bumps.toml] w]
+  puts $bumps "# Bump feed points of $level, written by flow/pdn.tcl"
+  puts $bumps [format "# %d columns from x = %.3f and %d rows from y = %.3f, %.1f um apart; VDD where column plus row is even" \
+    $bump_columns $bump_x0 $bump_rows $bump_y0 $bump_pitch]
+  puts $bumps "\[power\]"
+  foreach net {VDD VSS} {
+    puts $bumps "sources.$net = \[\n  [join [dict get $feeds $net] ",\n  "],\n\]"
+  }
+  close $bumps
+  puts [format "bumps: %d VDD and %d VSS, feed points in %s" \
+    [expr {[llength [dict get $feeds VDD]] / 3}] [expr {[llength [dict get $feeds VSS]] / 3}] [file join $build_dir bumps.toml]]
+}
 
 # ----------------------------------------------------------------------------
 # Grid checks

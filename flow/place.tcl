@@ -208,6 +208,79 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > [f
 report_design_area
 report_cell_usage -verbose > [file join $reports placed_cells.rpt]
 
+# ----------------------------------------------------------------------------
+# Top regions
+# ----------------------------------------------------------------------------
+# The strip is every row above the partitions. Units are located by their
+# registers, the only cells that keep their module's name.
+if {$level_kind eq "top"} {
+  set block_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set block_top [expr {max($block_top, [[$inst getBBox] yMax])}] }
+  }
+  set strip_rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $block_top} { set strip_rows [expr {$strip_rows + [microns [$box dx]] * [microns [$box dy]]}] }
+  }
+  set strip_cells   0.0
+  set lower_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 >= $block_top} {
+      set strip_cells [expr {$strip_cells + [master_area $master]}]
+    } else {
+      set lower_cells [expr {$lower_cells + [master_area $master]}]
+    }
+  }
+
+  set regions [open [file join $reports placed_regions.rpt] w]
+  puts $regions [format "%-34s %.1f" "strip rows (um2)" $strip_rows]
+  puts $regions [format "%-34s %.1f" "cells in the strip (um2)" $strip_cells]
+  puts $regions [format "%-34s %.4f" "strip utilization" [expr {$strip_cells / $strip_rows}]]
+  puts $regions [format "%-34s %.1f" "cells below the strip (um2)" $lower_cells]
+
+  # Fenced cells must lie in their fences. Placement adds its repeaters to
+  # the fence of the cell that they serve.
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set inside 0
+    set outside {}
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set held 0
+      foreach fence [$region getBoundaries] {
+        if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} { set held 1 }
+      }
+      if {$held} { incr inside } else { lappend outside [$inst getName] }
+    }
+    puts $regions [format "%-34s %d of %d cells inside" "fence [$region getName]" $inside [expr {$inside + [llength $outside]}]]
+    if {[llength $outside]} { miss "[llength $outside] cells outside fence [$region getName], such as [lrange $outside 0 4]" }
+  }
+
+  puts $regions [format "\n%-14s %6s %10s %10s %22s" unit registers "centre x" "centre y" "x, 5 to 95%"]
+  foreach unit $placed_units {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {![string match "$unit.*" [$inst getName]]} continue
+      set box [$inst getBBox]
+      lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $xs]} { miss "no registers of unit $unit"; continue }
+    set xs [lsort -real $xs]
+    puts $regions [format "%-14s %6d %10.1f %10.1f %10.1f to %8.1f" $unit [llength $xs] \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+      [lindex $xs [expr {[llength $xs] / 20}]] [lindex $xs [expr {[llength $xs] * 19 / 20}]]]
+  }
+  close $regions
+  puts [exec cat [file join $reports placed_regions.rpt]]
+}
+
 save_stage placed
 
 # ============================================================================

@@ -55,10 +55,14 @@ foreach inst [$block getInsts] {
   set clock  [net_of $inst CLK]
   set output [net_of $inst QN]
   set name   [$inst getName]
+  set group  [$inst getGroup]
   $inst rename "${name}__unswapped"
   set scan_inst [odb::dbInst_create $block $twin_master $name]
   if {$scan_inst eq "NULL"} { error "could not create $twin for $name" }
   odb::dbInst_destroy $inst
+
+  # A flop fenced by the floorplan stays in its fence
+  if {$group ne "NULL"} { $group addInst $scan_inst }
 
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block "${name}__qn"]

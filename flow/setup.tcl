@@ -46,11 +46,11 @@ set rc_script    [file join $platform_dir setRC.tcl]
 
 set views_dir    [env_or VIEWS_DIR [file join $root_dir build pnr views]]
 
-# Placement is timed at the slow corner (SS, 0.63 V, 100 C). The fast corner
-# (FF) serves the timing views and hold.
+# Placement is timed at the slow corner (SS, 0.63 V, 100 C). The fast (FF)
+# and typical (TT) corners serve the timing views and hold.
 set corner       [env_or CORNER slow]
-set corner_tags  {slow SS fast FF}
-if {![dict exists $corner_tags $corner]} { error "CORNER must be slow or fast, not $corner" }
+set corner_tags  {slow SS fast FF typical TT}
+if {![dict exists $corner_tags $corner]} { error "CORNER must be one of [dict keys $corner_tags], not $corner" }
 
 proc corner_libraries {} {
   set tag [dict get $::corner_tags $::corner]
@@ -83,8 +83,10 @@ proc read_timing_libraries {} {
   foreach lib [corner_libraries] { read_liberty $lib }
 }
 
-# A level is a partition unless its settings make it the top
-set level_kind   partition
+# A level is a partition, with its supply pins on M6, unless its settings
+# make it the top
+set level_kind       partition
+set supply_pin_layer M6
 source [file join $flow_dir $level.cfg.tcl]
 
 # ----------------------------------------------------------------------------
@@ -146,7 +148,7 @@ proc dbu {microns} {
 }
 
 # ----------------------------------------------------------------------------
-# Floorplan helpers
+# Floorplan procedures
 # ----------------------------------------------------------------------------
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]

@@ -31,9 +31,13 @@ reason = "scan chains are stitched in the layout, and scan_en is low in function
 # Hardened partitions
 [[macro]]
 name = "wdec_stage"
+lef  = "build/pnr/views/wdec_stage.lef"
+lib  = { slow = "build/pnr/views/wdec_stage.slow.lib", typical = "build/pnr/views/wdec_stage.typical.lib", fast = "build/pnr/views/wdec_stage.fast.lib" }
 
 [[macro]]
 name = "wdec_scale"
+lef  = "build/pnr/views/wdec_scale.lef"
+lib  = { slow = "build/pnr/views/wdec_scale.slow.lib", typical = "build/pnr/views/wdec_scale.typical.lib", fast = "build/pnr/views/wdec_scale.fast.lib" }
 
 # Scan ports in functional mode, where scan_en is low
 [[timing.port]]

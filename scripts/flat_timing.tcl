@@ -1,0 +1,255 @@
+# ============================================================================
+# flat_timing.tcl  Flat timing across the top and its partitions
+# ============================================================================
+
+set misses 0
+
+proc miss {check text} {
+  incr ::misses
+  puts [format "MISS  %-12s %s" $check $text]
+}
+
+proc pass {check text} {
+  puts [format "ok    %-12s %s" $check $text]
+}
+
+# Anything that can't be read, and any section without a path, ends the run
+# with exit code 2
+if {[catch {
+
+if {![info exists ::env(LEVEL)]} { set ::env(LEVEL) wdec }
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+if {$level_kind ne "top"} { error "flat timing starts from the top, not from $level" }
+
+set flat_dir [env_or FLAT_DIR [file join $root_dir build flat $corner]]
+file mkdir $flat_dir
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# Each level's placed netlist and its placement parasitics, as flow/views.tcl
+# writes them
+set inputs [list $level [file join $views_dir $level.v] [file join $views_dir $level.spef]]
+foreach partition $partitions {
+  lappend inputs $partition [file join $views_dir $partition.v] [file join $views_dir $partition.spef]
+}
+foreach {name netlist_file spef_file} $inputs {
+  set placed [file join [file dirname $build_dir] $name placed.odb]
+  foreach file [list $netlist_file $spef_file] {
+    if {![file exists $file] || [file size $file] == 0} { error "$name: $file is missing or empty" }
+    if {[file exists $placed] && [file mtime $placed] > [file mtime $file]} { error "$name: $file is older than $placed" }
+  }
+}
+
+# Cell and SRAM libraries only: the partitions are timed by their netlists
+set macro_libs [lsearch -all -inline -not -glob $macro_libs [file join $views_dir *]]
+read_timing_libraries
+
+foreach {name netlist_file spef_file} $inputs {
+  read_verilog $netlist_file
+}
+if {![link_design -hier $level]} { error "$level does not link" }
+
+# Partition instances, each linked to its own netlist
+set instances {}
+foreach partition $partitions {
+  foreach cell [get_cells -quiet -filter "ref_name == $partition" *] {
+    if {![get_property $cell is_hierarchical]} { error "[get_full_name $cell] is a leaf, not the $partition netlist" }
+    dict set instances [get_full_name $cell] $partition
+  }
+}
+if {![dict size $instances]} { error "no partition instance in $level" }
+puts "partitions: [dict size $instances] instances, [llength [get_cells -hierarchical *]] cells in all"
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# Nets that cross a partition edge take the top's wire and each side's own.
+# Several partition ports tied to one constant net are summed, which the
+# reader reports as it goes.
+set spef_of [dict create $level [lindex $inputs 2]]
+foreach {name netlist_file spef_file} [lrange $inputs 3 end] { dict set spef_of $name $spef_file }
+tee -variable spef_text [list read_spef [dict get $spef_of $level]]
+dict for {instance partition} $instances {
+  tee -variable text [list read_spef -path $instance [dict get $spef_of $partition]]
+  append spef_text $text
+}
+set summed 0
+foreach line [split $spef_text \n] {
+  if {[string match *STA-3280* $line]} { incr summed; continue }
+  if {[regexp {^(Error|\[ERROR|\[WARNING)} $line]} { error "parasitics: $line" }
+}
+
+# A driver without parasitics may only drive nothing, or a constant
+proc constant_driver {pin} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match TIE* $reference]} { return 1 }
+    if {![regexp {^(BUF|INV|HB)} $reference]} { return 0 }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]]
+    if {$net eq ""} { return 0 }
+    set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $pin] != 1} { return 0 }
+  }
+  return 0
+}
+
+tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+  error "parasitics: no annotation report"
+}
+set listing [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found [0-9]+ partially} $annotation] 1]
+set idle 0
+set constant 0
+foreach name [split [string trim $listing] \n] {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set object [get_pins -quiet $name]
+  if {$object eq ""} { set object [get_ports -quiet $name] }
+  if {$object eq ""} { error "parasitics: unannotated driver $name is not in the design" }
+  set net [get_nets -quiet -of_objects $object]
+  set loads 0
+  if {$net ne ""} {
+    incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    incr idle
+  } elseif {[get_ports -quiet $name] eq "" && [constant_driver $object]} {
+    incr constant
+  } else {
+    error "parasitics: $name drives $loads pins without parasitics"
+  }
+}
+if {![regexp {Found ([0-9]+) partially unannotated} $annotation -> partial] || $partial > 0} {
+  error "parasitics: partly annotated drivers"
+}
+pass parasitics "every loaded net annotated ($idle drivers without loads, $constant constant, $summed summed port nets)"
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The top's constraints, with ideal clocks as in placement
+set ::clock_tree_built 0
+tee -variable sdc_text -quiet [list read_sdc $sdc_func]
+foreach line [split $sdc_text \n] {
+  if {[regexp -nocase {not found|does nothing|matches nothing|no objects|^Error} $line]} {
+    error "constraints $sdc_func: $line"
+  }
+}
+
+# ============================================================================
+# Sections
+# ============================================================================
+# Each partition input or output that meets the top is a section, named by
+# where its worst path starts. Every section must hold at least one path.
+proc owner {pin} {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  foreach instance [dict keys $::instances] {
+    if {[string match "$instance/*" $cell]} { return $instance }
+  }
+  return $::level
+}
+
+set sections {}
+dict for {instance partition} $instances {
+  foreach {ports direction title} {
+    sum_in                  input  "partial sum"
+    sum_valid               input  "sum valid"
+    {code code_valid}       input  "codes"
+    {wr_data wr_addr wr_en} input  "writes"
+    scale                   input  "scale"
+    stall                   input  "stall"
+    stall_req               output "stall request"
+    me_ready                input  "engine ready"
+    {me_data me_valid}      output "engine bus"
+  } {
+    set patterns {}
+    foreach port $ports { lappend patterns $instance/$port $instance/$port\[*\] }
+    set pins [get_pins -quiet -filter "direction == $direction" $patterns]
+    if {![llength $pins]} continue
+    # stage 0's partial sum is a constant
+    set driver [lindex [get_fanin -to [lindex $pins 0] -levels 1 -pin_levels 1] 0]
+    if {[lindex $ports 0] eq "sum_in" && $driver ne "" && [constant_driver $driver]} continue
+    lappend sections [list $title $instance $pins]
+  }
+}
+
+proc worst {pins type} {
+  set paths [find_timing_paths -through $pins -path_delay $type -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return "" }
+  return [lindex $paths 0]
+}
+
+set report [open [file join $flat_dir flat_timing.rpt] w]
+puts $report "Flat timing of $level at the $corner corner ([dict get $corner_tags $corner]), placement parasitics, ideal clocks"
+puts $report ""
+set summary_format "%-44s %9s %9s  %s"
+puts $report [format $summary_format section "setup ps" "hold ps" "worst setup path"]
+
+set details {}
+foreach section $sections {
+  lassign $section port_title instance pins
+  set setup [worst $pins max]
+  set hold  [worst $pins min]
+  if {$setup eq "" || $hold eq ""} { error "section '$port_title' of $instance has no path" }
+  set start [owner [get_property $setup startpoint]]
+  set end   [owner [get_property $setup endpoint]]
+  set title "$port_title $start -> $end"
+  set setup_slack [get_property $setup slack]
+  set hold_slack  [get_property $hold slack]
+  set text [format "%s -> %s" [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
+  puts $report [format $summary_format $title [format %.1f $setup_slack] [format %.1f $hold_slack] $text]
+  lappend details $title $pins
+  if {$setup_slack < 0 || $hold_slack < 0} {
+    miss boundary [format "%s: setup %.1f ps, hold %.1f ps" $title $setup_slack $hold_slack]
+  } else {
+    pass boundary [format "%s: setup %.1f ps, hold %.1f ps" $title $setup_slack $hold_slack]
+  }
+}
+
+# ============================================================================
+# Totals
+# ============================================================================
+set totals [list \
+  "setup WNS (ps)" [worst_slack -max] \
+  "setup TNS (ps)" [total_negative_slack -max] \
+  "hold WNS (ps)"  [worst_slack -min] \
+  "hold TNS (ps)"  [total_negative_slack -min]]
+puts $report ""
+foreach {label value} $totals {
+  if {![string is double -strict $value]} { error "no figure for $label" }
+  puts $report [format "%-44s %9.1f" $label $value]
+}
+lassign $totals - setup_wns - setup_tns - hold_wns - hold_tns
+if {$setup_wns < 0} { miss setup [format "WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns] } else { pass setup [format "WNS %.1f ps" $setup_wns] }
+if {$hold_wns < 0}  { miss hold  [format "WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns] }   else { pass hold  [format "WNS %.1f ps" $hold_wns] }
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+close $report
+foreach {title pins} $details {
+  set report [open [file join $flat_dir flat_timing.rpt] a]
+  puts $report "\n[string repeat = 78]\n$title\n[string repeat = 78]"
+  close $report
+  report_checks -through $pins -path_delay max -fields {cap slew fanout} >> [file join $flat_dir flat_timing.rpt]
+  report_checks -through $pins -path_delay min -fields {cap slew fanout} >> [file join $flat_dir flat_timing.rpt]
+}
+set report [open [file join $flat_dir flat_timing.rpt] a]
+puts $report "\n[string repeat = 78]\nWorst paths overall\n[string repeat = 78]"
+close $report
+report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} >> [file join $flat_dir flat_timing.rpt]
+report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} >> [file join $flat_dir flat_timing.rpt]
+
+} error]} {
+  puts "MISS  unreadable   $error"
+  exit 2
+}
+
+puts "report: [file join $flat_dir flat_timing.rpt]"
+if {$misses} {
+  puts "flat timing of $level at $corner: $misses misses"
+  exit 1
+}
+puts "flat timing of $level at $corner: all sections met"
