@@ -426,8 +426,9 @@ table below.
      - Order free within four ``clk`` cycles after the acknowledge
        (section 3.4)
    * - Core register access while the core is in reset
-     - Not acknowledged until the core reset has ended. The access is then
-       performed
+     - Not acknowledged until the core reset has ended, unless the core
+       performed it before the reset took effect (section 7.1). The access is
+       then performed
    * - Any access while the configuration logic is in reset
      - Not acknowledged. A core register write that was already passed to the
        core may or may not take effect
@@ -453,8 +454,8 @@ register with a reset is then reset synchronously. ``rst_n`` must be held low
 for at least 32 ``clk`` cycles and at least 6 ``cfg_clk`` cycles.
 
 From the fifth ``clk`` edge after ``rst_n`` falls until the reset has ended,
-``in_ready`` and ``me_valid`` are low, and core register accesses are not
-acknowledged. ``in_ready`` rises no earlier than the third ``clk`` edge after
+``in_ready`` and ``me_valid`` are low, and core register accesses that the core
+has not yet performed are not acknowledged. ``in_ready`` rises no earlier than the third ``clk`` edge after
 ``rst_n`` rises. The core reset has the outcomes below.
 
 .. list-table::
@@ -474,9 +475,11 @@ acknowledged. ``in_ready`` rises no earlier than the third ``clk`` edge after
    * - Core counters
      - Cleared to 0
    * - ``CTRL`` and the register port
-     - Unchanged. A core register access in progress completes after the
-       reset. A read returns the counter value from before the reset or the
-       value after it, never a mix of the two
+     - Unchanged. A core register access that the core performed before its
+       reset took effect is acknowledged with the value from before the reset,
+       even while the core is still in reset. An access that the core had not
+       yet performed is acknowledged after the reset ends, with the value after
+       it. A read never returns a mix of the two
 
 7.2 Configuration reset
 -----------------------

@@ -610,6 +610,11 @@ module top_smoke_tb;
     void'(send_decode(1));
     wait_idle();
 
+    // Load past the last entry, dropped whole
+    send_load(7, 1'b1, 200, 57, 1'b0);
+    void'(send_decode(2));
+    wait_idle();
+
     // Load refused while LOAD_EN is 0
     reg_write(4'h1, 32'd0, 4);
     repeat (8) @(posedge clk);
@@ -626,7 +631,7 @@ module top_smoke_tb;
     check(value == groups_decoded, $sformatf("GROUP_COUNT %0d, expected %0d", value, groups_decoded));
     reg_read(4'h5, value, 12);
     check(value == 5, $sformatf("LOAD_COUNT %0d, expected 5", value));
-    drops = 3;
+    drops = 4;
     reg_read(4'h6, value, 12);
     check(value == drops, $sformatf("DROP_COUNT %0d, expected %0d", value, drops));
     reg_read(4'h7, value, 12);
