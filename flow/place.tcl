@@ -169,6 +169,29 @@ set start [clock seconds]
 global_placement -timing_driven -density $place_density
 set place_seconds [expr {[clock seconds] - $start}]
 
+# ============================================================================
+# Electrical repair and legalization
+# ============================================================================
+# Wide enables, such as the registered stall that opens every clock gate of a
+# partition, leave placement without buffers. They are buffered here against
+# the libraries' slew, capacitance and fanout limits before the cells are
+# legalized. Timing repair waits for the clock tree.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# The pin channels' density caps guide global placement only. They go once
+# the cells are legal, so that later steps can put the SRAM inputs' hold
+# buffers into the channels and the legality check sees no cell under them.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {[catch {check_placement -verbose} error]} {
+  miss "placement is not legal ($error)"
+}
+
 check_supplies after_placement 1
 
 # ============================================================================
