@@ -9,7 +9,6 @@ PARTITIONS   := wdec_stage wdec_scale
 LEVELS       := wdec $(PARTITIONS)
 PNR_DIR      := build/pnr
 SIGNOFF_DIR  := build/signoff
-PNR          := LAYOUT_THREADS=$(THREADS)
 
 .SECONDARY:
 
@@ -64,7 +63,11 @@ early-%: $(PNR_DIR)/%/placed.def
 # What every landing runs: the model and the cases, the arithmetic units, the
 # testbench, the main partition through global placement with its floorplan
 # check and its equivalence to the RTL, and the early sign-off of each level.
-test ci: model cases units bench place-wdec_stage floorplan-check-wdec_stage eqcheck-placed-wdec_stage early
+CI_STEPS := model cases units bench place-wdec_stage floorplan-check-wdec_stage \
+            eqcheck-placed-wdec_stage place-wdec early
+
+test ci:
+	scripts/run_steps.sh $(CI_STEPS)
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,44 @@
+================================================================================
+Runs
+================================================================================
+
+.. Table of layout and synthesis runs with their main figures
+
+The runs that decided something are listed below, newest last. Slack is setup
+at the slow corner unless the column says otherwise, and each row names the
+record that holds its reports and diagnosis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 14 9 9 9 9 8 10 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - all levels
+     - synthesis
+     - +3.0 (est.)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 16,242
+     - r01_first_synthesis
+   * - R02
+     - all levels, flat
+     - legal placement
+     - -1.8 (flat)
+     - -1.8
+     - +11.5 (FF)
+     - not run
+     - not run
+     - 18,460
+     - r02_placement
