@@ -34,8 +34,10 @@ cases:
 # Testbench, through the sign-off's function checks
 # ============================================================================
 
+BENCH_THREADS ?= 8
+
 bench:
-	signoff run signoff/wdec.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench_wdec -j $(THREADS)
+	signoff run signoff/wdec.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench_wdec -j $(BENCH_THREADS)
 	signoff run signoff/wdec_stage.toml --only lock,design --out $(SIGNOFF_DIR)/design_wdec_stage -j $(THREADS)
 	signoff run signoff/wdec_scale.toml --only lock,design --out $(SIGNOFF_DIR)/design_wdec_scale -j $(THREADS)
 
