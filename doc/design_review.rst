@@ -10,12 +10,15 @@ WDEC design review
 The plan was reviewed against the requirements before any design work. Each
 finding below was shown with a concrete failing case, and the plan was then
 fixed. Rows R1 to R12 come from the review of the plan. Rows R13 onward were
-found while the specification was derived from it. Sections cited are those of
-the WDEC specification unless another document is named.
+found while the specification was derived from it, and were checked again
+against the built design. Sections cited are those of the WDEC specification
+unless another document is named.
 
 Severity is serious where a target is missed or data is lost or corrupted,
 moderate where a margin or a check is lost, and minor where a figure or a
-statement is wrong without harm to data.
+statement is wrong without harm to data. The last column names the testbench
+run, run record or check that covers each row. A run that does not exist yet
+is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +38,11 @@ statement is wrong without harm to data.
        stage floorplan cannot hold.
      - Cells are counted at four lanes. Three lanes are ruled out by
        throughput and latency. Five are taken only if their projected count
-       comes nearer 113,000 (a count at four below about 101,000), and only
-       after a redesign and a new review. Otherwise the planned size is
-       corrected, never reached by adding or removing logic (section 1).
-     - First synthesis record in runs/, with the count per level and the
-       projection for five lanes
+       comes nearer the planned size, and only after a redesign and a new
+       review. Otherwise the planned size is corrected, never reached by
+       adding or removing logic (section 1).
+     - Run record R01: 125,037 cells at four lanes against 155,298 projected
+       at five, so ``LANES`` stays 4
    * - R2
      - serious
      - ``me_ready`` low for two cycles, with no stall, left two beats in the
@@ -49,7 +52,7 @@ statement is wrong without harm to data.
        only when the FIFO is empty, so the pipeline feeds the output
        register directly again after every drop (section 5.2).
      - ``+test=backpressure``, with latency checked on the traffic after
-       each drop
+       each drained drop
    * - R3
      - moderate
      - A group could not start before its second code beat, yet its latency
@@ -69,8 +72,9 @@ statement is wrong without harm to data.
      - ``me_ready`` is the one unregistered port and reaches only about 40
        endpoints next to its pins. Rev A's implementation constrains it at
        590 ps (section 5.4).
-     - Routed timing of ``me_ready`` at 590 ps in rev A's run records, then
-       sign-off of ``wdec_revb``
+     - Flat timing at placement, 89.6 ps at 590 ps (run record R02).
+       Planned: routed timing of ``me_ready`` in rev A, then sign-off of
+       ``wdec_revb``
    * - R5
      - minor
      - A full reload sent as two packets, with a drain of the pipeline
@@ -82,7 +86,7 @@ statement is wrong without harm to data.
        cycles (section 6.3). The remaining 4 cycles come from the ordering
        rules and are kept.
      - ``+test=loads``, measuring the issue gap and checking old and new
-       codebooks on either side of the load
+       codebooks on either side of each load
    * - R6
      - serious
      - The ingress froze with the stall while its registered ``in_ready``
@@ -108,8 +112,8 @@ statement is wrong without harm to data.
        and cleared bits.
      - The held-data registers have no reset. A reset changes only its own
        domain's request or acknowledge level (section 7.3).
-     - ``+test=core_reset`` and ``+test=cfg_reset`` in each phase of a
-       register read and write, and ``+test=reset_min``
+     - ``+test=reg_reset``, with each reset in each phase of a read and a
+       write, and ``+test=reset_sweep``
    * - R9
      - serious
      - After a core reset in mid-packet the NoC went on sending code beats,
@@ -117,48 +121,50 @@ statement is wrong without harm to data.
        codebook.
      - ``in_first`` marks every header. After a reset or a framing error the
        ingress discards beats until one is marked.
-     - ``+test=core_reset`` in mid-packet with the NoC still sending, and
-       ``+test=malformed``, checking decoding and the drop count
+     - ``+test=core_reset`` at four points of a packet with the NoC still
+       sending, and ``+test=malformed``
    * - R10
      - serious
      - At 85 x 146 um a stage met neither reading of 53% utilization (36%
        without its macros, 65% with them), and its macros and logic did not
        fit.
      - Utilization is the sign-off command's figure for a partition, cells
-       and macros over the core. The stage is about 95 x 160 um, the scale
-       partition 40 x 160 um and the die 466 x 186 um, recomputed from the
-       first synthesis (section 9).
-     - Floorplan check on each placed partition, and the first synthesis
-       record in runs/
+       and macros over the core. Sized from synthesis, the stage is
+       97.146 x 185.760 um, the scale partition 44.388 x 185.760 um and the
+       die 479.172 x 212.220 um on the trial floorplan (section 9.1).
+     - Floorplan check on each placed partition (stage 50.3%, scale 53.7%),
+       run records R01 and R02
    * - R11
      - serious
      - 9 um pin channels got no taps, because the stock tap command skips
        rows shorter than 14 um beside a macro. Hold buffers placed there
        broke the 30 um tap rule.
-     - 14 um pin channels, and the project's tap script places a tap in
-       every channel row (section 9.2).
+     - 14 um pin channels, and the project's tap script places taps in every
+       row piece, channel rows included (section 9.2).
      - ``signoff run --early`` tap rule on the placed stage, and the
        floorplan check
    * - R12
      - moderate
      - About 405 nets ran through a 9 um pin channel, which offers about 314
        usable vertical tracks, 129% of its capacity.
-     - 14 um channels offer about 489 usable tracks, 83%. Read data may also
-       run over the macros on M5 and M6, where the straps leave 92% of the
+     - 14 um channels offer about 494 usable tracks, 82%. Read data may also
+       run over the macros on M5 and M6, where the straps leave 94% of the
        M5 tracks open (section 9.2).
-     - Global-route overflow record of the stage in runs/, with its
-       congestion map
+     - Planned: global-route overflow of the stage with its congestion map,
+       in a run record
    * - R13
      - minor
      - A four-way vector-set multiplexer between the group buffer and the
        stage 0 code port breaks the rule that every partition boundary is
        registered on both sides. An output register added to restore the
        rule makes the first weight 20 cycles and the worst 27.
-     - The group buffer's issuing slot shifts by one vector set per cycle,
-       so its low bits drive the stage 0 code port and the skew lines
-       directly (section 3.1). The latency stays 19 to 26.
-     - ``+test=workload`` and ``+test=gaps``, first beat 19 cycles after the
-       completing beat
+     - No rank is added. A registered one-hot issue select drives the stage 0
+       code port and the first skew registers through one AND-OR of the
+       buffer rows, so the latency stays 19 to 26. Stage 0's ``code`` and
+       ``code_valid`` are the stated exception to the rule, held by the
+       stage's 632 ps input budget (sections 3.1 and 8.2).
+     - ``+test=gaps``, 19 cycles for a group delivered alone, and flat timing
+       of the codes into ``u_stage0``, 104.7 ps at placement (run record R02)
    * - R14
      - serious
      - A short load of pair 0, sent behind decode traffic so that its write
@@ -168,66 +174,75 @@ statement is wrong without harm to data.
        centroid.
      - After the last write of a load, the next vector set leaves the group
        buffer no earlier than two edges later (section 6.2).
-     - ``+test=loads`` with a one-beat pair-0 load between decode packets
+     - ``+test=loads``, with a 20-entry pair-0 load between decode packets
    * - R15
-     - moderate
-     - The stall loop puts at most four beats into the output FIFO, so its
-       entries 5 to 8 never hold a beat. They cost about 2,048 flip-flops
-       (about 740 um2, 12% of the scale partition), their coverage can never
-       be reached, and mutants in them survive. The interface specification
-       (section 4.3) also speaks of eight held beats.
-     - Open. Either the FIFO is cut to four entries, which changes section
-       4.2, or the spare entries are kept as room for up to four more stall
-       ranks, with their coverage and mutants excluded for that written
-       reason (section 5.2).
-     - Coverage and mutant checks of the sign-off command on the bench, and
-       ``+test=backpressure``
+     - minor
+     - The stall loop puts at most four beats into the output FIFO, so four
+       of its eight entries are never occupied at once. They cost about 2,048
+       flip-flops (about 740 um2, 10% of the scale partition's core,
+       estimate).
+     - None. The design keeps eight entries, as the plan states. The head
+       pointer wraps over all eight rows, so every row is written and read in
+       turn although at most four are occupied at once. The four spare
+       entries give margin for an added register on the stall path if
+       closure needs one (section 5.2).
+     - ``+test=backpressure``, the coverage and mutant checks of the
+       sign-off command, and the scale unit test with the stall loop closed
+       through two registers
    * - R16
      - serious
      - If a FIFO entry is written only when the output register does not
        take the rounded result, ``me_ready`` reaches the clock gates of all
        eight entries, 256 gates for 4,096 flip-flops, which cannot be met at
        590 ps.
-     - The entry at the write pointer is written whenever the result is
-       valid, and only the pointer's advance depends on ``me_ready``, which
+     - The entry at the tail is written whenever the result is valid, and
+       only the head pointer and the count depend on ``me_ready``, which
        keeps its endpoints to about 40 (section 5.1).
-     - Routed timing of ``me_ready`` at 590 ps in rev A, and
-       ``+test=backpressure``
+     - ``+test=backpressure``, and flat timing at placement, 89.6 ps at
+       590 ps (run record R02). Planned: routed timing of ``me_ready`` in
+       rev A
    * - R17
      - moderate
      - With ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, the
        scan-enable network to every scan flip-flop, clock gate and scan
        output is timed in no mode, and sign-off's constraints check rejects
        an inserted enable that keeps one value in every mode.
-     - Mode ``shift`` leaves ``scan_en`` free as a port with a 3 ns budget
-       (section 7.5).
-     - ``signoff run --early`` on every level, and the scan shift
-       simulation
+     - The constraints hold ``scan_en`` at 0 in ``func`` and at 1 in
+       ``shift`` by case analysis, and the layout leaves the network free as
+       an ordinary net, which placement buffers. ``signoff run --early``
+       accepts these constraints on every level, so the rejection was not
+       seen. The network is timed in neither mode, and its delay is to be
+       measured on the routed design (section 7.5).
+     - ``signoff run --early`` on every level. Planned: the scan shift
+       simulation and the delay of ``scan_en`` on the routed design
    * - R18
      - minor
      - ``rst_n`` falls just inside the setup window of the first ``clk``
        edge, so the synchronizer takes it one edge late. The scale partition
        registers ``rst_n`` on entry, so ``me_valid`` is low only from the
-       fifth edge, where the interface specification (section 7.1) promises
+       fifth edge, where the interface specification (section 7.1) promised
        the fourth. Simulation cannot show it, because it never misses the
        first edge.
-     - Open. The interface specification is to count the edges from the
-       first one at which the synchronizer samples ``rst_n`` low, so that
-       ``me_valid`` is low from the fourth in every case. The design is
-       unchanged (section 7.4).
-     - ``+test=core_reset`` and ``+test=reset_min``, checking ``in_ready``
-       and ``me_valid`` against the counted edge
+     - Taken into the interface specification, which now makes ``in_ready``
+       and ``me_valid`` low from the fifth ``clk`` edge after ``rst_n``
+       falls (section 7.1). The design is unchanged (section 7.4).
+     - ``+test=core_reset``, ``+test=reg_reset`` and
+       ``+test=reset_sweep``, checking ``in_ready`` and ``me_valid`` low
+       from the fifth edge of every core reset
    * - R19
      - minor
      - The core raises its acknowledge for a counter read, and ``rst_n``
        takes effect one cycle later. The configuration side may still see
        the acknowledge and complete the read with the value from before the
-       reset, where the interface specification (section 7.1) promises the
+       reset, where the interface specification (section 7.1) promised the
        value after it. If the core left reset before the request level
        fell, it would also perform the access a second time.
      - The configuration side lowers its request level as soon as it sees
        the acknowledge, and the minimum core reset outlasts that (section
-       7.4), so no access is performed twice. The interface specification
-       is to list both outcomes of a read in progress (open).
-     - ``+test=core_reset`` in each phase of a register read, and
-       ``+test=reset_min`` in each cycle of a register transfer
+       7.4), so no access is performed twice. Taken into the interface
+       specification (sections 5.3 and 7.1): a read in progress returns the
+       value from before or after the reset, and an access performed before
+       the reset is acknowledged even while the core is in reset.
+     - ``+test=reg_reset`` in each phase of a register read,
+       ``+test=reset_sweep`` at every cycle of a read, and
+       ``+test=registers`` with accesses during a core reset

@@ -9,47 +9,60 @@ WDEC integration notes
 
 WDEC is a hardened ASAP7 block that expands residual vector-quantized weights
 to FP16 for one matrix engine. The accelerator carries 64 copies, one beside
-each engine. The block runs at 1.1 GHz at SS, 0.63 V, 100 C. Its first
-footprint estimate is 466 x 186 um, long side east-west, and the final size
-comes with the LEF view. The ports, packets, registers and resets are defined
-in the WDEC interface specification, and the design in the WDEC
+each engine. The block runs at 1.1 GHz at SS, 0.63 V, 100 C. Its trial
+floorplan is 479.172 x 212.220 um (aspect 2.26), long side east-west. The
+outline is frozen at RTL freeze, which has not happened yet, and the final
+size comes with the LEF view. The ports, packets, registers and resets are
+defined in the WDEC interface specification, and the design in the WDEC
 specification.
 
 2. Ports and edges
 ==================
 
-The port groups are listed below with their clocks and edges. Pin orders are
-fixed by the block and given in the LEF view.
+The port groups are listed below with their clocks and edges, as the trial
+floorplan places them. Positions are measured from the block's lower left
+corner, and the LEF view gives every pin's exact place.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 12 34
+   :widths: 18 30 10 42
 
    * - Group
      - Ports
      - Clock
-     - Edge
+     - Edge and position
    * - Ingress (NoC)
      - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[255:0]``
      - ``clk``
-     - Rev A: west, northern 23 um. Rev B: north, western third
+     - Rev A: west, y = 191.44 to 207.70 um (the northern 21 um of the
+       edge), on M4 (``in_data[127:0]`` and the control ports) and M6
+       (``in_data[255:128]``). Rev B: north, western third
    * - Matrix-engine bus
      - ``me_valid``, ``me_ready``, ``me_data[511:0]``
      - ``clk``
-     - East, about 80 um in the middle of the scale partition's edge
+     - East on M4, y = 21.18 to 168.92 um, in line with the scale
+       partition's pins, ``me_valid`` and ``me_ready`` at the centre
+   * - Core clock
+     - ``clk``
+     - 
+     - North on M5, at the middle (x = 239.58 um)
    * - Register port
      - ``reg_req``, ``reg_ack``, ``reg_we``, ``reg_addr[3:0]``,
-       ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+       ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``cfg_clk``, ``cfg_rst_n``
      - ``cfg_clk``
-     - South
-   * - Clocks and resets
-     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+     - South on M5, at the mouth of the first channel between partitions
+       (x = 101.63 to 108.73 um)
+   * - Core reset and scan enable
+     - ``rst_n``, ``scan_en``
      - 
-     - ``clk`` at the north centre, the others south
-   * - Scan
-     - ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
+     - South on M5, at the mouth of the second channel (x = 211.88 to
+       212.08 um)
+   * - Scan chains
+     - ``scan_in[12:0]``, ``scan_out[12:0]``
      - ``clk``, ``cfg_clk``
-     - South
+     - South on M5. Chain 0 with the register port, chains 1 and 2 at the
+       second channel, chains 3 to 12 each under its partition
+       (x = 27.80 to 454.33 um)
    * - Supplies
      - ``VDD``, ``VSS``
      - 
@@ -102,7 +115,12 @@ the period less 27 ps of setup uncertainty. Every port is budgeted with a
      - 590 ps
      - 590 ps
      - 292 ps
-   * - ``reg_*``
+   * - ``scan_in[12:1]``, ``scan_out[12:1]``
+     - functional
+     - 410 ps
+     - 410 ps
+     - 472 ps
+   * - ``reg_*``, ``scan_in[0]``, ``scan_out[0]``
      - functional
      - 1.6 ns
      - 1.6 ns
@@ -170,8 +188,13 @@ registers and are shifted by ``clk``. The chip's test controller runs both
 clocks at 100 MHz with ``scan_en`` high to shift. ``scan_en`` also opens every
 clock gate in the block. The scan outputs are low while ``scan_en`` is low,
 so they can be left unconnected in functional use. The longest chains, 11 and
-12, hold about 3,200 flip-flops each (estimate), and the chain order and each
-chain's polarity follow from the hand-off netlist.
+12, hold about 3,180 flip-flops each, half of the scale partition's 6,358, and
+the chain order and each chain's polarity follow from the hand-off netlist.
+
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, so
+no timing view covers the delay of its network. It must be settled before the
+first shift edge after it changes. The delay of the buffered network on the
+routed block is still to be measured and will be given with the views.
 
 8. Power
 ========
@@ -206,10 +229,10 @@ and function. They are listed below.
      - 500 ps in and out (55%)
      - 590 ps in and out (65%)
    * - Ingress pins
-     - West edge, northern 23 um
-     - North edge, western third (x below 155 um)
+     - West edge, y = 191.44 to 207.70 um
+     - North edge, western third (x below 159.7 um)
    * - Build
-     - Full implementation, which already meets 590 ps on ``me_ready``
+     - Full implementation, with ``me_ready`` constrained to rev B's 590 ps
      - Timing ECO on rev A's routed database: clock tree frozen, at most
        1,500 instances added, moved or resized, no sequential change,
        equivalent to rev A's RTL
