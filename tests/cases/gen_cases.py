@@ -580,23 +580,223 @@ SPECIAL_SCALES = [
      0x38, 0xB8, 0x3C, 0x30, 0x77, 0xF8, 0x88, 0x40],
 ]
 
-ROTATIONS = 8
+ROTATIONS     = 8
+CHAIN_ENTRIES = 16
+SPLAT_FIRST   = 128
+ZERO_ENTRY    = 255
+
+# Operand pairs (a, b) that every adder of stages 1 to 3 sees at every position
+ADDER_PAIRS = [
+    # infinities against infinities and against the largest finite values
+    (0x7C00, 0xFC00), (0xFC00, 0x7C00), (0x7C00, 0x7C00), (0xFC00, 0xFC00),
+    (0x7C00, 0xFBFF), (0xFC00, 0x7BFF), (0x7BFF, 0xFC00), (0xFBFF, 0x7C00),
+    # infinities against zeros and subnormals
+    (0x7C00, 0x8000), (0x0000, 0xFC00), (0xFC00, 0x0001), (0x83FF, 0x7C00),
+    # overflow, and the largest sum that rounds down
+    (0x7BFF, 0x7BFF), (0xFBFF, 0xCC00), (0x7BFF, 0x4B80),
+    # zeros and exact cancellation
+    (0x8000, 0x8000), (0x0000, 0x8000), (0x8000, 0x0000), (0x0000, 0x0000),
+    (0x7BFF, 0xFBFF), (0x0001, 0x8001), (0x83FF, 0x03FF),
+    # subnormal and normal boundary
+    (0x03FF, 0x0001), (0x0400, 0x8001), (0x83FF, 0x8001), (0x8400, 0x0001),
+    (0x0400, 0x83FF), (0x8001, 0x8400), (0x83FF, 0x0400),
+    # exponents far apart
+    (0xFBFF, 0x0001), (0x0001, 0x7BFF), (0x03FF, 0xFBFF),
+    # NaN operands, quiet and with payloads
+    (0x7E00, 0x3C00), (0x7E00, 0xFC00), (0x7E00, 0x7FFF), (0x3C00, 0x7C01),
+    (0xFC00, 0xFFFF), (0xFBFF, 0x7DFF), (0x0000, 0xFE00), (0x0001, 0xFC01),
+    # ties to even, both signs
+    (0x3C00, 0x1000), (0x3C01, 0x1000), (0xBC00, 0x9000), (0xBC01, 0x9000),
+]
+
+# Scales with the sums that each must meet at every multiplier
+PRODUCT_SPECIALS = [
+    (0x00, [0x7C00, 0xFC00, 0x7D01, 0xFBFF]),
+    (0x80, [0x7C00, 0xFC00, 0x0000, 0x8000]),
+    (0x7F, [0x3C00, 0x7C00, 0x8000, 0x8001]),
+    (0xFF, [0xFBFF, 0xFC00, 0x0000, 0x7E00]),
+    (0xB8, [0x7C00, 0xFC00, 0x0000, 0x8000]),
+    (0x39, [0x7B1C, 0xFB1C, 0x7BFF, 0x7B1B]),
+    (0x3B, [0x79D1, 0xF9D1, 0x0001, 0x7C00]),
+    (0x3E, [0x0249, 0x8249, 0x03FF, 0x7E00]),
+    (0x30, [0x0001, 0x8001, 0x0003, 0x8005]),
+    (0x24, [0x0003, 0x8003, 0x0001, 0x0005]),
+    (0x7E, [0x7BFF, 0x0001, 0x3C00, 0xB800]),
+    (0xFE, [0x7BFF, 0x83FF, 0x2000, 0xFC00]),
+]
 
 
-def special_codebooks(case):
-    """Rotated copies of the directed chains, then a random mix of values."""
-    if len(SPECIAL_CHAINS) % wm.VALUES:
-        raise CaseError("special: directed chains do not fill whole entries")
-    entries = len(SPECIAL_CHAINS) // wm.VALUES
+def adder_pair_chains():
+    """Chains that put every pair of ADDER_PAIRS into each of stages 1 to 3."""
+    partners = {}
+    for a, b in ADDER_PAIRS:
+        partners.setdefault(a, []).append(b)
+    needed = {(stage, pair) for stage in range(1, wm.STAGES) for pair in ADDER_PAIRS}
+
+    def walks(chain, total):
+        if len(chain) == wm.STAGES:
+            yield chain
+            return
+        for value in dict.fromkeys(partners.get(total, []) + [wm.FP16_NEG_ZERO]):
+            yield from walks(chain + [value], wm.fp16_add(total, value))
+
+    def placed(chain):
+        total = wm.fp16_add(wm.FP16_NEG_ZERO, chain[0])
+        pairs = set()
+        for stage in range(1, wm.STAGES):
+            pairs.add((stage, (total, chain[stage])))
+            total = wm.fp16_add(total, chain[stage])
+        return pairs & needed
+
+    # greedy: the chain that places the most pairs still missing
+    chains = []
+    while needed:
+        best, covered = None, set()
+        for start in partners:
+            for chain in walks([start], wm.fp16_add(wm.FP16_NEG_ZERO, start)):
+                found = placed(chain)
+                if len(found) > len(covered):
+                    best, covered = chain, found
+        chains.append(tuple(best))
+        needed -= covered
+    return chains
+
+
+def special_chains():
+    chains = SPECIAL_CHAINS + adder_pair_chains()
+    while len(chains) % wm.VALUES:
+        chains.append((wm.FP16_NEG_ZERO,) * wm.STAGES)
+    if len(chains) > CHAIN_ENTRIES * wm.VALUES:
+        raise CaseError(f"special: {len(chains)} chains do not fit {CHAIN_ENTRIES} entries")
+    return chains
+
+
+# ==============================================================================
+# Product shapes
+# ==============================================================================
+
+# A finite product is m x 2^(e - 13), with e the sum of the operands' exponents
+# and m the product of their integer significands. With L the bit length of m,
+# it lies below 2^-14 when e + L < 0 and at or above 2^15 when e + L >= 29.
+SUBNORMAL_EDGE = 0
+TOP_BINADE     = 29
+
+
+def fp16_fields(bits):
+    field = (bits >> 10) & 0x1F
+    fraction = bits & 0x03FF
+    return max(field, 1) - 15, (fraction | 0x400) if field else fraction
+
+
+def e4m3_fields(code):
+    field = (code >> 3) & 0x0F
+    fraction = code & 0x07
+    return max(field, 1) - 7, (fraction | 0x8) if field else fraction
+
+
+def product_shape(value, scale):
+    """(e, L) of a finite nonzero sum and a finite nonzero scale, else None."""
+    if not finite(value) or not nonzero(value) or wm.e4m3_is_nan(scale) or not scale & 0x7F:
+        return None
+    value_exponent, value_significand = fp16_fields(value)
+    scale_exponent, scale_significand = e4m3_fields(scale)
+    length = (value_significand * scale_significand).bit_length()
+    return value_exponent + scale_exponent, length
+
+
+def edge_shape(shape):
+    exponent, length = shape
+    return exponent + length <= SUBNORMAL_EDGE or exponent + length >= TOP_BINADE
+
+
+def significand_range(value_exponent):
+    return (1 if value_exponent == -14 else 0x400), 0x7FF
+
+
+def scale_shapes(scale):
+    """Shapes at the subnormal and overflow edges that one scale reaches."""
+    scale_exponent, scale_significand = e4m3_fields(scale)
+    shapes = set()
+    for value_exponent in range(-14, 16):
+        low, high = significand_range(value_exponent)
+        for length in range((low * scale_significand).bit_length(),
+                            (high * scale_significand).bit_length() + 1):
+            shapes.add((value_exponent + scale_exponent, length))
+    return {shape for shape in shapes if edge_shape(shape)}
+
+
+SCALE_SHAPES = {code: scale_shapes(code) for code in range(0x01, 0x7F)}
+EDGE_SHAPES = set().union(*SCALE_SHAPES.values())
+
+
+def value_for_shape(case, scale, shape):
+    exponent, length = shape
+    scale_exponent, scale_significand = e4m3_fields(scale)
+    value_exponent = exponent - scale_exponent
+    low, high = significand_range(value_exponent)
+    low = max(low, -(-(1 << (length - 1)) // scale_significand))
+    high = min(high, ((1 << length) - 1) // scale_significand)
+    if low > high:
+        raise CaseError(f"special: no sum of shape {shape} for scale {scale:02x}")
+    significand = low + case.random.integer(high - low + 1)
+    bits = significand if significand < 0x400 else \
+        ((value_exponent + 15) << 10) | (significand - 0x400)
+    return bits | (0x8000 if case.random.uniform() < 0.5 else 0)
+
+
+def product_plan(case):
+    """Groups of (scale, one sum per beat) for the multipliers."""
+    def filled(values):
+        while len(values) < wm.BEATS_PER_GROUP:
+            values.append(fp16_from_float(case.random.normal()))
+        return values
+
+    groups = [(scale, filled(list(values))) for scale, values in PRODUCT_SPECIALS]
+    left = set(EDGE_SHAPES)
+    for scale, values in groups:
+        left -= {product_shape(value, scale) for value in values}
+
+    # greedy: the scale that reaches the most shapes still missing
+    while left:
+        scale = max(SCALE_SHAPES,
+                    key=lambda code: (min(wm.BEATS_PER_GROUP, len(SCALE_SHAPES[code] & left)), -code))
+        shapes = sorted(SCALE_SHAPES[scale] & left)[:wm.BEATS_PER_GROUP]
+        left -= set(shapes)
+        values = filled([value_for_shape(case, scale, shape) for shape in shapes])
+        sign = 0x80 if case.random.uniform() < 0.5 else 0
+        groups.append((sign | scale, values))
+    return groups
+
+
+# ==============================================================================
+# Special case
+# ==============================================================================
+
+def splat_entry(number):
+    """Stage and address of the number-th single-value entry."""
+    return number % wm.STAGES, SPLAT_FIRST + number // wm.STAGES
+
+
+def special_codebooks(case, chains, splats):
+    """Rotated copies of the directed chains, single-value entries, -0 and a random mix."""
+    entries = len(chains) // wm.VALUES
     codebooks = [[None] * wm.ENTRIES for _ in range(wm.STAGES)]
     for rotation in range(ROTATIONS):
         for entry in range(entries):
             for stage in range(wm.STAGES):
                 values = [0] * wm.VALUES
                 for offset in range(wm.VALUES):
-                    chain = SPECIAL_CHAINS[wm.VALUES * entry + offset]
+                    chain = chains[wm.VALUES * entry + offset]
                     values[(offset + rotation) % wm.VALUES] = chain[stage]
                 codebooks[stage][entries * rotation + entry] = tuple(values)
+
+    if splat_entry(len(splats) - 1)[1] >= ZERO_ENTRY:
+        raise CaseError(f"special: {len(splats)} single-value entries do not fit")
+    for number, value in enumerate(splats):
+        stage, address = splat_entry(number)
+        codebooks[stage][address] = (value,) * wm.VALUES
+    for stage in range(wm.STAGES):
+        codebooks[stage][ZERO_ENTRY] = (wm.FP16_NEG_ZERO,) * wm.VALUES
 
     def mixed():
         pick = case.random.uniform()
@@ -610,30 +810,53 @@ def special_codebooks(case):
         return fp16_from_float(case.random.normal())
 
     for stage in range(wm.STAGES):
-        for address in range(entries * ROTATIONS, wm.ENTRIES):
-            codebooks[stage][address] = tuple(mixed() for _ in range(wm.VALUES))
-    return codebooks, entries
+        for address in range(wm.ENTRIES):
+            if codebooks[stage][address] is None:
+                codebooks[stage][address] = tuple(mixed() for _ in range(wm.VALUES))
+    return codebooks
 
 
 def case_special():
     case = Case("special", 1006)
-    codebooks, entries = special_codebooks(case)
+    chains = special_chains()
+    entries = len(chains) // wm.VALUES
+    products = product_plan(case)
+    splats = list(dict.fromkeys(value for _, values in products for value in values))
+    codebooks = special_codebooks(case, chains, splats)
     reload = case.full_load(codebooks)
 
-    # directed entries move through every lane and value position
+    # directed chains move through every lane and value position
+    mixed_entries = range(entries * ROTATIONS, SPLAT_FIRST)
     group_number = 0
     for scales in SPECIAL_SCALES:
         groups = []
         for _ in scales:
             rotation = group_number % ROTATIONS
             shift = group_number // ROTATIONS
-            codes = case.codes(range(entries * ROTATIONS, wm.ENTRIES))
+            if entries < wm.VECTORS:
+                codes = case.codes(mixed_entries)
+            else:
+                codes = [[0] * wm.VECTORS for _ in range(wm.STAGES)]
             for entry in range(entries):
                 for stage in range(wm.STAGES):
-                    codes[stage][entry + shift] = entries * rotation + entry
+                    codes[stage][(entry + shift) % wm.VECTORS] = entries * rotation + entry
             groups.append(codes)
             group_number += 1
         case.decode(scales, groups)
+
+    # one sum per beat at all 32 multipliers, the other stages adding -0
+    place = {value: splat_entry(number) for number, value in enumerate(splats)}
+    scales = []
+    groups = []
+    for scale, values in products:
+        codes = [[ZERO_ENTRY] * wm.VECTORS for _ in range(wm.STAGES)]
+        for vector in range(wm.VECTORS):
+            stage, address = place[values[vector // wm.LANES]]
+            codes[stage][vector] = address
+        scales.append(scale)
+        groups.append(codes)
+    for first in range(0, len(groups), 16):
+        case.decode(scales[first:first + 16], groups[first:first + 16])
 
     case.check_load(reload, early=False)
     case.notes.append(check_special_coverage(case))
@@ -727,6 +950,153 @@ PRODUCT_CLASSES = {
 }
 
 
+# ------------------------------------------------------------------------------
+# Classes at every adder and multiplier
+# ------------------------------------------------------------------------------
+
+# Values that every adder sees as partial sum and as centroid value
+POSITION_VALUES = {
+    "+0":             0x0000,
+    "-0":             0x8000,
+    "+min subnormal": 0x0001,
+    "-min subnormal": 0x8001,
+    "+max subnormal": 0x03FF,
+    "-max subnormal": 0x83FF,
+    "+min normal":    0x0400,
+    "-min normal":    0x8400,
+    "+65504":         0x7BFF,
+    "-65504":         0xFBFF,
+    "+inf":           0x7C00,
+    "-inf":           0xFC00,
+}
+
+POSITION_PAIR_VALUES = {
+    "+inf + -inf":    (0x7C00, 0xFC00),
+    "-inf + +inf":    (0xFC00, 0x7C00),
+    "+inf + +inf":    (0x7C00, 0x7C00),
+    "-inf + -inf":    (0xFC00, 0xFC00),
+    "+inf + -65504":  (0x7C00, 0xFBFF),
+    "-inf + +65504":  (0xFC00, 0x7BFF),
+    "+65504 + -inf":  (0x7BFF, 0xFC00),
+    "-65504 + +inf":  (0xFBFF, 0x7C00),
+    "-0 + -0":        (0x8000, 0x8000),
+    "+0 + -0":        (0x0000, 0x8000),
+    "-0 + +0":        (0x8000, 0x0000),
+}
+
+POSITION_PAIR_TESTS = {
+    "sum overflow":       ADDITION_CLASSES["sum overflow"],
+    "exact cancellation": ADDITION_CLASSES["exact cancellation"],
+    "subnormal sum":      ADDITION_CLASSES["subnormal sum"],
+    "tie":                add_tie,
+}
+
+# Stage 0 adds its centroid to the -0 that starts every sum
+STAGE0_PAIRS = ("-0 + -0", "-0 + +0", "subnormal sum")
+
+
+def exact_product(value, scale):
+    """Magnitude of a finite product in units of 2^-33, else None."""
+    if not finite(value) or wm.e4m3_is_nan(scale):
+        return None
+    return wm.fp16_magnitude(value) * wm.e4m3_magnitude(scale)
+
+
+def product_within(value, scale, low, high):
+    product = exact_product(value, scale)
+    return product is not None and low < product < high
+
+
+def negative_scale(code):
+    return code & 0x80 and code & 0x7F not in (0x00, 0x7F)
+
+
+POSITION_PRODUCTS = {
+    "+inf x +0":                  lambda s, c, r: s == 0x7C00 and c == 0x00,
+    "+inf x -0":                  lambda s, c, r: s == 0x7C00 and c == 0x80,
+    "-inf x +0":                  lambda s, c, r: s == 0xFC00 and c == 0x00,
+    "-inf x -0":                  lambda s, c, r: s == 0xFC00 and c == 0x80,
+    "+inf x negative":            lambda s, c, r: s == 0x7C00 and negative_scale(c),
+    "-inf x negative":            lambda s, c, r: s == 0xFC00 and negative_scale(c),
+    "+0 x negative":              lambda s, c, r: s == 0x0000 and negative_scale(c),
+    "-0 x negative":              lambda s, c, r: s == 0x8000 and negative_scale(c),
+    "finite x NaN 0x7F":          lambda s, c, r: finite(s) and nonzero(s) and c == 0x7F,
+    "finite x NaN 0xFF":          lambda s, c, r: finite(s) and nonzero(s) and c == 0xFF,
+    "inf x NaN scale":            lambda s, c, r: wm.fp16_is_inf(s) and wm.e4m3_is_nan(c),
+    "zero x NaN scale":           lambda s, c, r: not nonzero(s) and wm.e4m3_is_nan(c),
+    "NaN sum x scale":            lambda s, c, r: wm.fp16_is_nan(s) and not wm.e4m3_is_nan(c),
+    "scale 448":                  lambda s, c, r: c == 0x7E and finite(s) and nonzero(s),
+    "scale -448":                 lambda s, c, r: c == 0xFE and finite(s) and nonzero(s),
+    "rounded up to infinity":     lambda s, c, r: wm.fp16_is_inf(r) and
+                                                  product_within(s, c, 0, 1 << 49),
+    "rounded down to 65504":      lambda s, c, r: r & 0x7FFF == 0x7BFF and
+                                                  product_within(s, c, 65504 << 33, 1 << 49),
+    "rounded up to min normal":   lambda s, c, r: r & 0x7FFF == 0x0400 and
+                                                  product_within(s, c, 0, 1 << 19),
+    "half of min subnormal":      lambda s, c, r: exact_product(s, c) == 1 << 8,
+    "rounded up to min subnormal": lambda s, c, r: product_within(s, c, 1 << 8, 1 << 9),
+}
+
+
+def check_position_coverage(model):
+    """Every class at each of the 4 x 32 adders and the 32 multipliers."""
+    seen = set()
+    for stage, lane, position, total, value, result in model.additions:
+        place = (stage, lane, position)
+        for name, bits in POSITION_VALUES.items():
+            if total == bits:
+                seen.add(("partial sum", name, place))
+            if value == bits:
+                seen.add(("centroid", name, place))
+        if wm.fp16_is_nan(total):
+            seen.add(("partial sum", "NaN", place))
+        if wm.fp16_is_nan(value) and value != wm.FP16_NAN:
+            seen.add(("centroid", "NaN with payload", place))
+        for name, pair in POSITION_PAIR_VALUES.items():
+            if (total, value) == pair:
+                seen.add(("pair", name, place))
+        for name, test in POSITION_PAIR_TESTS.items():
+            if test(total, value, result):
+                seen.add(("pair", name, place))
+    for lane, position, total, scale, result in model.products:
+        place = (lane, position)
+        for name, test in POSITION_PRODUCTS.items():
+            if test(total, scale, result):
+                seen.add(("product", name, place))
+        shape = product_shape(total, scale)
+        if shape in EDGE_SHAPES:
+            seen.add(("product", f"shape e={shape[0]} L={shape[1]}", place))
+
+    # required classes, stage by stage
+    required = []
+    positions = [(lane, position) for lane in range(wm.LANES) for position in range(wm.VALUES)]
+    pairs = list(POSITION_PAIR_VALUES) + list(POSITION_PAIR_TESTS)
+    for stage in range(wm.STAGES):
+        names = [("centroid", name) for name in [*POSITION_VALUES, "NaN with payload"]]
+        if stage == 0:
+            names += [("pair", name) for name in STAGE0_PAIRS]
+        else:
+            names += [("partial sum", name) for name in [*POSITION_VALUES, "NaN"]]
+            names += [("pair", name) for name in pairs]
+        required += [(kind, name, (stage, *place)) for kind, name in names for place in positions]
+    products = list(POSITION_PRODUCTS) + [f"shape e={e} L={length}"
+                                          for e, length in sorted(EDGE_SHAPES)]
+    required += [("product", name, place) for name in products for place in positions]
+
+    gaps = {}
+    for kind, name, place in required:
+        if (kind, name, place) not in seen:
+            where = f"stage {place[0]}" if kind != "product" else "multipliers"
+            key = f"{kind} {name} in {where}"
+            gaps[key] = gaps.get(key, 0) + 1
+    if gaps:
+        listed = [f"{key} ({count} of {len(positions)} positions missing)"
+                  for key, count in list(gaps.items())[:8]]
+        raise CaseError(f"special: not covered at every position: {'; '.join(listed)}"
+                        f"{f'; {len(gaps) - 8} more' if len(gaps) > 8 else ''}")
+    return len(required)
+
+
 def check_special_coverage(case):
     model = TraceModel()
     wm.run_case(case.beats, model)
@@ -745,22 +1115,12 @@ def check_special_coverage(case):
         if not any(test(total, scale, result) for _, _, total, scale, result
                    in model.products):
             missing.append(name)
-
-    # directed chains through every adder
-    lanes = {}
-    for stage, lane, position, total, value, result in model.additions:
-        if stage == 3 and wm.fp16_is_inf(value):
-            lanes.setdefault("inf", set()).add((lane, position))
-        if stage == 1 and add_tie(total, value, result):
-            lanes.setdefault("tie", set()).add((lane, position))
-    for name in ("inf", "tie"):
-        if len(lanes.get(name, ())) != wm.LANES * wm.VALUES:
-            missing.append(f"{name} in every lane and position")
-
     if missing:
         raise CaseError(f"special: not covered: {', '.join(missing)}")
+
+    placed = check_position_coverage(model)
     classes = len(OPERAND_CLASSES) + len(ADDITION_CLASSES) + len(PRODUCT_CLASSES)
-    return f"{classes} value classes covered"
+    return f"{classes} value classes covered, {placed} at single adders and multipliers"
 
 
 # ==============================================================================
