@@ -42,3 +42,13 @@ record that holds its reports and diagnosis.
      - not run
      - 18,460
      - r02_placement
+   * - R03
+     - testbench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r03_bench_mutants
