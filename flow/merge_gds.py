@@ -1,0 +1,109 @@
+# ============================================================================
+# merge_gds.py  Final GDS from the routed DEF and cell layouts
+# ============================================================================
+import os
+import re
+import sys
+
+import klayout.db as db
+
+
+def stop(text):
+    sys.stderr.write("merge_gds: " + text + "\n")
+    sys.exit(1)
+
+
+if len(sys.argv) != 3:
+    stop("usage: merge_gds.py FINAL.def FINAL.gds")
+def_file, gds_file = sys.argv[1:]
+platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+if not os.path.isdir(platform):
+    stop("no platform folder " + platform + " (FLOW_HOME)")
+if not os.path.exists(def_file):
+    stop(def_file + " is missing")
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+flavors = ("R", "L", "SL")
+lef_files = ([os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+             + [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor) for flavor in flavors]
+             + [os.path.join(platform, "lef", "fakeram_256x128.lef")])
+cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavor) for flavor in flavors]
+# The platform ships no layout of the SRAM, so its cell stays an empty
+# black box with the macro's name
+empty_allowed = re.compile(r"^fakeram_256x128$")
+for path in lef_files + cell_gds:
+    if not os.path.exists(path):
+        stop(path + " is missing")
+
+with open(def_file) as handle:
+    design = re.search(r"^DESIGN (\S+) ;", handle.read(), re.M)
+if not design:
+    stop(def_file + " names no design")
+top_name = design.group(1)
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+# The platform's technology file gives the layer map. Its LEF paths are
+# relative and count from the DEF's folder, so every LEF is named here in
+# full, or the signal vias would be lost.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(top_name)
+if top is None:
+    stop("the DEF gives no cell " + top_name)
+
+# Cell abstracts give way to the cells' own layouts. Via cells stay.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds:
+    layout.read(path)
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# The DEF's pins come in on the pin purpose only (datatype 251). A copy on
+# the drawing purpose (datatype 0) makes them metal that joins the top's
+# wires.
+copied = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    drawing = layout.layer(info.layer, 0)
+    for shape in top.shapes(index).each():
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            top.shapes(drawing).insert(shape)
+            copied += 1
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+result = db.Layout()
+result.dbu = layout.dbu
+result_top = result.create_cell(top_name)
+result_top.copy_tree(top)
+
+missing = []
+for cell in result.each_cell():
+    if cell.name != top_name and cell.is_empty() and not empty_allowed.match(cell.name):
+        missing.append(cell.name)
+if missing:
+    stop("cells without a layout: " + " ".join(sorted(missing)))
+orphans = [cell.name for cell in result.each_cell() if cell.name != top_name and cell.parent_cells() == 0]
+if orphans:
+    stop("cells placed nowhere: " + " ".join(sorted(orphans)))
+
+result.write(gds_file)
+instances = sum(1 for _ in result_top.each_inst())
+print("wrote %s: top %s, %d instances, %d cells, %d pin shapes copied to drawing" % (
+    gds_file, top_name, instances, result.cells(), copied))
