@@ -52,3 +52,13 @@ record that holds its reports and diagnosis.
      - n/a
      - n/a
      - r03_bench_mutants
+   * - R04
+     - wdec_stage, wdec_scale
+     - routed, GDS
+     - +31.7 / +15.4
+     - 0
+     - +14.4 / +12.1 (FF)
+     - 0
+     - 0 router, 13 deck
+     - 3,213 (stage)
+     - r04_partition_route
