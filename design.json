@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/wdec.func.sdc",
-      "constraints/wdec.shift.sdc"
+      "constraints/wdec.func.sdc"
     ]
   }
 }

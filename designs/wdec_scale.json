@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/wdec_scale.cfg.tcl",
     "sdc": [
-      "constraints/wdec_scale.func.sdc",
-      "constraints/wdec_scale.shift.sdc"
+      "constraints/wdec_scale.func.sdc"
     ]
   }
 }

@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/wdec_stage.cfg.tcl",
     "sdc": [
-      "constraints/wdec_stage.func.sdc",
-      "constraints/wdec_stage.shift.sdc"
+      "constraints/wdec_stage.func.sdc"
     ]
   }
 }
