@@ -31,7 +31,7 @@ $(LAYOUT_DIR)/$(1)/taps.stamp: $(LAYOUT_DIR)/$(1)/scan_swap.stamp flow/taps.tcl 
 $(LAYOUT_DIR)/$(1)/pdn.stamp: $(LAYOUT_DIR)/$(1)/taps.stamp flow/pdn.tcl $(LAYOUT_COMMON)
 	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/3_taps.odb,,pdn)
 
-$(LAYOUT_DIR)/$(1)/place.stamp: $(LAYOUT_DIR)/$(1)/pdn.stamp flow/place.tcl $(LAYOUT_COMMON) \
+$(LAYOUT_DIR)/$(1)/place.stamp: $(LAYOUT_DIR)/$(1)/pdn.stamp flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) \
     constraints/$(1).func.sdc constraints/$(1).shift.sdc
 	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/4_pdn.odb,STRICT=1,place)
 
@@ -41,7 +41,7 @@ $(LAYOUT_DIR)/$(1)/placed.def: $(LAYOUT_DIR)/$(1)/place.stamp
 place-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
 
 floorplan-check-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
-	env LEVEL=$(1) DESIGN=$(LAYOUT_DIR)/$(1)/placed.odb STAGE=placed \
+	env LEVEL=$(1) DESIGN=$(LAYOUT_DIR)/$(1)/placed.odb STAGE=placed CHAINS=1 \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl
 
 eqcheck-placed-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
@@ -89,11 +89,9 @@ $(LAYOUT_DIR)/wdec/taps.stamp: $(LAYOUT_DIR)/wdec/scan_swap.stamp flow/taps.tcl 
 $(LAYOUT_DIR)/wdec/pdn.stamp: $(LAYOUT_DIR)/wdec/taps.stamp flow/pdn.tcl $(LAYOUT_COMMON)
 	@$(call layout_step,wdec,$^ $(LAYOUT_DIR)/wdec/3_taps.odb,,pdn)
 
-# The top's scan outputs stay unconstrained until the chains are stitched, so
-# its placement reports its misses without stopping on them.
-$(LAYOUT_DIR)/wdec/place.stamp: $(LAYOUT_DIR)/wdec/pdn.stamp flow/place.tcl $(LAYOUT_COMMON) \
+$(LAYOUT_DIR)/wdec/place.stamp: $(LAYOUT_DIR)/wdec/pdn.stamp flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) \
     constraints/wdec.func.sdc constraints/wdec.shift.sdc
-	@$(call layout_step,wdec,$^ $(LAYOUT_DIR)/wdec/4_pdn.odb,STRICT=0,place)
+	@$(call layout_step,wdec,$^ $(LAYOUT_DIR)/wdec/4_pdn.odb,STRICT=1,place)
 
 $(LAYOUT_DIR)/wdec/placed.def: $(LAYOUT_DIR)/wdec/place.stamp
 
@@ -107,3 +105,61 @@ place-wdec: $(LAYOUT_DIR)/wdec/place.stamp
 flat-timing: $(VIEW_DIR)/wdec.slow.stamp $(PARTITION_VIEWS)
 	env CORNER=slow $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
 	env CORNER=fast $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+
+# ============================================================================
+# Clock tree, routing and GDS of the partitions
+# ============================================================================
+
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+ROUTE_COMMON    := $(LAYOUT_COMMON) flow/corners.tcl
+ROUTE_LEVELS    := wdec_stage wdec_scale
+SIGNOFF_LAYOUT  := placement,macros,grid,routing,antenna
+
+# The partition tree's share of the insertion budget: 360 ps at SS, 378 ps
+# with the 5% late derate that the measurement includes
+INSERTION_LIMIT ?= 378
+
+python_step = $(IF_CHANGED) $@ $(2) -- $(LAYOUT_PYTHON) $(3) \
+  > $(LAYOUT_DIR)/$(1)/$(4).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1)/$(4).log; exit 1; }
+
+define partition_route
+$(LAYOUT_DIR)/$(1)/cts.stamp: $(LAYOUT_DIR)/$(1)/place.stamp flow/cts.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/placed.odb,,cts)
+
+$(LAYOUT_DIR)/$(1)/global_route.stamp: $(LAYOUT_DIR)/$(1)/cts.stamp flow/global_route.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/5_cts.odb,,global_route)
+
+$(LAYOUT_DIR)/$(1)/congestion.stamp: $(LAYOUT_DIR)/$(1)/global_route.stamp flow/congestion_map.py
+	@$$(call python_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/6_grt.def $(LAYOUT_DIR)/$(1)/6_grt.segments,\
+	  flow/congestion_map.py $(LAYOUT_DIR)/$(1)/6_grt.def $(LAYOUT_DIR)/$(1)/6_grt.segments \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LAYOUT_DIR)/$(1)/$(1).congestion.png \
+	  $(LAYOUT_DIR)/$(1)/reports/grt_channels.rpt,congestion_map)
+
+$(LAYOUT_DIR)/$(1)/route.stamp: $(LAYOUT_DIR)/$(1)/global_route.stamp flow/route.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/6_grt.odb,,route)
+
+$(LAYOUT_DIR)/$(1)/finish.stamp: $(LAYOUT_DIR)/$(1)/route.stamp flow/finish.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
+	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/7_route.odb,,finish)
+
+$(LAYOUT_DIR)/$(1)/gds.stamp: $(LAYOUT_DIR)/$(1)/finish.stamp flow/merge_gds.py
+	@$$(call python_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/final.def,\
+	  flow/merge_gds.py $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.gds,merge_gds)
+
+$(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.odb $(LAYOUT_DIR)/$(1)/final.spef: $(LAYOUT_DIR)/$(1)/finish.stamp
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/gds.stamp
+
+.PHONY: cts-$(1) route-$(1) insertion-delay-$(1) signoff-layout-$(1)
+cts-$(1): $(LAYOUT_DIR)/$(1)/cts.stamp
+route-$(1): $(LAYOUT_DIR)/$(1)/gds.stamp $(LAYOUT_DIR)/$(1)/congestion.stamp
+
+insertion-delay-$(1): $(LAYOUT_DIR)/$(1)/finish.stamp
+	env LEVEL=$(1) LIMIT=$(INSERTION_LIMIT) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/insertion_delay.tcl
+
+signoff-layout-$(1): $(LAYOUT_DIR)/$(1)/gds.stamp
+	signoff run signoff/$(1).toml --only $(SIGNOFF_LAYOUT) --out build/signoff/layout_$(1) -j $(LAYOUT_THREADS)
+endef
+
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call partition_route,$(level))))
+
+.PHONY: route
+route: $(addprefix route-,$(ROUTE_LEVELS))
