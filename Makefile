@@ -15,6 +15,7 @@ SIGNOFF_DIR  := build/signoff
 include tools/tools.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/scan.mk
 include tests/units/units.mk
 
 .PHONY: all test ci model cases bench synth place early floorplan-check signoff clean
@@ -67,7 +68,7 @@ early-%: $(PNR_DIR)/%/placed.def
 # testbench, the main partition through global placement with its floorplan
 # check and its equivalence to the RTL, and the early sign-off of each level.
 CI_STEPS := model cases units bench place-wdec_stage floorplan-check-wdec_stage \
-            eqcheck-placed-wdec_stage place-wdec reset-x early
+            eqcheck-placed-wdec_stage place-wdec reset-x scan-shift early
 
 test ci:
 	scripts/run_steps.sh $(CI_STEPS)

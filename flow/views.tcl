@@ -39,6 +39,11 @@ foreach line [split $sdc_text \n] {
 }
 if {[llength [all_clocks]] == 0} { error "constraints $sdc_func define no clock" }
 
+# The functional constraints hold scan_en at 0, which would leave the view
+# with no arc to the scan outputs. The top times those ports in both modes,
+# so the view keeps the arcs through the scan output gates.
+unset_case_analysis [get_ports $scan_enable_port]
+
 estimate_parasitics -placement
 
 # ============================================================================

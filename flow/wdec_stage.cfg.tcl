@@ -60,6 +60,10 @@ set pin_plan {
 # ----------------------------------------------------------------------------
 set scan_enable_port       scan_en
 
+# Chains of each clock, by the index of their scan_in and scan_out bits.
+# A clock's registers are shared evenly among its chains.
+set scan_chains            {clk {0 1}}
+
 # ----------------------------------------------------------------------------
 # Taps and power grid
 # ----------------------------------------------------------------------------

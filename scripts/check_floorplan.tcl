@@ -331,17 +331,43 @@ if {[llength $plain]} {
 if {$off_enable} { miss scan "$off_enable scan flops or clock gates off $scan_enable_port" }
 
 # Chains run from scan_in[k] to scan_out[k] through SI and QN, across
-# buffers and inverters
+# buffers and inverters. A chain ends at the gate that holds its output low
+# while the scan enable is low: an AND whose other input is on the enable.
+proc output_gate_port {gate} {
+  set enabled 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [on_enable $iterm]} { set enabled 1 }
+  }
+  if {!$enabled} { return "" }
+  set net [[$gate findITerm Y] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc next_scan_flop {net {depth 0}} {
   set repeaters {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+    if {[string match AND* $master]} {
+      set port [output_gate_port $inst]
+      if {[string match scan_out* $port]} { return [list gated $port] }
+    }
     if {[is_repeater $inst]} { lappend repeaters $inst }
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+    if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
   }
   if {$depth > 20} { return {} }
   foreach inst $repeaters {
@@ -366,6 +392,7 @@ if {$looped == [llength $scan_flops] && $looped > 0} {
     set net [$bterm getNet]
     set length 0
     set end ""
+    set kind ""
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
       set step [next_scan_flop $net]
       if {[lindex $step 0] eq "flop"} {
@@ -373,13 +400,16 @@ if {$looped == [llength $scan_flops] && $looped > 0} {
         set net [[[lindex $step 1] findITerm QN] getNet]
       } else {
         set end [lindex $step 1]
+        set kind [lindex $step 0]
         break
       }
     }
     if {$end ne "scan_out\[$index\]"} {
       miss chains "chain $index ends at '$end' after $length flops"
+    } elseif {$kind ne "gated"} {
+      miss chains "chain $index reaches $end without a gate on $scan_enable_port"
     } else {
-      pass chains "chain $index: $length flops"
+      pass chains "chain $index: $length flops, output gated by $scan_enable_port"
     }
     incr on_chain $length
   }

@@ -45,3 +45,33 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.410]
 output_ns = [0.0, 0.410]
+
+# Crossings between the two clock domains and from the reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.core_acknowledge", "u_regfile.core_request", "u_regfile.load_enable"]
+reason = "request, acknowledge and load enable levels pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.sync_stage1"]
+reason = "the core reset input passes its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset_sync.sync_stage1"]
+reason = "the configuration reset input passes its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.core_read_data"]
+to     = ["u_regfile.reg_rdata"]
+reason = "held read data, captured only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.core_select", "u_regfile.core_write"]
+to     = ["u_core_regs.clear", "u_core_regs.core_read_data"]
+reason = "held request, captured only after the synchronized request"
