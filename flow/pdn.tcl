@@ -21,19 +21,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # M6 straps are the partition's supply pins, which the top level joins from
-# M7. Sets of straps stand 10.8 um (40 rows) apart. A set blocks about 10 of
-# the 225 M5 tracks and 13 of the 169 M6 tracks in each pitch, so read data
-# keeps nearly all tracks over the macros.
-# The top's rows in the channels between partitions are under 8 um wide, so
-# its M5 sets stand 5.4 um apart to reach every one of them.
-set rail_strap_pitch [expr {$level_kind eq "top" ? 5.4 : 10.8}]
+# M7. They stand 10.8 um (40 rows) apart.
+# Rails run on M1 and M2 together, as in the kit's own grid. The M2 rail more
+# than halves the resistance of the 18 nm M1 rail, which held most of the
+# drop, and it gives every rail V1 its M2 end cap. A V1 without one must
+# stand 30 nm corner to corner from the next V1, and a signal or cell V1 on
+# the neighbouring M2 track stands only 27 nm from a rail's.
+# M5 sets stand 5.4 um apart. With M1 rails alone and M5 sets 10.8 um apart,
+# the routed partitions dropped 1.4% of the supply against their 1% share, at
+# clock buffers midway between sets. The rails and the pitch took the same
+# placements to about 0.5%. A set blocks about 10 of the 112 M5 tracks in
+# each pitch, and the partitions used under a quarter of M5 in global route.
+# The top's rows in the channels between partitions are under 8 um wide, and
+# 5.4 um reaches every one of them too.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $rail_strap_pitch -offset [expr {$rail_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level_kind eq "top"} {
@@ -92,7 +101,10 @@ if {$level_kind eq "top"} {
   # --------------------------------------------------------------------------
   # Each SRAM gets two sets of M5 straps of its own across its M4 supply
   # stripes, whatever the phase of the core straps, and the core's M6 straps
-  # cross them. They block about 20 of the 348 M5 tracks over a macro.
+  # cross them. The macro's 8 mW comes down these straps, which at 0.120 um
+  # dropped 1.1% of the supply at the SRAMs and at 0.216 um about 0.5%. The
+  # wider sets block about 28 of the 348 M5 tracks over a macro, so read data
+  # keeps the rest.
   set macro_cells {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_cells [[$inst getMaster] getName] }
@@ -101,7 +113,7 @@ if {$level_kind eq "top"} {
   if {[llength $macro_cells] > 0} {
     define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
       -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
-    add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 8.0 -offset 3.0
+    add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 8.0 -offset 3.0
     add_pdn_connect -grid macros -layers {M4 M5}
     add_pdn_connect -grid macros -layers {M5 M6}
   }

@@ -170,6 +170,79 @@ global_placement -timing_driven -density $place_density
 set place_seconds [expr {[clock seconds] - $start}]
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+source [file join $flow_dir scan_stitch.tcl]
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# Every port that switches must meet a repeater rather than logic. An input
+# that drives anything but one repeater gets a buffer behind it, and an
+# output driven by logic, such as a scan output gate, gets one in front of
+# it. The port's own net is then held, so that later repairs buffer behind
+# the port buffer and never hang logic on the port again.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  set loads {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { lappend loads [$iterm getInst] }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {![llength $loads]} { return 0 }
+    return [expr {[llength $loads] > 1 || ![is_repeater [lindex $loads 0]]}]
+  }
+  if {[llength $drivers] != 1} { return 0 }
+  set driver [lindex $drivers 0]
+  return [expr {![is_repeater $driver] && ![string match TIE* [[$driver getMaster] getName]]}]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { dict set clock_ports [get_full_name $source] 1 }
+}
+
+proc switching_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] != 1} continue
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || [dict exists $::clock_ports [$bterm getName]]} continue
+    lappend ports $bterm
+  }
+  return $ports
+}
+
+# Each buffer starts at its pin, pulled into the core, so that the held net
+# stays short
+proc pin_spot {bterm} {
+  set pin  [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  return [list [microns $x] [microns $y]]
+}
+
+set port_buffers {}
+foreach bterm [switching_ports] {
+  if {![port_meets_logic $bterm]} continue
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+    -location [pin_spot $bterm] -buffer_name port_buffer -net_name port_net]
+  lappend port_buffers [get_full_name $buffer]
+}
+foreach bterm [switching_ports] {
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+}
+puts "port buffers: [llength $port_buffers] ([lrange $port_buffers 0 9])"
+
+# ============================================================================
 # Electrical repair and legalization
 # ============================================================================
 # Wide enables, such as the registered stall that opens every clock gate of a

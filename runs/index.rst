@@ -62,3 +62,13 @@ record that holds its reports and diagnosis.
      - 0 router, 13 deck
      - 3,213 (stage)
      - r04_partition_route
+   * - R05
+     - wdec_stage, wdec_scale
+     - routed, sign-off subset
+     - +34.9 / +26.2
+     - 0
+     - +11.9 / +11.9 (FF)
+     - 0
+     - 0 judged
+     - n/a
+     - r05_partition_signoff_fixes
