@@ -1133,14 +1133,16 @@ enable. The usable vertical tracks of a 14 um channel are derived below.
 - M1 is left to the cells in the channel rows, and M7 lies above the
   partition's top layer, so M3 and M5 carry the channel's nets.
 - M3 has 14 / 0.036 = 388 tracks and M5 has 14 / 0.048 = 291, 679 in all.
-- The partition's M5 straps are pairs of 0.12 um at a pitch of 10.8 um, so at
-  most two pairs fall in a channel, each taking about 10 tracks.
+- The partition's M5 straps are pairs of 0.12 um at a pitch of 5.4 um, so
+  two or three pairs fall in a channel, each taking about 10 tracks.
 - The router's layer adjustment of 0.25 leaves 0.75 x 659 = 494 usable tracks.
 
-The channel is then filled to 405 / 494 = 82%. A 9 um channel would be filled
+The channel is then filled to about 405 / 480 = 84%. A 9 um channel would be filled
 to about 127%. Read data may also run over the macros on M5 and M6, which the
-macros do not obstruct. Each macro's own M5 straps, two pairs across it, take
-about 20 of its 348 M5 tracks, so 94% stay open.
+macros do not obstruct. Each macro's own M5 straps, two pairs of 0.216 um
+across it, take about 28 of its 348 M5 tracks, so 92% stay open. The routed
+stage showed far less demand than this estimate: 148 and 176 wires cross the
+channel mouths, because read data mostly runs over the macros on M5 (R04).
 
 The macros' keep-out of 1.08 um leaves rows of 11.84 um in each channel. The
 stock tap command leaves rows this short beside a macro without taps, so the
@@ -1327,18 +1329,18 @@ power only. The power grid is listed below.
      - Pitch (um)
      - Use
    * - partition
-     - M1
+     - M1, M2
      - 0.018
      - 0.54 for each rail
-     - Row rails
+     - Row rails on both layers
    * - partition
      - M5
      - 0.12, pairs 0.072 apart
-     - 10.8 for each pair
+     - 5.4 for each pair
      - Straps over the rows
    * - partition
      - M5
-     - 0.12, pairs 0.072 apart
+     - 0.216, pairs 0.072 apart
      - 8.0, two pairs on each macro
      - Straps across each macro, joined to its M4 supply stripes
    * - partition
@@ -1347,7 +1349,7 @@ power only. The power grid is listed below.
      - 10.8 for each pair
      - Straps and the partition's supply pins
    * - top
-     - M1, M6
+     - M1, M2, M6
      - as in a partition
      - as in a partition
      - The top's own rows
@@ -1373,7 +1375,11 @@ power only. The power grid is listed below.
      - Mesh and bump landing, a pair under every bump column and one midway
 
 Each macro's two M5 pairs join its M4 supply stripes at every crossing, and
-the partition's M6 straps cross them. The vias between M6 and M7 and between
+the partition's M6 straps cross them. The M2 rails halve the resistance of the
+thin M1 rails and give every rail via the M2 end cap that the kit's V1
+spacing rule asks for. With M1 rails alone and M5 pairs 10.8 um apart the
+routed partitions dropped 1.4% of the supply against their 1% share. With
+this grid they drop 0.46% (R05). The vias between M6 and M7 and between
 M8 and M9 use a cut pitch that meets the kit's via spacing rules.
 
 10.2 IR-drop budget
