@@ -4,7 +4,9 @@ Runs
 
 .. Table of layout and synthesis runs with their main figures
 
-The runs that decided something are listed below, newest last. Slack is setup
+The runs that decided something are listed below, newest last. The figures
+of the last whole sign-off of each level are in ``signoff.csv``, written by
+``signoff run --record``. Slack is setup
 at the slow corner unless the column says otherwise, and each row names the
 record that holds its reports and diagnosis.
 
@@ -72,3 +74,13 @@ record that holds its reports and diagnosis.
      - 0 judged
      - n/a
      - r05_partition_signoff_fixes
+   * - R06
+     - wdec_stage
+     - whole sign-off, PASS
+     - +34.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 3,209
+     - r06_stage_signoff

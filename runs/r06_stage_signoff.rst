@@ -1,0 +1,56 @@
+================================================================================
+R06 Whole sign-off of the stage partition
+================================================================================
+
+.. The first whole sign-off run of wdec_stage after the R05 fixes
+
+1. Run
+======
+
+The stage partition was rebuilt from its placed database through routing with
+the port buffers and the strengthened grid of R05, and the whole sign-off ran
+on it with its figures recorded (``signoff run signoff/wdec_stage.toml
+--record``, six cores, about 8 minutes). The recorded figures are in
+``runs/signoff.csv``, which that command writes.
+
+2. Result
+=========
+
+The verdict was SIGNOFF PASS: 27 checks passed, and frozen, antenna, rebuilt,
+levels, goals and faults had nothing to judge. The main figures are listed
+below, from the run's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - +34.9 ps
+   * - Hold slack, worst mode and corner
+     - +11.9 ps
+   * - Power on the workload
+     - 51.3 mW
+   * - Cell area
+     - 3,209 um2
+   * - Core area
+     - 17,234 um2
+   * - Signal wire length
+     - 208,250 um
+   * - Synthesized cells
+     - 23,433
+
+The partition's SRAM timing and power rest on the macro's typical-only view
+and the 8 mW per macro that the specification takes, so the slack at its pins
+and the drop are estimates. The DRC deck ran on a sample of the die's windows,
+as the sign-off does at this size.
+
+3. Survivor
+===========
+
+The stage-level draw of mutants left survivors within the bars. One holds an
+SRAM clock gate's enable at 1, so the macro is clocked in idle cycles with
+its chip enable low, which no port can see. The others sit in single adder
+instances of the stage draw and are covered at the top level's draw by the
+special case of R03.
