@@ -46,11 +46,16 @@ and the 8 mW per macro that the specification takes, so the slack at its pins
 and the drop are estimates. The DRC deck ran on a sample of the die's windows,
 as the sign-off does at this size.
 
-3. Survivor
-===========
+3. Survivors
+============
 
-The stage-level draw of mutants left survivors within the bars. One holds an
-SRAM clock gate's enable at 1, so the macro is clocked in idle cycles with
-its chip enable low, which no port can see. The others sit in single adder
-instances of the stage draw and are covered at the top level's draw by the
-special case of R03.
+The stage-level draw of mutants left four survivors, within the bars. One
+holds an SRAM clock gate's enable at 1, so the macro is clocked in idle
+cycles with its chip enable low, which no port can see. Three sit in single
+adder instances: two in the normalization marker that compares the middle
+exponent with a position (lane 1, values 2 and 6), and one in the alignment
+mask for an exponent distance at or above its limit (lane 0, value 3). The
+special case carries special operands to every position but not every
+exponent distance and normalization shift at every position, so these three
+need a better test: operand pairs that sweep the exponent difference and the
+cancellation depth at each of the 32 positions. That test is open.
