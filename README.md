@@ -14,39 +14,46 @@ one `wdec_scale`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench
-and every level through legal placement on the designed floorplan are in
-place. Clock trees, routing, GDS and the full sign-off runs are not done yet,
-and the RTL is not frozen.
+The design is **not signed off**. The stage partition `wdec_stage` passes a
+whole sign-off run (SIGNOFF PASS, R06). The scale partition is routed and
+passes the layout, electrical, drop and deck checks (R05); the top level is
+placed with scan stitched but has no clock tree or routing yet, so neither it
+nor the design as a whole has a sign-off verdict. The RTL is not frozen, and
+the rev B ECO has not started.
 
 The targets of the specification against the measured results are listed
-below. The figures come from commit `b1192d2` (RTL, constraints and layout
-scripts), with the runs named in the last column; records are in `runs/`.
+below. Figures come from the commit that adds this table, with the runs named
+in the last column; their records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 32 weights per cycle | 32.0 | `signoff --only bench`, workload run |
 | Latency, ingress beat to weights out | 28 cycles | 24 | `signoff --only bench`, workload run |
-| Setup at SS, `wdec_stage` placed | 0 ps (issue target -45 ps) | +20.9 ps, TNS 0 | R02, placement parasitics, ideal clocks |
-| Setup at SS, `wdec_scale` placed | 0 ps | +14.5 ps, TNS 0 | R02 |
-| Setup at SS, `wdec` placed | 0 ps | +50.5 ps, TNS 0 | R02 |
-| Setup at SS, flat across the hierarchy | 0 ps | -1.8 ps, TNS -1.8 ps | R02, `make flat-timing` |
-| Hold at SS, flat | 0 ps | +31.5 ps | R02 (ideal clocks, no tree) |
-| Insertion delay | 595 ps | not measured (no clock tree yet) | |
-| SLVT share | 25% of cells | 9.9% of cells | R01, synthesis |
-| Utilization, stage | 53% | 50.3% placed (52.9% sized) | R02 |
-| Utilization, scale | 58% | 53.7% placed (58.0% sized) | R02 |
-| Channels between partitions | 12 um | 10.038 um | R02, top floorplan |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not measured | |
-| Ingress ports, rev A | 410 ps | constrained; timed in placement | R02 |
-| Matrix-engine bus, rev A / `me_ready` at rev B's 590 ps | 500 ps / 590 ps | +86 ps / +90 ps boundary slack, flat | R02 |
-| Register port | 1.6 ns | constrained | |
+| Setup, `wdec_stage` routed, worst mode and corner | 0 ps | +34.9 ps | R06, whole sign-off |
+| Hold, `wdec_stage` routed | 0 ps | +11.9 ps | R06 |
+| Setup / hold, `wdec_scale` routed | 0 ps | +26.2 / +11.9 ps | R05, sign-off subset |
+| Setup at SS, `wdec` placed | 0 ps | met, placement parasitics, ideal clocks | R02 |
+| Setup at SS, flat across the hierarchy | 0 ps | -1.8 ps at placement | R02, `make flat-timing` |
+| Insertion delay | 595 ps in all | partition trees 206 ps (stage), 235 ps (scale); top trunk not built | R05, `make insertion-delay-<level>` |
+| SLVT share | 25% of cells | 9.9% at synthesis; 5.4% and 6.3% in the routed partitions | R01, R04 |
+| Utilization, stage / scale | 53% / 58% | 51.7% / 57.1% routed | R05 |
+| Channels between partitions | 12 um | 10.038 um | R02 |
+| Static IR drop, partitions | 1% per rail | 0.46% (stage), 0.45% (scale) | R05 |
+| Static IR drop, top | 2% per rail | not measured | |
+| Matrix-engine bus rev A, `me_ready` at rev B's 590 ps | 500 / 590 ps | +86 / +90 ps boundary slack at placement | R02 |
+| Ingress and register port | 410 ps, 1.6 ns | constrained, early sign-off passes | `make early` |
 | Cells | about 113,000 placed | 123,023 at synthesis (7,169 + 4 x 23,433 + 22,122) and 16 macros | R01 |
 
-What is open is listed in `signoff/pending` and in the runs' records: scan
-chain stitching, clock trees, routing, GDS, views at the routed state, IR
-drop, coverage and mutants in CI, the four-state reset simulation and the scan
-shift simulation, and the rev B ECO.
+The project's own checks pass: the reference model's tests, the generated
+cases, the arithmetic unit tests, the floorplan check with chains traced, the
+equivalence of the placed stage netlist, the four-state reset simulation and
+the scan shift simulation through all 13 chains of the assembled top.
+
+Open: the top's clock tree, routing and GDS, partition views from the routed
+partitions, flat timing and IR drop on the routed design, whole sign-off runs
+of `wdec_scale` and `wdec`, three adder mutants at the stage level that need a
+better test (R06), RTL freeze, and the rev B ECO. `signoff/pending` lists the
+misses with their figures.
 
 ## Layout of the repository
 
@@ -78,15 +85,20 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's tests, the generated-case check, the arithmetic unit
-tests, the testbench through `signoff --only lock,design,bench`, the stage
-partition and the top through placement with the floorplan check, the
-equivalence of the placed stage netlist to its RTL, and the early sign-off of
-every level. Other targets:
+tests, the testbench with coverage and mutants through
+`signoff --only lock,design,bench,coverage,mutants`, the stage partition and
+the top through placement with the floorplan check, the equivalence of the
+placed stage netlist to its RTL, the four-state reset simulation, the scan
+shift simulation and the early sign-off of every level. It takes about ten
+minutes. Other targets:
 
-    make synth            # every level
-    make place            # every level through legal placement
-    make flat-timing      # flat timing across the hierarchy, slow and fast corners
-    make early            # early sign-off of constraints and taps
+    make synth                 # every level
+    make place                 # every level through legal placement, scan stitched
+    make route                 # partitions through clock tree, routing, fill and GDS
+    make flat-timing           # flat timing across the hierarchy, slow and fast corners
+    make early                 # early sign-off of constraints and taps
+    make signoff-layout-wdec_stage
+    signoff run signoff/wdec_stage.toml   # whole sign-off of a level
 
 `build/` is a working folder. Each synthesis and layout step is redone only
 when the content of its inputs changes.
