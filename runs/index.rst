@@ -84,3 +84,13 @@ record that holds its reports and diagnosis.
      - 0
      - 3,209
      - r06_stage_signoff
+   * - R07
+     - wdec_scale
+     - whole sign-off, PASS
+     - +26.2
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,314
+     - r07_scale_signoff

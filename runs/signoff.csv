@@ -1,4 +1,18 @@
 name,figure,value
+wdec_scale,bench_latency_cycles,24
+wdec_scale,bench_weights_per_cycle,32
+wdec_scale,cell_area_um2,4314.35
+wdec_scale,core_area_um2,7661.85
+wdec_scale,die_area_um2,8245.51
+wdec_scale,excepted_endpoints,0
+wdec_scale,exceptions,2
+wdec_scale,hold_slack_ns,0.011882
+wdec_scale,period_ns,0.909
+wdec_scale,power_mw,11.7128
+wdec_scale,setup_slack_ns,0.026199
+wdec_scale,synth_cells,22122
+wdec_scale,timed_endpoints,27258
+wdec_scale,wire_length_um,127536
 wdec_stage,bench_latency_cycles,24
 wdec_stage,bench_weights_per_cycle,32
 wdec_stage,cell_area_um2,3208.99

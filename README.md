@@ -14,11 +14,10 @@ one `wdec_scale`.
 
 ## Status
 
-The design is **not signed off**. The stage partition `wdec_stage` passes a
-whole sign-off run (SIGNOFF PASS, R06). The scale partition is routed and
-passes the layout, electrical, drop and deck checks (R05); the top level is
-placed with scan stitched but has no clock tree or routing yet, so neither it
-nor the design as a whole has a sign-off verdict. The RTL is not frozen, and
+The design is **not signed off**. Both partitions, `wdec_stage` and
+`wdec_scale`, pass whole sign-off runs (SIGNOFF PASS, R06 and R07). The top
+level is placed with scan stitched but has no clock tree or routing yet, so
+neither it nor the design as a whole has a sign-off verdict. The RTL is not frozen, and
 the rev B ECO has not started.
 
 The targets of the specification against the measured results are listed
@@ -31,7 +30,7 @@ in the last column; their records are in `runs/`.
 | Latency, ingress beat to weights out | 28 cycles | 24 | `signoff --only bench`, workload run |
 | Setup, `wdec_stage` routed, worst mode and corner | 0 ps | +34.9 ps | R06, whole sign-off |
 | Hold, `wdec_stage` routed | 0 ps | +11.9 ps | R06 |
-| Setup / hold, `wdec_scale` routed | 0 ps | +26.2 / +11.9 ps | R05, sign-off subset |
+| Setup / hold, `wdec_scale` routed, worst mode and corner | 0 ps | +26.2 / +11.9 ps | R07, whole sign-off |
 | Setup at SS, `wdec` placed | 0 ps | met, placement parasitics, ideal clocks | R02 |
 | Setup at SS, flat across the hierarchy | 0 ps | -1.8 ps at placement | R02, `make flat-timing` |
 | Insertion delay | 595 ps in all | partition trees 206 ps (stage), 235 ps (scale); top trunk not built | R05, `make insertion-delay-<level>` |
@@ -50,9 +49,9 @@ equivalence of the placed stage netlist, the four-state reset simulation and
 the scan shift simulation through all 13 chains of the assembled top.
 
 Open: the top's clock tree, routing and GDS, partition views from the routed
-partitions, flat timing and IR drop on the routed design, whole sign-off runs
-of `wdec_scale` and `wdec`, three adder mutants at the stage level that need a
-better test (R06), RTL freeze, and the rev B ECO. `signoff/pending` lists the
+partitions, flat timing and IR drop on the routed design, the whole sign-off
+of `wdec`, adder and multiplier mutants of the partition-level draws and one
+stall-request mutant that need better tests (R06, R07), RTL freeze, and the rev B ECO. `signoff/pending` lists the
 misses with their figures.
 
 ## Layout of the repository
