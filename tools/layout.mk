@@ -61,17 +61,22 @@ VIEW_CORNERS := slow fast typical
 VIEW_DIR     := $(LAYOUT_DIR)/views
 
 view_step = $(IF_CHANGED) $@ $(2) -- \
-  env LEVEL=$(1) CORNER=$(3) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl \
+  env LEVEL=$(1) CORNER=$(3) VIEW_STAGE=$(4) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl \
   > $(VIEW_DIR)/$(1).$(3).log 2>&1 || { tail -n 30 $(VIEW_DIR)/$(1).$(3).log; exit 1; }
 
-define level_views
-$(VIEW_DIR)/$(1).$(2).stamp: $(LAYOUT_DIR)/$(1)/place.stamp flow/views.tcl $(LAYOUT_COMMON) constraints/$(1).func.sdc
+# The partitions' views come from their routed layouts, one corner a session
+define partition_views
+$(VIEW_DIR)/$(1).$(2).stamp: $(LAYOUT_DIR)/$(1)/finish.stamp flow/views.tcl $(LAYOUT_COMMON) constraints/$(1).func.sdc
 	@mkdir -p $(VIEW_DIR)
-	@$$(call view_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/placed.odb,$(2))
+	@$$(call view_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/final.odb $(LAYOUT_DIR)/$(1)/final.spef,$(2),final)
 endef
 
-$(foreach level,wdec_stage wdec_scale,$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_views,$(level),$(corner)))))
-$(eval $(call level_views,wdec,slow))
+$(foreach level,wdec_stage wdec_scale,$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_views,$(level),$(corner)))))
+
+# The top's netlist and placement parasitics, for flat timing at placement
+$(VIEW_DIR)/wdec.slow.stamp: $(LAYOUT_DIR)/wdec/place.stamp flow/views.tcl $(LAYOUT_COMMON) constraints/wdec.func.sdc
+	@mkdir -p $(VIEW_DIR)
+	@$(call view_step,wdec,$^ $(LAYOUT_DIR)/wdec/placed.odb,slow,placed)
 
 PARTITION_VIEWS := $(foreach level,wdec_stage wdec_scale,$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(level).$(corner).stamp))
 
@@ -111,6 +116,7 @@ flat-timing: $(VIEW_DIR)/wdec.slow.stamp $(PARTITION_VIEWS)
 # ============================================================================
 
 LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+COMMA           := ,
 ROUTE_COMMON    := $(LAYOUT_COMMON) flow/corners.tcl
 ROUTE_LEVELS    := wdec_stage wdec_scale
 SIGNOFF_LAYOUT  := placement,macros,grid,routing,antenna
@@ -122,18 +128,15 @@ INSERTION_LIMIT ?= 378
 python_step = $(IF_CHANGED) $@ $(2) -- $(LAYOUT_PYTHON) $(3) \
   > $(LAYOUT_DIR)/$(1)/$(4).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1)/$(4).log; exit 1; }
 
-define partition_route
+# Steps from the clock tree to GDS, for any level. $(2) are the merge's
+# extra arguments (the partitions' abstracts and layouts at the top), $(3)
+# the files they name.
+define level_route
 $(LAYOUT_DIR)/$(1)/cts.stamp: $(LAYOUT_DIR)/$(1)/place.stamp flow/cts.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
 	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/placed.odb,,cts)
 
 $(LAYOUT_DIR)/$(1)/global_route.stamp: $(LAYOUT_DIR)/$(1)/cts.stamp flow/global_route.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
 	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/5_cts.odb,,global_route)
-
-$(LAYOUT_DIR)/$(1)/congestion.stamp: $(LAYOUT_DIR)/$(1)/global_route.stamp flow/congestion_map.py
-	@$$(call python_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/6_grt.def $(LAYOUT_DIR)/$(1)/6_grt.segments,\
-	  flow/congestion_map.py $(LAYOUT_DIR)/$(1)/6_grt.def $(LAYOUT_DIR)/$(1)/6_grt.segments \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LAYOUT_DIR)/$(1)/$(1).congestion.png \
-	  $(LAYOUT_DIR)/$(1)/reports/grt_channels.rpt,congestion_map)
 
 $(LAYOUT_DIR)/$(1)/route.stamp: $(LAYOUT_DIR)/$(1)/global_route.stamp flow/route.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
 	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/6_grt.odb,,route)
@@ -141,25 +144,51 @@ $(LAYOUT_DIR)/$(1)/route.stamp: $(LAYOUT_DIR)/$(1)/global_route.stamp flow/route
 $(LAYOUT_DIR)/$(1)/finish.stamp: $(LAYOUT_DIR)/$(1)/route.stamp flow/finish.tcl $(ROUTE_COMMON) constraints/$(1).func.sdc
 	@$$(call layout_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/7_route.odb,,finish)
 
-$(LAYOUT_DIR)/$(1)/gds.stamp: $(LAYOUT_DIR)/$(1)/finish.stamp flow/merge_gds.py
+$(LAYOUT_DIR)/$(1)/gds.stamp: $(LAYOUT_DIR)/$(1)/finish.stamp flow/merge_gds.py $(3)
 	@$$(call python_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/final.def,\
-	  flow/merge_gds.py $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.gds,merge_gds)
+	  flow/merge_gds.py $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.gds $(2),merge_gds)
 
 $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.odb $(LAYOUT_DIR)/$(1)/final.spef: $(LAYOUT_DIR)/$(1)/finish.stamp
 $(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/gds.stamp
 
-.PHONY: cts-$(1) route-$(1) insertion-delay-$(1) signoff-layout-$(1)
+.PHONY: cts-$(1) route-$(1) signoff-layout-$(1)
 cts-$(1): $(LAYOUT_DIR)/$(1)/cts.stamp
-route-$(1): $(LAYOUT_DIR)/$(1)/gds.stamp $(LAYOUT_DIR)/$(1)/congestion.stamp
-
-insertion-delay-$(1): $(LAYOUT_DIR)/$(1)/finish.stamp
-	env LEVEL=$(1) LIMIT=$(INSERTION_LIMIT) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/insertion_delay.tcl
+route-$(1): $(LAYOUT_DIR)/$(1)/gds.stamp
 
 signoff-layout-$(1): $(LAYOUT_DIR)/$(1)/gds.stamp
 	signoff run signoff/$(1).toml --only $(SIGNOFF_LAYOUT) --out build/signoff/layout_$(1) -j $(LAYOUT_THREADS)
 endef
 
+# The partitions' congestion maps and their own insertion delay
+define partition_route
+$(LAYOUT_DIR)/$(1)/congestion.stamp: $(LAYOUT_DIR)/$(1)/global_route.stamp flow/congestion_map.py
+	@$$(call python_step,$(1),$$^ $(LAYOUT_DIR)/$(1)/6_grt.def $(LAYOUT_DIR)/$(1)/6_grt.segments,\
+	  flow/congestion_map.py $(LAYOUT_DIR)/$(1)/6_grt.def $(LAYOUT_DIR)/$(1)/6_grt.segments \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LAYOUT_DIR)/$(1)/$(1).congestion.png \
+	  $(LAYOUT_DIR)/$(1)/reports/grt_channels.rpt,congestion_map)
+
+.PHONY: insertion-delay-$(1)
+route-$(1): $(LAYOUT_DIR)/$(1)/congestion.stamp
+
+insertion-delay-$(1): $(LAYOUT_DIR)/$(1)/finish.stamp
+	env LEVEL=$(1) LIMIT=$(INSERTION_LIMIT) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/insertion_delay.tcl
+endef
+
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call level_route,$(level),,)))
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call partition_route,$(level))))
 
+# The top's congestion map, over the partitions' abstracts
+$(LAYOUT_DIR)/wdec/congestion.stamp: $(LAYOUT_DIR)/wdec/global_route.stamp flow/congestion_map.py
+	@$(call python_step,wdec,$^ $(LAYOUT_DIR)/wdec/6_grt.def $(LAYOUT_DIR)/wdec/6_grt.segments,\
+	  flow/congestion_map.py $(LAYOUT_DIR)/wdec/6_grt.def $(LAYOUT_DIR)/wdec/6_grt.segments \
+	  $(VIEW_DIR)/wdec_stage.lef$(COMMA)$(VIEW_DIR)/wdec_scale.lef $(LAYOUT_DIR)/wdec/wdec.congestion.png \
+	  $(LAYOUT_DIR)/wdec/reports/grt_channels.rpt,congestion_map)
+
+route-wdec: $(LAYOUT_DIR)/wdec/congestion.stamp
+
+# The top's GDS takes each partition's routed layout in place of its abstract
+TOP_BLOCKS := $(foreach level,$(ROUTE_LEVELS),$(VIEW_DIR)/$(level).lef $(LAYOUT_DIR)/$(level)/final.gds)
+$(eval $(call level_route,wdec,$(addprefix --block ,$(foreach level,$(ROUTE_LEVELS),$(VIEW_DIR)/$(level).lef=$(LAYOUT_DIR)/$(level)/final.gds)),$(TOP_BLOCKS)))
+
 .PHONY: route
-route: $(addprefix route-,$(ROUTE_LEVELS))
+route: $(addprefix route-,$(ROUTE_LEVELS) wdec)
