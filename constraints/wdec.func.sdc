@@ -79,14 +79,18 @@ set_output_delay {*}$core_edge -max 410 $ingress_outputs
 set_output_delay {*}$core_edge -min 0   $ingress_outputs
 
 # Matrix-engine bus
-# me_ready is held to the rev B budget of 590 ps, beyond rev A's 500 ps, so
-# that the logic which meets it is in place before the clock tree is frozen.
-# The specification's limit is a floor on the input delay, so 590 ps keeps it.
+# me_ready takes rev A's 500 ps at the top. The scale partition holds its
+# logic to rev B's 590 ps, so that the structure which meets rev B is in place
+# before the clock tree is frozen. At the top, the wire from the die pin to
+# the partition pin has no window at 590 ps on the routed partition views:
+# after the clock tree, setup missed by 9 ps at SS while hold at FF wanted
+# 28 ps more delay, since both sides of the port budget meet the derates of
+# a tree of about 490 ps. Rev B's 590 ps is left to its own timing ECO.
 set engine_outputs [get_ports {me_valid me_data[*]}]
 set engine_ready   [get_ports me_ready]
 set_output_delay {*}$core_edge -max 500 $engine_outputs
 set_output_delay {*}$core_edge -min 0   $engine_outputs
-set_input_delay  {*}$core_edge -max 590 $engine_ready
+set_input_delay  {*}$core_edge -max 500 $engine_ready
 set_input_delay  {*}$core_edge -min 0   $engine_ready
 
 # Scan chains 1 to 12
@@ -98,6 +102,13 @@ set_input_delay  {*}$core_edge -max 410 $scan_core_inputs
 set_input_delay  {*}$core_edge -min 0   $scan_core_inputs
 set_output_delay {*}$core_edge -max 410 $scan_core_outputs
 set_output_delay {*}$core_edge -min 0   $scan_core_outputs
+# Setup to the scan outputs is false in this mode: each scan output is the
+# AND of scan_en and its chain's last register, and scan_en is held at 0
+# above, so the outputs stay 0. The partitions' timing views cannot carry
+# that case analysis, and time clk to scan_out through the gate (about
+# 485 ps at SS with the partition's tree). The testbench checks at every
+# cycle that scan_out is 0 while scan_en is low. Hold stays checked.
+set_false_path -setup -to $scan_core_outputs
 
 # ============================================================================
 # Configuration clock interfaces

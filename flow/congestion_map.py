@@ -17,9 +17,10 @@ def stop(text):
 
 
 if len(sys.argv) != 6:
-    stop("usage: congestion_map.py LAYOUT.def SEGMENTS MACRO.lef IMAGE.png REPORT")
-def_file, segment_file, macro_lef, image_file, report_file = sys.argv[1:]
-for path in (def_file, segment_file, macro_lef):
+    stop("usage: congestion_map.py LAYOUT.def SEGMENTS MACRO.lef[,MACRO.lef...] IMAGE.png REPORT")
+def_file, segment_file, macro_lef_list, image_file, report_file = sys.argv[1:]
+macro_lefs = macro_lef_list.split(",")
+for path in [def_file, segment_file] + macro_lefs:
     if not os.path.exists(path):
         stop(path + " is missing")
 
@@ -28,11 +29,9 @@ for path in (def_file, segment_file, macro_lef):
 # ----------------------------------------------------------------------------
 # Track pitch in um and direction of the signal layers. The router keeps a
 # quarter of every layer back, which the capacity below keeps too.
-pitches = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064}
+pitches = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 horizontal = {"M2", "M4", "M6"}
 adjustment = 0.25
-# The SRAMs obstruct M1 to M4 over their whole area
-macro_layers = {"M2", "M3", "M4"}
 
 # ----------------------------------------------------------------------------
 # Die and macros
@@ -46,19 +45,28 @@ if not units or not die:
 dbu = float(units.group(1))
 die_x0, die_y0, die_x1, die_y1 = (int(value) / dbu for value in die.groups())
 
-with open(macro_lef) as handle:
-    lef = handle.read()
-size = re.search(r"^MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+)", lef, re.S | re.M)
-if not size:
-    stop(macro_lef + " has no macro size")
-macro_name, macro_width, macro_height = size.group(1), float(size.group(2)), float(size.group(3))
+# Each macro obstructs the layers that its abstract's OBS section names,
+# over its whole area (the SRAMs M1 to M4, the partitions M1 to M6)
 macros = []
-for match in re.finditer(r"^\s*-\s+\S+\s+%s\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)" % re.escape(macro_name), layout, re.M):
-    x, y = int(match.group(1)) / dbu, int(match.group(2)) / dbu
-    turned = match.group(3) in ("E", "W", "FE", "FW")
-    width, height = (macro_height, macro_width) if turned else (macro_width, macro_height)
-    macros.append((x, y, x + width, y + height))
+obstructed = {}
+for macro_lef in macro_lefs:
+    with open(macro_lef) as handle:
+        lef = handle.read()
+    size = re.search(r"^MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+)", lef, re.S | re.M)
+    obs = re.search(r"^\s*OBS\b(.*?)^\s*END\b", lef, re.S | re.M)
+    if not size or not obs:
+        stop(macro_lef + " has no macro size or no obstructions")
+    macro_name, macro_width, macro_height = size.group(1), float(size.group(2)), float(size.group(3))
+    layers = set(re.findall(r"LAYER (\S+)", obs.group(1))) & set(pitches)
+    for match in re.finditer(r"^\s*-\s+\S+\s+%s\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)" % re.escape(macro_name), layout, re.M):
+        x, y = int(match.group(1)) / dbu, int(match.group(2)) / dbu
+        turned = match.group(3) in ("E", "W", "FE", "FW")
+        width, height = (macro_height, macro_width) if turned else (macro_width, macro_height)
+        macros.append((x, y, x + width, y + height))
+        obstructed[macros[-1]] = layers
 macros.sort()
+if not macros:
+    stop("no macro of " + macro_lef_list + " stands in " + def_file)
 
 # ----------------------------------------------------------------------------
 # Global routes
@@ -104,13 +112,18 @@ capacity_v = numpy.zeros((rows, columns))
 centre_x = origin + (numpy.arange(columns) + 0.5) * gcell
 centre_y = origin + (numpy.arange(rows) + 0.5) * gcell
 under_macro = numpy.zeros((rows, columns), dtype=bool)
-for x0, y0, x1, y1 in macros:
+blocked = {layer: numpy.zeros((rows, columns), dtype=bool) for layer in pitches}
+for macro in macros:
+    x0, y0, x1, y1 = macro
     inside_x = (centre_x > x0) & (centre_x < x1)
     inside_y = (centre_y > y0) & (centre_y < y1)
-    under_macro |= numpy.outer(inside_y, inside_x)
+    under = numpy.outer(inside_y, inside_x)
+    under_macro |= under
+    for layer in obstructed[macro]:
+        blocked[layer] |= under
 for layer, pitch in pitches.items():
     tracks = (1.0 - adjustment) * gcell / pitch
-    free = numpy.where(under_macro & (layer in macro_layers), 0.0, tracks)
+    free = numpy.where(blocked[layer], 0.0, tracks)
     if layer in horizontal:
         capacity_h += free
     else:

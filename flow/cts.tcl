@@ -15,11 +15,16 @@ set reports [file join $build_dir reports]
 # ============================================================================
 # Clock buffers are RVT, the first flavor of the flow. The partition's tree
 # has 360 ps of the 595 ps insertion budget at SS, which is 378 ps with the
-# 5% late derate that the arrivals below include.
+# 5% late derate that the arrivals below include. At the top the limit is the
+# whole 595 ps, 625 ps with the derate, for the top's own registers; the
+# partitions' registers are measured across the hierarchy by flat timing.
+# The tree builder reads each partition's latency from the clock tree path
+# of its timing view, so the trunk reaches a partition pin that much ahead
+# of the top's registers.
 set clock_buffers    {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root       BUFx16f_ASAP7_75t_R
 set clock_max_skew   30
-set insertion_limit  378
+set insertion_limit  [expr {$level_kind eq "top" ? 625 : 378}]
 set setup_margin     10
 set hold_margin      10
 
@@ -80,9 +85,10 @@ dict for {pin values} $arrivals {
 }
 
 # The SRAM clocks must arrive within the registers' spread, widened by the
-# skew bound, as if the macros hung on the register tree
+# skew bound, as if the macros hung on the register tree. At the top the
+# blocks are partitions, whose pins lead the registers by their own tree.
 set macro_misses {}
-if {[llength $macro_lates]} {
+if {[llength $macro_lates] && $level_kind ne "top"} {
   set low  [expr {[tcl::mathfunc::min {*}$register_lates] - $clock_max_skew}]
   set high [expr {[tcl::mathfunc::max {*}$register_lates] + $clock_max_skew}]
   foreach late $macro_lates {
@@ -122,5 +128,5 @@ if {[llength $macro_misses]} {
   error "SRAM clocks arrive at $macro_misses ps, off the register tree's [format %.1f $low] to [format %.1f $high] ps"
 }
 if {$insertion_max > $insertion_limit} {
-  error [format "insertion delay %.1f ps is over the partition's %d ps" $insertion_max $insertion_limit]
+  error [format "insertion delay %.1f ps is over the level's %d ps" $insertion_max $insertion_limit]
 }

@@ -119,9 +119,13 @@ foreach {name value} [list west $core_lx south $core_ly] {
 }
 
 # Partitions west to east, channels widened to the block grid
+# Rows west of the first partition and east of the last hold the cells at
+# those partitions' outer pins: the ties of the first partial sum, and hold
+# buffers on the engine bus.
+lassign $edge_columns west_column east_column
 set placements {}
 set channels   {}
-set x $core_lx
+set x [round_um [snap_up [expr {$core_lx + $west_column}] $block_grid]]
 foreach inst $chain {
   if {[llength $placements]} {
     set x [round_um [snap_up [expr {$previous_ux + $channel_width}] $block_grid]]
@@ -134,7 +138,7 @@ foreach inst $chain {
   set previous_ux [round_um [expr {$x + [microns [[$inst getMaster] getWidth]]}]]
 }
 set block_top  [round_um [expr {$core_ly + $block_height}]]
-set core_ux    [round_um [expr {$core_lx + [snap_up [expr {$previous_ux - $core_lx}] $site_width]}]]
+set core_ux    [round_um [expr {$core_lx + [snap_up [expr {$previous_ux + $east_column - $core_lx}] $site_width]}]]
 set core_width [expr {$core_ux - $core_lx}]
 set die_width  [round_um [expr {$core_ux + $margin_right}]]
 
@@ -154,6 +158,13 @@ foreach entry [lrange $placements 1 end] {
   }
 }
 set strip_nets [dict size $along]
+# The ingress's own datapath and the code skew lines run along the strip
+# too. Where the settings give a crossing count measured on a placed top,
+# the larger figure sizes the strip.
+set partition_nets $strip_nets
+if {[info exists strip_crossing_nets] && $strip_crossing_nets > $strip_nets} {
+  set strip_nets $strip_crossing_nets
+}
 set tracks_per_um 0.0
 foreach {layer strap_share} $strip_layers {
   set pitch [expr {double([[$tech findLayer $layer] getPitch]) / [$tech getDbUnitsPerMicron]}]
@@ -234,6 +245,22 @@ foreach inst $chain {
   create_blockage -region $region -inst [$inst getName]
 }
 
+# The channels carry the partial sums straight across and the nets down to
+# the partitions' pins, and the edge columns hold the ties at the outer
+# pins. A density cap keeps the top's logic in the strip during global
+# placement; flow/place.tcl lifts it once the cells are legal,
+# so that repairs may still use the channels' rows.
+set first_lx [microns [[[lindex $placements 0 0] getBBox] xMin]]
+set last_ux  [microns [[[lindex $placements end 0] getBBox] xMax]]
+foreach channel [concat [list [list $core_lx $first_lx]] $channels [list [list $last_ux $core_ux]]] {
+  lassign $channel channel_lx channel_ux
+  if {$channel_ux - $channel_lx <= 2 * $block_halo} continue
+  set region [list \
+    [format %.3f [expr {$channel_lx + $block_halo}]] [format %.3f $core_ly] \
+    [format %.3f [expr {$channel_ux - $block_halo}]] [format %.3f [expr {$block_top + $block_halo}]]]
+  create_blockage -region $region -max_density $channel_max_density
+}
+
 # ============================================================================
 # Stall register
 # ============================================================================
@@ -270,6 +297,16 @@ foreach inst $chain {
 # ============================================================================
 # Each fence starts on the strip's first row above the partitions' halo
 set strip_ly [expr {$core_ly + [snap_up [expr {$block_top + $block_halo - $core_ly}] $row_height]}]
+
+# The strip's lowest rows are kept from global placement (their taps stay,
+# and legalization may still use them), so that the wires from the
+# partitions' north pins spread on M2 to M6 before they meet the cells' own
+# wiring. The strip's cells start above that band.
+if {$pin_band > 0} {
+  set band_uy [expr {$strip_ly + $pin_band * $row_height}]
+  create_blockage -soft -region [list [format %.3f $core_lx] [format %.3f $strip_ly] [format %.3f $core_ux] [format %.3f $band_uy]]
+  set strip_ly $band_uy
+}
 
 proc on_site {x} {
   return [expr {$::core_lx + round(($x - $::core_lx) / $::site_width) * $::site_width}]
@@ -417,7 +454,8 @@ foreach {label value} [list \
     "strip cells (um2)"                    $strip_cells \
     "strip utilization target"             $strip_utilization \
     "strip height for cells (um)"          [expr {$cell_height + $block_halo}] \
-    "nets along the strip"                 $strip_nets \
+    "nets to partitions along the strip"   $partition_nets \
+    "nets across the strip, sizing"        $strip_nets \
     "usable tracks per um"                 $usable_per_um \
     "track fill target"                    $strip_track_fill \
     "strip height for routes (um)"         $route_height \

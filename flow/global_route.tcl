@@ -25,8 +25,10 @@ set hold_margin      10
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 
 set start [clock seconds]
+# A route that ends with overflow is kept, so that its reports and segments
+# show where; the step still fails on it below.
 tee -file [file join $reports grt_route.rpt] \
-  [list global_route -congestion_report_file [file join $reports grt_congestion.rpt] -verbose]
+  [list global_route -allow_congestion -congestion_report_file [file join $reports grt_congestion.rpt] -verbose]
 set route_seconds [expr {[clock seconds] - $start}]
 
 estimate_parasitics -global_routing
@@ -40,7 +42,14 @@ set before_repair [corner_slack_lines]
 # detailed routing starts from.
 set start [clock seconds]
 global_route -start_incremental
-repair_design
+# At the top, the electrical repair on global routes buffers the nets that
+# run into or over the partitions against their neighbours' coupling, which
+# no limit asks for: 7,361 buffers in 6,575 nets took the route from
+# overflow on 3 gcell edges to 5,715 and setup from +35 ps to -162 ps. The
+# limits were met at placement, so the top repairs timing only.
+if {$level_kind ne "top"} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

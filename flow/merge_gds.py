@@ -13,9 +13,20 @@ def stop(text):
     sys.exit(1)
 
 
-if len(sys.argv) != 3:
-    stop("usage: merge_gds.py FINAL.def FINAL.gds")
-def_file, gds_file = sys.argv[1:]
+# A top names each hardened block as --block ABSTRACT.lef=LAYOUT.gds: the
+# abstract lets the DEF's instances resolve, and the block's own GDS then
+# takes the place of the abstract.
+arguments = sys.argv[1:]
+blocks = []
+while "--block" in arguments:
+    at = arguments.index("--block")
+    if at + 1 >= len(arguments) or "=" not in arguments[at + 1]:
+        stop("--block wants ABSTRACT.lef=LAYOUT.gds")
+    blocks.append(tuple(arguments[at + 1].split("=", 1)))
+    del arguments[at:at + 2]
+if len(arguments) != 2:
+    stop("usage: merge_gds.py FINAL.def FINAL.gds [--block ABSTRACT.lef=LAYOUT.gds ...]")
+def_file, gds_file = arguments
 platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
 if not os.path.isdir(platform):
     stop("no platform folder " + platform + " (FLOW_HOME)")
@@ -33,7 +44,8 @@ cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flav
 # The platform ships no layout of the SRAM, so its cell stays an empty
 # black box with the macro's name
 empty_allowed = re.compile(r"^fakeram_256x128$")
-for path in lef_files + cell_gds:
+lef_files += [lef for lef, _ in blocks]
+for path in lef_files + cell_gds + [gds for _, gds in blocks]:
     if not os.path.exists(path):
         stop(path + " is missing")
 
@@ -67,6 +79,63 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_gds:
     layout.read(path)
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+# Each block's cell, empty after the abstracts were cleared, takes the shapes
+# and instances of the block's own top cell. Its children join by name the
+# cells that the layout already has (the same library cells and vias, whose
+# names carry their geometry); a child the layout lacks is copied with its
+# tree. A shared name must hold the same shapes on both sides.
+def signature(cell):
+    shapes = []
+    for index in cell.layout().layer_indexes():
+        info = cell.layout().get_info(index)
+        shapes.append((info.layer, info.datatype, cell.shapes(index).size()))
+    box = cell.bbox()
+    return (box.left, box.bottom, box.right, box.top, tuple(sorted(s for s in shapes if s[2])))
+
+
+for lef_file, block_gds in blocks:
+    with open(lef_file) as handle:
+        name = re.search(r"^MACRO (\S+)", handle.read(), re.M)
+    if not name:
+        stop(lef_file + " names no macro")
+    name = name.group(1)
+    target = layout.cell(name)
+    if target is None:
+        stop("the DEF places no " + name)
+    source_layout = db.Layout()
+    source_layout.read(block_gds)
+    source = source_layout.cell(name)
+    if source is None:
+        stop(block_gds + " has no cell " + name)
+    if layout.dbu != source_layout.dbu:
+        stop(block_gds + " is in other database units than the DEF")
+    layers = db.LayerMapping()
+    layers.create_full(layout, source_layout)
+    for index in source_layout.layer_indexes():
+        target_index = layers.layer_mapping(index)
+        target.shapes(target_index).insert(source.shapes(index))
+    children = {}
+    for instance in source.each_inst():
+        child = instance.cell
+        if child.name in children:
+            continue
+        existing = layout.cell(child.name)
+        if existing is None:
+            existing = layout.create_cell(child.name)
+            existing.copy_tree(child)
+        elif not existing.is_empty() and signature(existing) != signature(child):
+            stop("cell " + child.name + " of " + block_gds + " differs from the layout's own")
+        children[child.name] = existing.cell_index()
+    for instance in source.each_inst():
+        array = instance.cell_inst.dup()
+        array.cell_index = children[instance.cell.name]
+        target.insert(array)
+    print("block %s: %d shapes layers, %d child cells, %d instances from %s" % (
+        name, len(source_layout.layer_indexes()), len(children), source.child_instances(), block_gds))
 
 # ----------------------------------------------------------------------------
 # Pins

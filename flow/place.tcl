@@ -163,10 +163,95 @@ check_supplies before_placement
 stop_on_misses
 
 # ============================================================================
+# Ties at partition pins
+# ============================================================================
+# A constant into a row of partition pins, such as the first partition's
+# partial sum, comes from one tie cell. Left so, repair splits it into a
+# tie and a buffer a pin, spread wherever rows are free, and each wire runs
+# round the partition. Here each run of pins along one edge gets a tie of
+# its own beside the run, on the nearest row, and its net is held so that
+# repair leaves it.
+set tie_group_size 16
+
+proc nearest_free_site {x y width} {
+  set block [ord::get_db_block]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x + [dbu 6.0] || [$box xMax] < $x - [dbu 6.0]} continue
+    set site_width [[$row getSite] getWidth]
+    set cx [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+    set cx [expr {max([$box xMin] + 2 * $site_width, min($cx, [$box xMax] - $width - 2 * $site_width))}]
+    set distance [expr {abs([$box yMin] - $y) + abs($cx - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cx [$box yMin] [$row getOrient]]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+set tie_groups 0
+set taken {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  # Partition pins only; other loads stay on the tie
+  set loads [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  if {![llength $loads]} continue
+
+  # Loads by partition, in order along the edge
+  set by_block {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    dict lappend by_block [[$iterm getInst] getName] [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+  }
+  set count 0
+  dict for {name pins} $by_block {
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $tie_group_size} {
+      set group [lrange $pins $first [expr {$first + $tie_group_size - 1}]]
+      set ys [lmap pin $group {lindex $pin 0}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set x [lindex $group 0 1]
+      set tie [odb::dbInst_create $block $master "[$inst getName]_edge_$count"]
+      set tie_net [odb::dbNet_create $block "[$net getName]_edge_$count"]
+      [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $tie_net
+      foreach pin $group {
+        set iterm [lindex $pin 2]
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+      # Beside the run, on a free site of the nearest row
+      set site [nearest_free_site $x $y [$master getWidth]]
+      if {$site eq ""} { miss "no row near [$tie getName]" ; continue }
+      lassign $site sx sy orient
+      while {[dict exists $taken "$sx $sy"]} { set sx [expr {$sx + [$master getWidth]}] }
+      dict set taken "$sx $sy" 1
+      $tie setOrient $orient
+      $tie setLocation $sx $sy
+      $tie setPlacementStatus FIRM
+      $tie_net setDoNotTouch 1
+      incr count
+      incr tie_groups
+    }
+  }
+  if {![llength [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "ties beside partition pins: $tie_groups"
+global_connect
+
+# ============================================================================
 # Global placement
 # ============================================================================
 set start [clock seconds]
-global_placement -timing_driven -density $place_density
+if {![info exists place_options]} { set place_options {} }
+global_placement -timing_driven -density $place_density {*}$place_options
 set place_seconds [expr {[clock seconds] - $start}]
 
 # ============================================================================
@@ -188,6 +273,17 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
+# A port that meets partition pins alone has its register and port buffer
+# inside the partition, across the margin from the die pin
+proc port_meets_partitions_only {bterm} {
+  set insts [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {![llength $insts]} { return 0 }
+  foreach inst $insts {
+    if {![[$inst getMaster] isBlock]} { return 0 }
+  }
+  return 1
+}
+
 proc port_meets_logic {bterm} {
   set net [$bterm getNet]
   set loads {}
@@ -195,6 +291,7 @@ proc port_meets_logic {bterm} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { lappend loads [$iterm getInst] }
   }
+  if {[port_meets_partitions_only $bterm]} { return 0 }
   if {[$bterm getIoType] eq "INPUT"} {
     if {![llength $loads]} { return 0 }
     return [expr {[llength $loads] > 1 || ![is_repeater [lindex $loads 0]]}]
@@ -237,9 +334,14 @@ foreach bterm [switching_ports] {
     -location [pin_spot $bterm] -buffer_name port_buffer -net_name port_net]
   lappend port_buffers [get_full_name $buffer]
 }
+# A net from a die pin to a partition pin stays free: the partition's input
+# hold is counted from the top's clock, and only the top can add delay there.
+set partition_port_nets 0
 foreach bterm [switching_ports] {
+  if {[port_meets_partitions_only $bterm]} { incr partition_port_nets; continue }
   set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
+puts "port nets to partition pins, left free for hold repair: $partition_port_nets"
 puts "port buffers: [llength $port_buffers] ([lrange $port_buffers 0 9])"
 
 # ============================================================================

@@ -64,11 +64,16 @@ proc corner_libraries {} {
       lappend files [lindex $found 0]
     }
   }
-  # Macro views go last: the first library read sets the time unit (ps)
+  # Macro views go last: the first library read sets the time unit (ps).
+  # A view named with @CORNER@ has one file a corner, and the corner being
+  # read picks it.
+  set views {}
   foreach lib $::macro_libs {
+    set lib [string map [list @CORNER@ $::corner] $lib]
     if {![file exists $lib]} { error "macro view $lib is missing" }
+    lappend views $lib
   }
-  return [concat $files $::macro_libs]
+  return [concat $files $views]
 }
 
 proc read_physical_libraries {} {

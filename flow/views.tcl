@@ -1,13 +1,20 @@
 # ============================================================================
-# views.tcl  Abstract, timing view and parasitics of a placed level
+# views.tcl  Abstract, timing view and parasitics of a level
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-# One corner per session: with two corners loaded, the fast view takes the
-# slow corner's clock-to-output.
-load_stage placed
+# VIEW_STAGE picks the database: "placed" (ideal clocks, placement
+# parasitics) or "final" (routed, with the clock tree and the extracted
+# parasitics of flow/finish.tcl). One corner per session: with two corners
+# loaded, the fast view takes the slow corner's clock-to-output.
+set view_stage [required_env VIEW_STAGE]
+if {$view_stage ni {placed final}} { error "VIEW_STAGE must be placed or final, not $view_stage" }
+set routed [expr {$view_stage eq "final"}]
+load_stage $view_stage
 source $rc_script
+set routed_spef [stage_file final spef]
+if {$routed && ![file exists $routed_spef]} { error "$routed_spef is missing: run the finish step" }
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -21,8 +28,12 @@ file mkdir $views_dir
 # nets and nets held by case analysis get theirs too.
 if {$corner eq "slow"} {
   write_verilog [file join $views_dir $level.v]
-  estimate_parasitics -placement -spef_file [file join $views_dir $level.spef]
-  puts "wrote [file join $views_dir $level.v] and $level.spef"
+  if {$routed} {
+    file copy -force $routed_spef [file join $views_dir $level.spef]
+  } else {
+    estimate_parasitics -placement -spef_file [file join $views_dir $level.spef]
+  }
+  puts "wrote [file join $views_dir $level.v] and $level.spef from the $view_stage database"
 }
 
 # ============================================================================
@@ -31,6 +42,7 @@ if {$corner eq "slow"} {
 # The port driver would be counted into every arc of the view, so the SDC is
 # read without it. Any object that it names must exist.
 set ::without_port_drivers 1
+set ::clock_tree_built $routed
 tee -variable sdc_text [list read_sdc $sdc_func]
 foreach line [split $sdc_text \n] {
   if {[regexp -nocase {not found|does nothing|matches nothing|no objects} $line]} {
@@ -44,7 +56,11 @@ if {[llength [all_clocks]] == 0} { error "constraints $sdc_func define no clock"
 # so the view keeps the arcs through the scan output gates.
 unset_case_analysis [get_ports $scan_enable_port]
 
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $routed_spef
+} else {
+  estimate_parasitics -placement
+}
 
 # ============================================================================
 # Timing view
@@ -64,8 +80,13 @@ if {$partition} {
   close $source
   set target [open $lib_file w]
   puts $target "/* $level timing view, $tag corner ($corner)"
-  puts $target "   Estimate from global placement: ideal clocks, placement parasitics,"
-  puts $target "   no clock tree, no port driver. Written from [file tail [stage_file placed odb]]"
+  if {$routed} {
+    puts $target "   Routed layout: propagated clock tree, extracted parasitics, no port"
+    puts $target "   driver. Written from [file tail [stage_file final odb]] and [file tail $routed_spef]"
+  } else {
+    puts $target "   Estimate from global placement: ideal clocks, placement parasitics,"
+    puts $target "   no clock tree, no port driver. Written from [file tail [stage_file placed odb]]"
+  }
   puts $target "   by flow/views.tcl. */"
   puts -nonewline $target $text
   close $target

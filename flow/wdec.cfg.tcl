@@ -8,18 +8,19 @@ set level_kind             top
 # Partition views
 # ----------------------------------------------------------------------------
 # Each partition is a block, read from its abstract and from the timing view
-# of the session's corner (flow/views.tcl).
+# of each corner that the session loads (flow/views.tcl writes one file a
+# corner; @CORNER@ stands for the corner's name).
 set partitions             {wdec_stage wdec_scale}
 foreach partition $partitions {
   lappend macro_lefs [file join $views_dir $partition.lef]
-  lappend macro_libs [file join $views_dir $partition.$corner.lib]
+  lappend macro_libs [file join $views_dir $partition.@CORNER@.lib]
 }
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # Die edge to core, as bottom, top, left and right. The partitions stand
-# flush with the core's south and west edges. The west margin is a multiple
+# flush with the core's south edge. The west margin is a multiple
 # of both the site (0.054) and the M5 pitch (0.048).
 set core_margin            {2.16 2.16 3.024 3.0}
 
@@ -29,6 +30,16 @@ set block_grid             0.048
 set block_halo             1.08
 set channel_width          10.0
 set channel_limit          12.0
+# Columns of rows between the core's west and east edges and the outer
+# partitions, each 3.24 um of rows beyond the halo. The first partition's
+# partial-sum input is 512 constant bits on its west edge; with no rows
+# there, their ties stood in the first channel and 1,607 nets had to run
+# round the partition, which global routing could not fit.
+set edge_columns           {4.32 4.32}
+# Density cap in the channels during global placement, in percent. At none,
+# the logic of the ingress spread down the first channel, and 1,272 nets
+# crossed its edges against 630 tracks.
+set channel_max_density    10
 
 # The partial sum runs from each partition's chain output to the next one's
 # chain input, which fixes the order west to east.
@@ -41,32 +52,50 @@ set chain_output           sum_out
 # allowance for tree and repair as the partitions.
 set strip_utilization      0.50
 set tree_repair_allowance  0.10
-set strip_track_fill       0.65
+# Share of the strip's usable horizontal tracks that the crossing nets may
+# fill. The local wiring of the strip's cells and the drops to the
+# partitions' pins take the rest: at 0.65 (a 32.7 um strip) global routing
+# overflowed on 7,152 gcell edges and sent about 3,400 nets down the first
+# channel and back; at 0.41 (55.35 um) it overflowed on 3.
+set strip_track_fill       0.40
 set router_adjustment      0.25
-# Horizontal signal layers along the strip, with the share that the top's
-# supply straps take (M6 pairs block about 0.74 um in every 10.8 um)
-set strip_layers           {M4 0.0 M6 0.07}
+# Horizontal signal layers along the strip, with the share that other
+# shapes take: the top's supply straps on M6 (pairs block about 0.74 um in
+# every 10.8 um), and the cells' own wiring on M2, taken as half.
+set strip_layers           {M2 0.5 M4 0.0 M6 0.07}
+# Nets whose pins lie on both sides of one vertical line across the strip,
+# at the worst line. The partitions' north pins alone give 378, but the
+# ingress's datapath and the code skew lines run along the strip as well:
+# on the placed top without the ingress fence, 832 nets crossed x = 70 um.
+set strip_crossing_nets    832
 
 # Fences in the strip, each as name, region type, west and east edge in
-# shares of the die width, and patterns of the register names it holds. The
-# ingress stands in the western third, next to the rev A pins on the west
-# edge and the rev B pins on the north edge. The event counters take the
-# ingress's events in the same cycle, and the register file's held data
-# feeds their next state, so both stand with it. The issue multiplexers
-# feed the first rank of every skew line within the cycle, so that rank
-# stands there too and the lines carry the codes east register to register.
-# The database escapes brackets that are no bus index.
+# shares of the die width, and patterns of the register names it holds.
+# The register file and the event counters stand in the western third, in
+# reach of the ingress, whose events the counters take in the same cycle.
+# The ingress itself is not fenced. A fence holds registers only, since the
+# logic between them has no names of its module; with the ingress's and the
+# first skew ranks' registers fenced to the western third, their logic
+# gathered at the fence's east edge, 3,578 nets crossed one vertical line
+# there, and global routing overflowed along the whole height of the strip.
+# Unfenced, no line across the strip is crossed by more than 832 nets, and
+# the ingress still settles in the western half, between its west pins and
+# the partitions. The database escapes brackets that are no bus index.
 set strip_fences {
-  {ingress INCLUSIVE 0.00 0.33 {
-    {^u_ingress\.}
+  {registers INCLUSIVE 0.00 0.33 {
     {^u_core_regs\.}
     {^u_regfile\.}
-    {^u_code_skew\.(code_[0-9]+|valid_[0-9]+|scale_line)\\?\[0\\?\]}
   }}
 }
 
 # stall_mid is fenced near the middle of the die, at the south edge of the
 # strip, next to the partitions' stall pins.
+# Rows at the foot of the strip left free of cells, above the partitions'
+# north pins. Without them, global routing overflowed on 3 gcell edges at
+# the pins in the middle of the second partition's north edge, where about
+# 140 pins stand within 27 um and the first rows' cells take M2.
+set pin_band               8
+
 set stall_pin              stall
 set stall_fence            {8.64 2.70}
 
@@ -118,5 +147,10 @@ set bump_feed_offset       4.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# At 0.50 the ingress and the first ranks of the skew lines packed the full
+# height of the strip at the ingress fence's east edge, and global routing
+# found 153% of its capacity there. The placer therefore also swells cells
+# where its own routes crowd.
 set place_density          0.50
+set place_options          {}
 set placed_units           {u_ingress u_code_skew u_regfile u_core_regs}

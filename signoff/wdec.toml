@@ -2,7 +2,7 @@
 # wdec.toml  Sign-off configuration of wdec
 # ============================================================================
 
-include = "signoff/wdec.limits.toml"
+include = ["signoff/wdec.limits.toml", "signoff/wdec.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -32,11 +32,15 @@ reason = "scan chains are stitched in the layout, and scan_en is low in function
 [[macro]]
 name = "wdec_stage"
 lef  = "build/pnr/views/wdec_stage.lef"
+gds  = "build/pnr/wdec_stage/final.gds"
+report = "build/signoff/full_wdec_stage/report.json"
 lib  = { slow = "build/pnr/views/wdec_stage.slow.lib", typical = "build/pnr/views/wdec_stage.typical.lib", fast = "build/pnr/views/wdec_stage.fast.lib" }
 
 [[macro]]
 name = "wdec_scale"
 lef  = "build/pnr/views/wdec_scale.lef"
+gds  = "build/pnr/wdec_scale/final.gds"
+report = "build/signoff/full_wdec_scale/report.json"
 lib  = { slow = "build/pnr/views/wdec_scale.slow.lib", typical = "build/pnr/views/wdec_scale.typical.lib", fast = "build/pnr/views/wdec_scale.fast.lib" }
 
 # Scan ports in functional mode, where scan_en is low
