@@ -108,8 +108,24 @@ place-wdec: $(LAYOUT_DIR)/wdec/place.stamp
 # ============================================================================
 
 flat-timing: $(VIEW_DIR)/wdec.slow.stamp $(PARTITION_VIEWS)
-	env CORNER=slow $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
-	env CORNER=fast $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+	env CORNER=slow FLAT_STAGE=placed MODE=func $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+	env CORNER=fast FLAT_STAGE=placed MODE=func $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+
+# Routed: every level's extracted parasitics, both corners and both modes.
+# Each run is a step of its own, so that all four report.
+FLAT_ROUTED := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-routed-$(mode)-$(corner)))
+.PHONY: flat-timing-routed $(FLAT_ROUTED)
+flat-timing-routed: $(FLAT_ROUTED)
+$(FLAT_ROUTED): flat-timing-routed-%: $(LAYOUT_DIR)/wdec/finish.stamp $(PARTITION_VIEWS)
+	env CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+
+# The committed bump feed points must be those of the present grid
+.PHONY: bumps-check
+bumps-check: $(LAYOUT_DIR)/wdec/pdn.stamp
+	@diff -u signoff/wdec.bumps.toml $(LAYOUT_DIR)/wdec/bumps.toml \
+	  && echo "signoff/wdec.bumps.toml equals the grid's feed points" \
+	  || { echo "signoff/wdec.bumps.toml differs from $(LAYOUT_DIR)/wdec/bumps.toml: copy it over"; exit 1; }
 
 # ============================================================================
 # Clock tree, routing and GDS of the partitions
