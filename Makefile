@@ -66,12 +66,33 @@ early-%: $(PNR_DIR)/%/placed.def
 
 # What every landing runs: the model and the cases, the arithmetic units, the
 # testbench, the main partition through global placement with its floorplan
-# check and its equivalence to the RTL, and the early sign-off of each level.
+# check and its equivalence to the RTL, every level routed to GDS with flat
+# timing on the routed design, and the early sign-off of each level.
 CI_STEPS := model cases units bench place-wdec_stage floorplan-check-wdec_stage \
-            eqcheck-placed-wdec_stage place-wdec reset-x scan-shift early
+            eqcheck-placed-wdec_stage place-wdec route flat-timing-routed bumps-check \
+            reset-x scan-shift early
 
 test ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from a clean checkout to GDS, the whole sign-off of each level
+# (partitions first, since the top reads their runs), and the project's own
+# checks on the routed design. Whole runs go one at a time.
+
+SIGNOFF_THREADS ?= 6
+SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec \
+                 insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed \
+                 bumps-check floorplan-check reset-x scan-shift
+
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+.PHONY: $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(LEVELS)): signoff-%: route
+	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/full_$* -j $(SIGNOFF_THREADS)
 
 clean:
 	rm -rf build/*

@@ -931,29 +931,34 @@ and clock buffers in the first flavour that the flow names.
 9.1 Die and regions
 -------------------
 
-The outline in this section is that of the trial floorplan, which the layout
-derives from the synthesized netlists. The outline is frozen at RTL freeze,
-which has not happened yet, so its figures may still change.
+The outline in this section is frozen at RTL freeze (section 11.4). The
+layout derives it from the synthesized netlists and the partitions' frozen
+cores; from RTL freeze on, the layout uses it unchanged.
 
 The die is a rectangle, long side east-west. The partitions stand flush with
-the core's south and west edges in chain order, so that each partial-sum hop
-is a straight run across one channel, and the top's own logic takes a strip
-along the north edge. The outline is derived from the partition sizes of
-sections 9.2 and 9.3 as follows.
+the core's south edge in chain order, so that each partial-sum hop is a
+straight run across one channel, and the top's own logic takes a strip along
+the north edge. The outline is derived from the partition sizes of sections
+9.2 and 9.3 as follows.
 
-- The width is 3.024 + 4 x 97.146 + 4 x 10.038 + 44.388 = 476.148 um to the
-  scale partition's east edge. The core is rounded up to the site to
-  473.148 um, and a margin of 3.0 um on the east gives 479.172 um. The
+- The width is 3.024 + 4.32 + 4 x 97.146 + 4 x 10.038 + 44.388 = 480.468 um
+  to the scale partition's east edge. A column of rows 4.32 um wide stands
+  west of ``u_stage0`` and east of ``u_scale``: the first holds the ties of
+  ``u_stage0``'s constant partial-sum input beside its pins, the second the
+  hold buffers of the engine bus. The core is rounded up to the site to
+  481.788 um, and a margin of 3.0 um on the east gives 487.812 um. The
   channels are the planned 10 um, widened to the 0.048 um grid on which the
   partitions' pins meet the top's tracks.
-- The height is 2.16 + 185.76 + 22.14 + 2.16 = 212.22 um, with margins of
-  2.16 um, the partitions and the top strip.
+- The height is 2.16 + 185.76 + 56.43 + 2.16 = 246.51 um, with margins of
+  2.16 um, the partitions and the top strip (section 9.4).
 
-That gives a die of 479.172 x 212.220 um (101,690 um2) and a core of
-473.148 x 207.900 um. The ratio is 2.26 rather than about 2.5, because the
-stage's measured cell count made the partitions 185.76 um tall against the
-160 um of the first estimate. The regions are listed below, west to east,
-with their lower left corners on the die.
+That gives a die of 487.812 x 246.510 um (120,251 um2) and a core of
+481.788 x 242.190 um. The ratio is 1.98 rather than about 2.5: the stage's
+measured cell count made the partitions 185.76 um tall against the 160 um of
+the first estimate, and the strip is 56.43 um tall against the 16 um of the
+plan, because the nets that cross it need that height (section 9.4). The
+regions are listed below, west to east, with their lower left corners on the
+die.
 
 .. list-table::
    :header-rows: 1
@@ -964,37 +969,42 @@ with their lower left corners on the die.
      - Size (um)
      - Contents
    * - ``u_stage0``
-     - (3.024, 2.160)
+     - (7.344, 2.160)
      - 97.146 x 185.760
      - Stage 0
    * - ``u_stage1``
-     - (110.208, 2.160)
+     - (114.528, 2.160)
      - 97.146 x 185.760
      - Stage 1
    * - ``u_stage2``
-     - (217.392, 2.160)
+     - (221.712, 2.160)
      - 97.146 x 185.760
      - Stage 2
    * - ``u_stage3``
-     - (324.576, 2.160)
+     - (328.896, 2.160)
      - 97.146 x 185.760
      - Stage 3
    * - ``u_scale``
-     - (431.760, 2.160)
+     - (436.080, 2.160)
      - 44.388 x 185.760
      - Scale partition
    * - Top strip
      - (3.024, 187.920)
-     - 473.148 x 22.140
-     - The top's own cells, in the fences below
+     - 481.788 x 56.430
+     - The top's own cells
 
 The channels between partitions are 10.038 um wide, plain channels under the
 limit of 12 um. No separate channel lies between the partitions and the strip.
-Rows are cut around every partition with a halo of 1.08 um, the strip's rows
-start above that halo, and the rows left in the channels take the top's
-buffers and small logic.
+Rows are cut around every partition with a halo of 1.08 um, and the strip's
+rows start above that halo. The lowest 16 rows of the strip (4.32 um) are kept
+from global placement, so that the wires from the partitions' north pins
+spread before they meet the cells' wiring; without that band, global routing
+overflowed at the middle of ``u_stage1``'s north edge, where about 140 pins
+stand within 27 um. The rows left in the channels and the edge columns take
+the top's buffers; during global placement they carry a density cap of 10%,
+so that the top's logic stays in the strip.
 
-The top's units are fenced in the strip as listed below.
+The top's registers are fenced as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1003,21 +1013,28 @@ The top's units are fenced in the strip as listed below.
    * - Fence
      - Area (um)
      - Contents
-   * - ``ingress``
-     - x = 3.024 to 158.112, the strip's full height above the halo
-     - Ingress and group buffer, event counters, register file and the
-       first register of every skew line
+   * - ``registers``
+     - x = 3.024 to 160.974, the strip above the band
+     - Event counters and register file
    * - ``stall_fence``
-     - 8.64 x 2.70 at (235.278, 189.000)
+     - 8.64 x 2.70 at (239.598, 191.160)
      - ``stall_mid`` alone, at the middle of the die's width on the strip's
-       first row, next to the partitions' ``stall`` pins
+       first rows above the band, next to the partitions' ``stall`` pins
 
 The event counters take the ingress's events in the same cycle, and the
-register file's held data feeds their next state, so both stand with the
-ingress. The issue AND-OR feeds the first register of every skew line within
-the cycle, so those registers stand there too, and the skew lines carry the
-codes east register to register. The western third is also next to the rev A
-ingress pins on the west edge and the rev B pins on the north edge.
+register file's held data feeds their next state, so both stand in the
+western third, in reach of the ingress. The ingress itself and the skew
+lines are not fenced. A fence holds registers only, since the logic between
+them keeps no name of its module. With the ingress's registers and the first
+register of every skew line fenced to the western third, their logic
+gathered at the fence's east edge, 3,578 nets crossed one vertical line
+there, and global routing overflowed along the full height of the strip
+(run record R08). Unfenced, the ingress settles between x = 160 and 300 um,
+over ``u_stage1`` and ``u_stage2``, between its west pins and the
+partitions. That is about 160 um east of the north-west corner that the
+plan gives it: the rev A pins on the west edge meet their budgets from there
+(flat timing, run record R08), and the distance to rev B's pins in the
+western third of the north edge is left to rev B.
 
 The cores are sized from the synthesized area with the reserves listed below,
 at each level's utilization target. Scan flip-flops grow by the exact area of
@@ -1180,25 +1197,29 @@ span 147.7 um in the middle of that edge.
 9.4 Top strip
 -------------
 
-The ingress sits at the west end of the strip, in the north-west corner, so
-that it is close to the ingress pins of both revisions. The strip's height is
-set by the nets that run along it. Every net on a north pin of a partition
-east of ``u_stage0`` runs along the strip from the west end. These are the
-write data and address (256 + 8), the write enables of stages 1 to 3 (3), the
-code and valid lines of stages 1 to 3 (99), the scale (8), stage 3's
-``sum_valid``, ``stall``, ``rst_n`` and ``stall_req``, 378 nets in all. The
-usable horizontal tracks of the strip are derived below.
+The strip's height is set by the nets that cross it. A net whose pins lie
+on both sides of a vertical line across the strip must cross that line in the
+strip, since the partitions close M1 to M6 and M7 runs north-south. The nets
+on the north pins of the partitions east of ``u_stage0`` alone are 378: the
+write data and address (256 + 8), the write enables of stages 1 to 3 (3),
+the code and valid lines of stages 1 to 3 (99), the scale (8), stage 3's
+``sum_valid``, ``stall``, ``rst_n`` and ``stall_req``. The ingress's own
+datapath and the skew lines run along the strip too: on the placed top, up
+to 832 nets crossed one vertical line of the strip (x = 70 um). The usable
+horizontal tracks of the strip are derived below.
 
-- M2 is left to the cells, so M4 and M6 carry the strip's nets.
-- M4 offers 1 / 0.048 = 20.8 tracks per um, and M6 offers 0.93 / 0.064 = 14.5
-  with 7% of its height under the top's M6 straps.
-- The router's layer adjustment of 0.25 leaves 26.5 usable tracks per um.
+- M2 offers 1 / 0.036 = 27.8 tracks per um, of which half is left to the
+  cells' own wiring; M4 offers 1 / 0.048 = 20.8, and M6 offers
+  0.93 / 0.064 = 14.5 with 7% of its height under the top's M6 straps.
+- The router's layer adjustment of 0.25 leaves 36.9 usable tracks per um.
 
-At a fill of 65% the nets need 378 / (0.65 x 26.5) = 21.9 um, rounded up to
-82 rows, 22.14 um. The top's cells need far less. With their reserves they
-take 1,538 um2, which needs 7.6 um of strip at 50%, so the strip's rows are
-filled to about 15%, which leaves room to spread the skew lines and the
-repair buffers.
+At a fill of 40% the nets need 832 / (0.40 x 36.9) = 56.3 um, rounded up to
+209 rows, 56.43 um. The fill of 40% is what global routing showed: with the
+strip sized at 65% (32.7 um), it overflowed on 7,152 gcell edges and sent
+about 3,400 nets down the first channel and back, and at 41% on 3 edges
+(run record R08). The top's cells need far less: with their reserves they
+take 1,539 um2, which needs 7.5 um of strip at 50%, so the strip's rows are
+filled to about 6%.
 
 9.5 Utilization
 ---------------
@@ -1587,11 +1608,77 @@ Each was run once on a bad input and seen to fail, as listed below.
      - A missing and a truncated parasitics file, a view older than its
        placement, and 300 ps of setup uncertainty
 
-The project checks below are planned and not yet written: the scan shift
-simulation (a pattern flushed through every chain, with the chain's length and
-polarity), the four-state reset simulation (no control output unknown after
-either reset), the insertion delay (at most 595 ps at SS to every register and
-macro clock pin) and the share of SLVT cells (at most 25%).
+Further project checks run on the layout, as listed below. What was seen to
+fail is given only where it was run on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - Check
+     - Command
+     - Checks
+     - Seen to fail on
+   * - Scan shift simulation
+     - ``make scan-shift``
+     - A pattern flushed through every chain of each level and of the
+       assembled top, with each chain's length and polarity
+     - Not recorded
+   * - Four-state reset simulation
+     - ``make reset-x``
+     - No control output unknown after either reset, on the placed netlists
+     - Not recorded
+   * - Partition insertion delay
+     - ``make insertion-delay-wdec_stage`` (and ``_scale``)
+     - Late clock arrival at SS at every register and SRAM clock pin of the
+       routed partition, against its 360 ps share (378 ps with derate)
+     - A limit of 100 ps (exit 1), run record R08
+   * - Routed flat timing
+     - ``make flat-timing-routed``
+     - Setup and hold across the hierarchy on every level's extracted
+       parasitics with propagated clocks, at SS and FF in modes ``func`` and
+       ``shift``; in ``func`` at SS, the insertion delay of ``clk`` at every
+       register and SRAM clock pin of every level against 595 ps
+     - A truncated top parasitics file (exit 2), run record R08
+   * - Bump feed points
+     - ``make bumps-check``
+     - The committed feed points that the top's sign-off reads equal those
+       of the present grid
+     - Not yet run on a bad input
+
+``make signoff`` rebuilds every level to GDS, runs the whole sign-off of
+each partition and then of the top, one at a time, and then the checks
+above, and reports every step.
+
+11.4 RTL freeze
+---------------
+
+The RTL is frozen at the revision that first carries this section. No run
+called for an RTL change: both partitions passed their whole sign-off on it,
+the top routed on it, and coverage is 100% of lines and branches. From here
+on, changes to the design go through an ECO on the frozen layout, and the
+outline below is the one that the layout uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 22 26
+
+   * - Level
+     - Outline (um)
+     - Sized at
+     - Utilization, routed
+   * - Die (``wdec``)
+     - 487.812 x 246.510, core 481.788 x 242.190
+     - Partitions, channels and strip (section 9.1)
+     - Not a target
+   * - ``wdec_stage`` (four)
+     - Die 97.146 x 185.760, core 94.986 x 181.440
+     - 53%
+     - 51.7%
+   * - ``wdec_scale``
+     - Die 44.388 x 185.760, core 42.228 x 181.440
+     - 58%
+     - 57.1%
 
 CI runs the model tests, the case check and the arithmetic unit tests, the
 lock, design, bench, coverage and mutant groups of the sign-off command on the

@@ -65,8 +65,6 @@ for macro_lef in macro_lefs:
         macros.append((x, y, x + width, y + height))
         obstructed[macros[-1]] = layers
 macros.sort()
-if not macros:
-    stop("no macro of " + macro_lef_list + " stands in " + def_file)
 
 # ----------------------------------------------------------------------------
 # Global routes

@@ -172,7 +172,12 @@ orphans = [cell.name for cell in result.each_cell() if cell.name != top_name and
 if orphans:
     stop("cells placed nowhere: " + " ".join(sorted(orphans)))
 
-result.write(gds_file)
+# No time stamps, so that the same layout always gives the same bytes, and a
+# sign-off run's record of the GDS stays valid across rebuilds
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 instances = sum(1 for _ in result_top.each_inst())
 print("wrote %s: top %s, %d instances, %d cells, %d pin shapes copied to drawing" % (
     gds_file, top_name, instances, result.cells(), copied))

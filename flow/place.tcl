@@ -273,8 +273,8 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
-# A port that meets partition pins alone has its register and port buffer
-# inside the partition, across the margin from the die pin
+# A port that meets partition pins alone, such as a partition's scan port or
+# the engine bus
 proc port_meets_partitions_only {bterm} {
   set insts [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
   if {![llength $insts]} { return 0 }
@@ -291,7 +291,6 @@ proc port_meets_logic {bterm} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { lappend loads [$iterm getInst] }
   }
-  if {[port_meets_partitions_only $bterm]} { return 0 }
   if {[$bterm getIoType] eq "INPUT"} {
     if {![llength $loads]} { return 0 }
     return [expr {[llength $loads] > 1 || ![is_repeater [lindex $loads 0]]}]
@@ -328,20 +327,22 @@ proc pin_spot {bterm} {
 }
 
 set port_buffers {}
+set partition_port_nets 0
 foreach bterm [switching_ports] {
+  if {[port_meets_partitions_only $bterm]} { incr partition_port_nets }
   if {![port_meets_logic $bterm]} continue
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
     -location [pin_spot $bterm] -buffer_name port_buffer -net_name port_net]
   lappend port_buffers [get_full_name $buffer]
 }
-# A net from a die pin to a partition pin stays free: the partition's input
-# hold is counted from the top's clock, and only the top can add delay there.
-set partition_port_nets 0
+# A port that meets a partition pin gets its buffer too, beside the die pin
+# in the edge columns or the nearest rows; the net from that buffer to the
+# partition pin stays free, since the partition's input hold counts from the
+# top's clock and only the top can add delay there.
 foreach bterm [switching_ports] {
-  if {[port_meets_partitions_only $bterm]} { incr partition_port_nets; continue }
   set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
-puts "port nets to partition pins, left free for hold repair: $partition_port_nets"
+puts "ports that meet partition pins, buffered: $partition_port_nets"
 puts "port buffers: [llength $port_buffers] ([lrange $port_buffers 0 9])"
 
 # ============================================================================

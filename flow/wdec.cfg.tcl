@@ -93,8 +93,10 @@ set strip_fences {
 # Rows at the foot of the strip left free of cells, above the partitions'
 # north pins. Without them, global routing overflowed on 3 gcell edges at
 # the pins in the middle of the second partition's north edge, where about
-# 140 pins stand within 27 um and the first rows' cells take M2.
-set pin_band               8
+# 140 pins stand within 27 um and the first rows' cells take M2. With 8 rows
+# (2.16 um), a placement with buffers on every port still overflowed on 2
+# edges just above the band, at the east end of the same edge.
+set pin_band               16
 
 set stall_pin              stall
 set stall_fence            {8.64 2.70}

@@ -21,23 +21,39 @@ if {![info exists ::env(LEVEL)]} { set ::env(LEVEL) wdec }
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 if {$level_kind ne "top"} { error "flat timing starts from the top, not from $level" }
 
-set flat_dir [env_or FLAT_DIR [file join $root_dir build flat $corner]]
+# FLAT_STAGE: "placed" (placement parasitics, ideal clocks) or "routed"
+# (extracted parasitics of every level, propagated clocks). MODE: func or
+# shift, whose constraints are read.
+set flat_stage [env_or FLAT_STAGE placed]
+set mode       [env_or MODE func]
+if {$flat_stage ni {placed routed}} { error "FLAT_STAGE must be placed or routed, not $flat_stage" }
+if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
+set routed [expr {$flat_stage eq "routed"}]
+set sdc_file [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+set flat_dir [env_or FLAT_DIR [file join $root_dir build flat $flat_stage.$mode.$corner]]
 file mkdir $flat_dir
 
 # ============================================================================
 # Inputs
 # ============================================================================
-# Each level's placed netlist and its placement parasitics, as flow/views.tcl
-# writes them
-set inputs [list $level [file join $views_dir $level.v] [file join $views_dir $level.spef]]
+# Placed: each level's netlist and placement parasitics, as flow/views.tcl
+# writes them. Routed: the top's final netlist and extracted parasitics, and
+# the partitions' as flow/views.tcl copies them from their routed layouts.
+if {$routed} {
+  set inputs [list $level [file join $build_dir final.v] [file join $build_dir final.spef]]
+  set source_database final.odb
+} else {
+  set inputs [list $level [file join $views_dir $level.v] [file join $views_dir $level.spef]]
+  set source_database placed.odb
+}
 foreach partition $partitions {
   lappend inputs $partition [file join $views_dir $partition.v] [file join $views_dir $partition.spef]
 }
 foreach {name netlist_file spef_file} $inputs {
-  set placed [file join [file dirname $build_dir] $name placed.odb]
+  set source [file join [file dirname $build_dir] $name $source_database]
   foreach file [list $netlist_file $spef_file] {
     if {![file exists $file] || [file size $file] == 0} { error "$name: $file is missing or empty" }
-    if {[file exists $placed] && [file mtime $placed] > [file mtime $file]} { error "$name: $file is older than $placed" }
+    if {[file exists $source] && [file mtime $source] > [file mtime $file] + 1} { error "$name: $file is older than $source" }
   }
 }
 
@@ -75,8 +91,11 @@ dict for {instance partition} $instances {
   append spef_text $text
 }
 set summed 0
+set self_coupled 0
 foreach line [split $spef_text \n] {
   if {[string match *STA-3280* $line]} { incr summed; continue }
+  # A coupling capacitor between two nodes of one net, counted at both ends
+  if {[string match *STA-3493* $line]} { incr self_coupled; continue }
   if {[regexp {^(Error|\[ERROR|\[WARNING)} $line]} { error "parasitics: $line" }
 }
 
@@ -124,17 +143,18 @@ foreach name [split [string trim $listing] \n] {
 if {![regexp {Found ([0-9]+) partially unannotated} $annotation -> partial] || $partial > 0} {
   error "parasitics: partly annotated drivers"
 }
-pass parasitics "every loaded net annotated ($idle drivers without loads, $constant constant, $summed summed port nets)"
+pass parasitics "every loaded net annotated ($idle drivers without loads, $constant constant, $summed summed port nets, $self_coupled files with a net's own coupling)"
 
 # ============================================================================
 # Constraints
 # ============================================================================
-# The top's constraints, with ideal clocks as in placement
-set ::clock_tree_built 0
-tee -variable sdc_text -quiet [list read_sdc $sdc_func]
+# The top's constraints of the mode: ideal clocks at placement, propagated
+# clocks through every level's tree once routed
+set ::clock_tree_built $routed
+tee -variable sdc_text -quiet [list read_sdc $sdc_file]
 foreach line [split $sdc_text \n] {
   if {[regexp -nocase {not found|does nothing|matches nothing|no objects|^Error} $line]} {
-    error "constraints $sdc_func: $line"
+    error "constraints $sdc_file: $line"
   }
 }
 
@@ -182,7 +202,11 @@ proc worst {pins type} {
 }
 
 set report [open [file join $flat_dir flat_timing.rpt] w]
-puts $report "Flat timing of $level at the $corner corner ([dict get $corner_tags $corner]), placement parasitics, ideal clocks"
+if {$routed} {
+  puts $report "Flat timing of $level, mode $mode, at the $corner corner ([dict get $corner_tags $corner]), extracted parasitics, propagated clocks"
+} else {
+  puts $report "Flat timing of $level, mode $mode, at the $corner corner ([dict get $corner_tags $corner]), placement parasitics, ideal clocks"
+}
 puts $report ""
 set summary_format "%-44s %9s %9s  %s"
 puts $report [format $summary_format section "setup ps" "hold ps" "worst setup path"]
@@ -209,6 +233,53 @@ foreach section $sections {
 }
 
 # ============================================================================
+# Insertion delay across the hierarchy
+# ============================================================================
+# Routed, in mode func at the slow corner: the late rising arrival of clk,
+# derates included, at every register and SRAM clock pin of every level,
+# against the specification's 595 ps. Clock gates are part of the tree.
+set insertion_limit 595.0
+set insertion_lines {}
+if {$routed && $mode eq "func" && $corner eq "slow"} {
+  set pins [all_registers -rise_clock [get_clocks clk] -clock_pins]
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x128"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} { lappend pins $pin }
+    }
+  }
+  set by_owner {}
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    tee -variable text -quiet [list report_arrival -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "insertion: no rising clk arrival at [get_full_name $pin]"
+    }
+    incr count
+    set owner [owner $pin]
+    if {![dict exists $by_owner $owner]} { dict set by_owner $owner [list inf -inf 0.0 0] }
+    lassign [dict get $by_owner $owner] low high sum n
+    dict set by_owner $owner [list [expr {min($low, $late)}] [expr {max($high, $late)}] [expr {$sum + $late}] [expr {$n + 1}]]
+    if {$late > $worst} { set worst $late; set worst_pin [get_full_name $pin] }
+  }
+  if {$count == 0} { error "insertion: clk reaches no register" }
+  lappend insertion_lines [format "%-12s %7s %10s %10s %10s" level pins "min (ps)" "max (ps)" "mean (ps)"]
+  dict for {owner values} $by_owner {
+    lassign $values low high sum n
+    lappend insertion_lines [format "%-12s %7d %10.1f %10.1f %10.1f" $owner $n $low $high [expr {$sum / $n}]]
+  }
+  lappend insertion_lines [format "largest: %.1f ps at %s (limit %.0f ps)" $worst $worst_pin $insertion_limit]
+  if {$worst > $insertion_limit} {
+    miss insertion [format "%.1f ps at %s, over %.0f ps" $worst $worst_pin $insertion_limit]
+  } else {
+    pass insertion [format "largest %.1f ps over %d clock pins, limit %.0f ps" $worst $count $insertion_limit]
+  }
+}
+
+# ============================================================================
 # Totals
 # ============================================================================
 set totals [list \
@@ -216,6 +287,11 @@ set totals [list \
   "setup TNS (ps)" [total_negative_slack -max] \
   "hold WNS (ps)"  [worst_slack -min] \
   "hold TNS (ps)"  [total_negative_slack -min]]
+if {[llength $insertion_lines]} {
+  puts $report ""
+  puts $report "Insertion delay of clk at SS across the hierarchy, late arrivals with derates"
+  puts $report [join $insertion_lines \n]
+}
 puts $report ""
 foreach {label value} $totals {
   if {![string is double -strict $value]} { error "no figure for $label" }

@@ -43,6 +43,14 @@ gds  = "build/pnr/wdec_scale/final.gds"
 report = "build/signoff/full_wdec_scale/report.json"
 lib  = { slow = "build/pnr/views/wdec_scale.slow.lib", typical = "build/pnr/views/wdec_scale.typical.lib", fast = "build/pnr/views/wdec_scale.fast.lib" }
 
+# The register map keeps only bit 0 of write data (CTRL.LOAD_EN); a write to
+# a counter clears it whatever the data, and other bits are ignored
+# (interface specification, register map)
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[*]"]
+reason = "only CTRL bit 0 is writable; counters clear on any write, and the other write-data bits are ignored by the register map"
+
 # Scan ports in functional mode, where scan_en is low
 [[timing.port]]
 name      = "scan_*"
