@@ -149,10 +149,10 @@ set bump_feed_offset       4.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# At 0.50 the ingress and the first ranks of the skew lines packed the full
-# height of the strip at the ingress fence's east edge, and global routing
-# found 153% of its capacity there. The placer therefore also swells cells
-# where its own routes crowd.
+# Extra options of global placement, none at the top. With the ingress
+# fenced, neither a density of 0.30 nor routability-driven placement took
+# the overflow at the fence's edge away (19,091 and 13,114 gcell edges);
+# dropping the fence did.
 set place_density          0.50
 set place_options          {}
 set placed_units           {u_ingress u_code_skew u_regfile u_core_regs}
