@@ -43,10 +43,12 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
+      "+test=refusals",
       "+test=gaps +seed=2",
       "+test=loads",
       "+test=malformed",
       "+test=special",
+      "+test=sweep",
       "+test=registers +seed=3",
       "+test=core_reset +seed=4",
       "+test=reg_reset +seed=5",

@@ -510,7 +510,15 @@ span 147.7 um of the east edge at a pitch of 0.288 um, in line with the scale
 partition's pins and with ``me_valid`` and ``me_ready`` at their centre, so
 the farthest ``me_data`` pin lies about 74 um from ``me_ready``. At placement,
 with ideal clocks, the worst ``me_ready`` path keeps 89.6 ps at 590 ps
-(section 8.2). The routed figure is still to come.
+(section 8.2).
+
+On the routed design, flat timing keeps 69.1 ps at 500 ps and misses 590 ps
+by 20.9 ps at SS (run record R08). The top's clock tree reaches its own
+registers at about 400 ps, and the port budget counts from their mean
+arrival, so the derates on that tree take from both sides of the port's
+window. At the top, ``me_ready`` is therefore constrained at rev A's 500 ps;
+the scale partition keeps its logic at 590 ps, and rev B's timing ECO closes
+the 20.9 ps.
 
 6. Codebook loads
 =================
@@ -900,6 +908,12 @@ delays each partition pin so that trunk and partition tree are equal across
 partitions, using each partition's latency from its timing view. The
 registers on port paths must lie within the port-skew limit of the mean
 arrival, 30 ps at most.
+
+As built (run record R08), the tree builder takes each partition's latency
+from the clock tree path of its timing view. The top's tree reaches the
+partition pins at 172 to 215 ps at SS, more than the trunk's 180 ps, and its
+own registers at 389 to 408 ps; the partitions' registers lie at 362 to
+403 ps. The largest insertion delay is 407.5 ps, against the limit of 595 ps.
 
 8.4 Derates and SRAM timing
 ---------------------------
@@ -1496,6 +1510,20 @@ Verilator, where sign-off runs it. Its runs are listed below.
      - FP16 subnormals, overflow, signed zeros, infinities and NaNs, and
        every E4M3 scale code
      - Bit-exact results
+   * - ``+test=sweep``
+     - Single-value codebooks, then 2,843 operand pairs at every adder
+       position (exponent distances 0 to 29 on both sides with sticky-bit
+       patterns, and every cancellation depth at distances 0 and 1 in every
+       binade), and 185 product shapes near the subnormal and overflow edges
+       at every multiplier
+     - Bit-exact results. The generator fails if any adder position misses a
+       pair or any multiplier a shape
+   * - ``+test=refusals``
+     - The workload at full ingress rate with 36 isolated ``me_ready`` drops
+       of 1 to 6 cycles, each after at least 40 cycles of streaming
+     - ``STALL_COUNT`` equals the refused cycles plus 2 for each drop: during
+       full-rate streaming, a refusal of n cycles holds the pipeline for
+       n + 2 cycles (section 4.2)
    * - ``+test=registers``
      - Every register, writes to ``ID`` and unlisted addresses, counter
        clears, long and back-to-back requests, a clear during drop events,
@@ -1640,6 +1668,12 @@ fail is given only where it was run on a bad input.
        ``shift``; in ``func`` at SS, the insertion delay of ``clk`` at every
        register and SRAM clock pin of every level against 595 ps
      - A truncated top parasitics file (exit 2), run record R08
+   * - SLVT share
+     - ``make slvt-share``
+     - SLVT cells among the standard cells of the routed netlists (fill,
+       taps and decaps left out), each stage counted four times, against
+       25%
+     - A limit of 4% (exit 1) and a missing netlist (exit 2), run record R08
    * - Bump feed points
      - ``make bumps-check``
      - The committed feed points that the top's sign-off reads equal those

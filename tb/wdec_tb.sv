@@ -1447,6 +1447,64 @@ module wdec_tb;
     run_case("special");
   endtask
 
+  task automatic test_sweep();
+    set_step("adder and multiplier sweep");
+    sink_mode = SINK_READY;
+    model_on  = 1'b1;
+    run_case("sweep");
+  endtask
+
+  // ==========================================================================
+  // Test: isolated refusals and the stall count
+  // ==========================================================================
+
+  // In full-rate streaming, a refusal of n cycles lets three more results
+  // into the output FIFO before the hold takes effect, and the stall request
+  // is cleared only once the FIFO is empty again. Each refusal therefore
+  // holds the pipeline for n + 2 cycles, which STALL_COUNT must show exactly.
+  task automatic test_refusals();
+    logic [31:0] stalls;
+    longint      expected_stalls;
+    longint      refused_before;
+    longint      refused;
+    int          bursts;
+    int          streak;
+    set_step("isolated refusals during full-rate streaming");
+    sink_mode = SINK_READY;
+    model_on  = 1'b0;
+    start_case("workload");
+    wait (exp_ptr >= 200);
+
+    expected_stalls = 0;
+    bursts = 0;
+    while (exp_ptr < case_out_count - 300) begin
+      streak = 0;
+      while (streak < 40) begin
+        @(negedge clk);
+        streak = me_valid ? streak + 1 : 0;
+      end
+      refused_before = refusals;
+      sink_mode = SINK_HOLD;
+      repeat (1 + bursts % 6) @(negedge clk);
+      sink_mode = SINK_READY;
+      repeat (2) @(negedge clk);
+      refused = refusals - refused_before;
+      if (refused > 0)
+        expected_stalls += refused + 2;
+      bursts++;
+    end
+    finish_case();
+
+    reg_read(ADDR_STALL_COUNT, stalls);
+    $display("[%0.3f ns] %0d refusals, %0d refused cycles, STALL_COUNT %0d, expected %0d",
+             $realtime, bursts, refusals, stalls, expected_stalls);
+    if (bursts < 12)
+      check_fail($sformatf("only %0d isolated refusals fitted into the case", bursts));
+    if (longint'(stalls) != expected_stalls)
+      check_fail($sformatf("STALL_COUNT %0d after %0d isolated refusals of %0d cycles in all, expected %0d",
+                           stalls, bursts, refusals, expected_stalls));
+  endtask
+
   // ==========================================================================
   // Test: register port
   // ==========================================================================
@@ -1902,6 +1960,8 @@ module wdec_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "workload", "loads", "malformed", "special": limit_ns = 20000;
+      "sweep":                                      limit_ns = 20000;
+      "refusals":                                   limit_ns = 40000;
       "gaps", "registers":                          limit_ns = 40000;
       "backpressure", "core_reset":                 limit_ns = 80000;
       "reg_reset":                                  limit_ns = 150000;
@@ -1930,6 +1990,8 @@ module wdec_tb;
       "loads":        test_loads();
       "malformed":    test_malformed();
       "special":      test_special();
+      "sweep":        test_sweep();
+      "refusals":     test_refusals();
       "registers":    test_registers();
       "core_reset":   test_core_reset();
       "reg_reset":    test_reg_reset();

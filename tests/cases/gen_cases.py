@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import wdec_model as wm  # noqa: E402
 
 GENERATOR = "tests/cases/gen_cases.py"
-CASE_NAMES = ["workload", "short", "reload", "malformed", "disabled", "special"]
+CASE_NAMES = ["workload", "short", "reload", "malformed", "disabled", "special", "sweep"]
 
 
 class CaseError(Exception):
@@ -704,16 +704,16 @@ def product_shape(value, scale):
     return value_exponent + scale_exponent, length
 
 
-def edge_shape(shape):
+def edge_shape(shape, low_edge=SUBNORMAL_EDGE, top_edge=TOP_BINADE):
     exponent, length = shape
-    return exponent + length <= SUBNORMAL_EDGE or exponent + length >= TOP_BINADE
+    return exponent + length <= low_edge or exponent + length >= top_edge
 
 
 def significand_range(value_exponent):
     return (1 if value_exponent == -14 else 0x400), 0x7FF
 
 
-def scale_shapes(scale):
+def scale_shapes(scale, low_edge=SUBNORMAL_EDGE, top_edge=TOP_BINADE):
     """Shapes at the subnormal and overflow edges that one scale reaches."""
     scale_exponent, scale_significand = e4m3_fields(scale)
     shapes = set()
@@ -722,7 +722,7 @@ def scale_shapes(scale):
         for length in range((low * scale_significand).bit_length(),
                             (high * scale_significand).bit_length() + 1):
             shapes.add((value_exponent + scale_exponent, length))
-    return {shape for shape in shapes if edge_shape(shape)}
+    return {shape for shape in shapes if edge_shape(shape, low_edge, top_edge)}
 
 
 SCALE_SHAPES = {code: scale_shapes(code) for code in range(0x01, 0x7F)}
@@ -1124,6 +1124,191 @@ def check_special_coverage(case):
 
 
 # ==============================================================================
+# Sweep case
+# ==============================================================================
+
+# Every adder meets each (partial sum, centroid value) pair of sweep_pairs(),
+# one pair per output beat, so that the four vectors of the beat carry it
+# through all four lanes. The other stages add -0, and the scale is 1.0, so
+# the adder's own result reaches the output.
+
+SWEEP_ONE         = 0x38
+SWEEP_IDENTITY    = 0
+SWEEP_DEEP_FIELDS = range(1, 14)
+SWEEP_NEAR        = 16
+SWEEP_LOW_EDGE    = 3
+SWEEP_TOP_EDGE    = 27
+
+
+def fp16_bits(field, fraction, negative=False):
+    return (0x8000 if negative else 0) | (field << 10) | fraction
+
+
+# Smaller operands: single bits for the sticky masks, bits i and i+1 for a
+# borrow that reaches the guard bit, bits i and i+2 for ties, and subnormals
+SWEEP_SMALL = ([fp16_bits(1, 0), fp16_bits(1, 0x3FF)]
+               + [fp16_bits(1, 1 << bit) for bit in range(10)]
+               + [fp16_bits(1, 3 << bit) for bit in range(9)]
+               + [fp16_bits(1, 5 << bit) for bit in range(8)]
+               + [fp16_bits(0, fraction) for fraction in (0x3FF, 0x300, 0x200, 0x155, 0x001)])
+SWEEP_SMALL_FAR = [fp16_bits(1, 0), fp16_bits(1, 0x3FF), fp16_bits(1, 0x200), fp16_bits(0, 0x155)]
+
+
+def sweep_pairs():
+    """Operand pairs (partial sum, centroid value) of the adder sweep."""
+    pairs = []
+
+    # cancellation depth at distances 0 and 1, exact cancellation both ways
+    for field in range(1, 31):
+        deep = field in SWEEP_DEEP_FIELDS
+        top = fp16_bits(field, 0x3FF)
+        base = fp16_bits(field, 0)
+        pairs.append((top, top | 0x8000))
+        pairs.append((top | 0x8000, top))
+        for bit in (range(10) if deep else (0, 3, 6, 9)):
+            pairs.append((top, (top - (1 << bit)) | 0x8000))
+        for bit in (range(11) if deep else (0, 5, 10)):
+            pairs.append((base, (base - (1 << bit)) | 0x8000))
+
+    # exponent distance 0 to 29, centroid value smaller and larger
+    for distance in range(30):
+        top = fp16_bits(distance + 1, 0x3FF)
+        base = fp16_bits(distance + 1, 0)
+        for small in (SWEEP_SMALL if distance < SWEEP_NEAR else SWEEP_SMALL_FAR):
+            pairs.append((base, small | 0x8000))
+            pairs.append((top, small))
+            pairs.append((small, base | 0x8000))
+            pairs.append((small, top))
+    return list(dict.fromkeys(pairs))
+
+
+def sweep_product_plan(case):
+    """Groups of (scale, one sum per beat) for the wider product edges."""
+    shapes = {code: scale_shapes(code, SWEEP_LOW_EDGE, SWEEP_TOP_EDGE) for code in range(0x01, 0x7F)}
+    left = set().union(*shapes.values())
+    groups = []
+    while left:
+        scale = max(shapes, key=lambda code: (min(wm.BEATS_PER_GROUP, len(shapes[code] & left)), -code))
+        chosen = sorted(shapes[scale] & left)[:wm.BEATS_PER_GROUP]
+        left -= set(chosen)
+        values = [value_for_shape(case, scale, shape) for shape in chosen]
+        while len(values) < wm.BEATS_PER_GROUP:
+            values.append(fp16_from_float(case.random.normal()))
+        sign = 0x80 if case.random.uniform() < 0.5 else 0
+        groups.append((sign | scale, values))
+    return groups
+
+
+def sweep_codebooks(case, pairs, products):
+    """Single-value entries: partial sums in stage 0, centroid values in stages 1 to 3."""
+    codebooks = [[None] * wm.ENTRIES for _ in range(wm.STAGES)]
+    for stage in range(wm.STAGES):
+        codebooks[stage][SWEEP_IDENTITY] = (wm.FP16_NEG_ZERO,) * wm.VALUES
+    place = {}
+    free = {stage: iter(range(1, wm.ENTRIES)) for stage in range(wm.STAGES)}
+
+    def put(stage, value):
+        if (stage, value) not in place:
+            address = next(free[stage], None)
+            if address is None:
+                raise CaseError(f"sweep: stage {stage} has no entry left for {value:04x}")
+            codebooks[stage][address] = (value,) * wm.VALUES
+            place[(stage, value)] = address
+        return place[(stage, value)]
+
+    for total, _ in pairs:
+        put(0, total)
+    values = list(dict.fromkeys(value for _, value in pairs))
+    for number, value in enumerate(values):
+        put(1 + number % (wm.STAGES - 1), value)
+    for _, sums in products:
+        for value in sums:
+            if not any(key[1] == value for key in place):
+                put(min(range(wm.STAGES), key=lambda stage: len([key for key in place if key[0] == stage])),
+                    value)
+
+    for stage in range(wm.STAGES):
+        for address in range(wm.ENTRIES):
+            if codebooks[stage][address] is None:
+                codebooks[stage][address] = case.normal_centroid()
+    return codebooks, place
+
+
+def case_sweep():
+    case = Case("sweep", 1007)
+    pairs = sweep_pairs()
+    products = sweep_product_plan(case)
+    codebooks, place = sweep_codebooks(case, pairs, products)
+    reload = case.full_load(codebooks)
+    stage_of = {value: stage for stage, value in place if stage > 0}
+    product_place = {value: (stage, address) for (stage, value), address in place.items()}
+
+    # adder pairs, one per beat, scale 1.0
+    groups = []
+    for first in range(0, len(pairs), wm.BEATS_PER_GROUP):
+        codes = [[SWEEP_IDENTITY] * wm.VECTORS for _ in range(wm.STAGES)]
+        for beat, (total, value) in enumerate(pairs[first:first + wm.BEATS_PER_GROUP]):
+            stage = stage_of[value]
+            for lane in range(wm.LANES):
+                vector = wm.LANES * beat + lane
+                codes[0][vector] = place[(0, total)]
+                codes[stage][vector] = place[(stage, value)]
+        groups.append(codes)
+    for first in range(0, len(groups), 16):
+        chunk = groups[first:first + 16]
+        case.decode([SWEEP_ONE] * len(chunk), chunk)
+
+    # product edges, one sum per beat at all 32 multipliers
+    scales = []
+    groups = []
+    for scale, sums in products:
+        codes = [[SWEEP_IDENTITY] * wm.VECTORS for _ in range(wm.STAGES)]
+        for vector in range(wm.VECTORS):
+            stage, address = product_place[sums[vector // wm.LANES]]
+            codes[stage][vector] = address
+        scales.append(scale)
+        groups.append(codes)
+    for first in range(0, len(groups), 16):
+        case.decode(scales[first:first + 16], groups[first:first + 16])
+
+    case.check_load(reload, early=False)
+    case.notes.append(check_sweep_coverage(case, pairs))
+    return case
+
+
+def check_sweep_coverage(case, pairs):
+    """Every pair at each of the 32 adder positions, every product shape at each multiplier."""
+    model = TraceModel()
+    wm.run_case(case.beats, model)
+    seen = {}
+    for stage, lane, position, total, value, _ in model.additions:
+        if stage > 0:
+            seen.setdefault((lane, position), set()).add((total, value))
+    wanted = set(pairs)
+    for place in [(lane, position) for lane in range(wm.LANES) for position in range(wm.VALUES)]:
+        missing = wanted - seen.get(place, set())
+        if missing:
+            total, value = sorted(missing)[0]
+            raise CaseError(f"sweep: adder lane {place[0]} value {place[1]} misses {len(missing)} "
+                            f"pairs, such as {total:04x} + {value:04x}")
+
+    shapes = {}
+    for lane, position, total, scale, _ in model.products:
+        shape = product_shape(total, scale)
+        if shape is not None and edge_shape(shape, SWEEP_LOW_EDGE, SWEEP_TOP_EDGE):
+            shapes.setdefault((lane, position), set()).add(shape)
+    wanted_shapes = set().union(*(scale_shapes(code, SWEEP_LOW_EDGE, SWEEP_TOP_EDGE)
+                                  for code in range(0x01, 0x7F)))
+    for place in [(lane, position) for lane in range(wm.LANES) for position in range(wm.VALUES)]:
+        missing = wanted_shapes - shapes.get(place, set())
+        if missing:
+            raise CaseError(f"sweep: multiplier lane {place[0]} value {place[1]} misses "
+                            f"{len(missing)} product shapes")
+    return (f"{len(pairs)} adder pairs and {len(wanted_shapes)} product shapes "
+            f"at each of the 32 positions")
+
+
+# ==============================================================================
 # Files
 # ==============================================================================
 
@@ -1163,6 +1348,7 @@ BUILDERS = {
     "malformed": case_malformed,
     "disabled":  case_disabled,
     "special":   case_special,
+    "sweep":     case_sweep,
 }
 
 
