@@ -69,7 +69,7 @@ early-%: $(PNR_DIR)/%/placed.def
 # check and its equivalence to the RTL, every level routed to GDS with flat
 # timing on the routed design, and the early sign-off of each level.
 CI_STEPS := model cases units bench place-wdec_stage floorplan-check-wdec_stage \
-            eqcheck-placed-wdec_stage place-wdec route flat-timing-routed bumps-check \
+            eqcheck-placed-wdec_stage place-wdec route flat-timing-routed bumps-check slvt-share \
             reset-x scan-shift early
 
 test ci:
@@ -83,9 +83,17 @@ test ci:
 # checks on the routed design. Whole runs go one at a time.
 
 SIGNOFF_THREADS ?= 6
+
+# The specification's bar on SLVT cells, over the routed netlists of the
+# whole design (each stage partition counted four times)
+.PHONY: slvt-share
+slvt-share: route
+	$(PYTHON) scripts/slvt_share.py 25 wdec=$(PNR_DIR)/wdec/final.v \
+	  wdec_stage=$(PNR_DIR)/wdec_stage/final.vx4 wdec_scale=$(PNR_DIR)/wdec_scale/final.v
+
 SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec \
                  insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed \
-                 bumps-check floorplan-check reset-x scan-shift
+                 bumps-check slvt-share floorplan-check reset-x scan-shift
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

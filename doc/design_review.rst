@@ -73,8 +73,9 @@ is marked as planned.
        endpoints next to its pins. Rev A's implementation constrains it at
        590 ps (section 5.4).
      - Flat timing at placement, 89.6 ps at 590 ps (run record R02).
-       Planned: routed timing of ``me_ready`` in rev A, then sign-off of
-       ``wdec_revb``
+       Routed flat timing: +69.1 ps at 500 ps, -20.9 ps at 590 ps (run
+       record R08). The top constrains ``me_ready`` at 500 ps; rev B's ECO
+       is to close the 20.9 ps. Open: sign-off of ``wdec_revb``
    * - R5
      - minor
      - A full reload sent as two packets, with a drain of the pipeline
@@ -199,8 +200,8 @@ is marked as planned.
        only the head pointer and the count depend on ``me_ready``, which
        keeps its endpoints to about 40 (section 5.1).
      - ``+test=backpressure``, and flat timing at placement, 89.6 ps at
-       590 ps (run record R02). Planned: routed timing of ``me_ready`` in
-       rev A
+       590 ps (run record R02); routed, +69.1 ps at 500 ps and -20.9 ps at
+       590 ps (run record R08)
    * - R17
      - moderate
      - With ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, the

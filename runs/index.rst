@@ -94,3 +94,13 @@ record that holds its reports and diagnosis.
      - 0
      - 4,314
      - r07_scale_signoff
+   * - R08
+     - wdec
+     - routed, GDS; flat timing routed
+     - +17.2 (flat +0.07)
+     - 0
+     - +13.1 (FF; flat +9.7)
+     - 0
+     - 0 router
+     - 2,619
+     - r08_top_route
