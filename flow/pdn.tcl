@@ -104,7 +104,8 @@ if {$level_kind eq "top"} {
   # cross them. The macro's 8 mW comes down these straps, which at 0.120 um
   # dropped 1.1% of the supply at the SRAMs and at 0.216 um about 0.5%. The
   # wider sets block about 28 of the 348 M5 tracks over a macro, so read data
-  # keeps the rest.
+  # keeps the rest. The straps land on the stripes through vias of the
+  # project's own, placed below.
   set macro_cells {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_cells [[$inst getMaster] getName] }
@@ -114,7 +115,6 @@ if {$level_kind eq "top"} {
     define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
       -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
     add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 8.0 -offset 3.0
-    add_pdn_connect -grid macros -layers {M4 M5}
     add_pdn_connect -grid macros -layers {M5 M6}
   }
 }
@@ -123,6 +123,63 @@ set failed_vias [file join $build_dir reports pdn_failed_vias.rpt]
 file delete $failed_vias
 pdngen -failed_via_report $failed_vias
 if {[file exists $failed_vias]} { error "the grid left vias out: see $failed_vias" }
+
+# ----------------------------------------------------------------------------
+# SRAM landing vias
+# ----------------------------------------------------------------------------
+# The SRAM's M4 supply stripes are 0.096 um tall and its M4 obstruction
+# covers the rest of the macro, so a via from M5 must keep its M4 within the
+# stripe. The grid's own vias fill the stripe's height, and a vertical M4
+# edge of 0.096 um, an even multiple of the 0.024 um minimum width, breaks
+# the kit's rule M4.W.3 (1,260 markers over the SRAMs in the top's deck
+# run). This via's M4 covers the stripe's lower 0.072 um (three times the
+# minimum width, with its edges on the 0.024 um grid), and one slot cut of
+# 0.216 x 0.024 um sits 0.012 um above the stripe's foot.
+if {$level_kind ne "top" && [llength $macro_cells] > 0} {
+  set tech [[ord::get_db] getTech]
+  set via [odb::dbVia_create $block sram_m4_m5]
+  odb::dbBox_create $via [$tech findLayer M4] [dbu -0.108] [dbu -0.036] [dbu 0.108] [dbu 0.036]
+  odb::dbBox_create $via [$tech findLayer V4] [dbu -0.108] [dbu -0.024] [dbu 0.108] [dbu 0.000]
+  odb::dbBox_create $via [$tech findLayer M5] [dbu -0.108] [dbu -0.024] [dbu 0.108] [dbu 0.000]
+
+  set landed 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    # The macro grid's M5 straps of this net
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box getDX] != [dbu 0.216]} continue
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set iterm [$inst findITerm $net_name]
+      if {$iterm eq "NULL"} { error "[$inst getName] has no $net_name pin" }
+      set transform [$inst getTransform]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M4"} continue
+          set rect [odb::Rect]
+          $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $rect
+          if {[$rect dy] != [dbu 0.096]} { error "a $net_name stripe of [$inst getName] is [microns [$rect dy]] um tall, not 0.096" }
+          foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx0 < [$rect xMin] || $sx1 > [$rect xMax] || $sy0 > [$rect yMin] || $sy1 < [$rect yMax]} continue
+            odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] [expr {[$rect yMin] + [dbu 0.036]}] STRIPE
+            incr landed
+          }
+        }
+      }
+    }
+  }
+  if {$landed == 0} { error "no SRAM landing via was placed" }
+  puts "SRAM landing vias: $landed"
+}
 
 # ----------------------------------------------------------------------------
 # Bump feed points
