@@ -57,5 +57,14 @@ exponent with a position (lane 1, values 2 and 6), and one in the alignment
 mask for an exponent distance at or above its limit (lane 0, value 3). The
 special case carries special operands to every position but not every
 exponent distance and normalization shift at every position, so these three
-need a better test: operand pairs that sweep the exponent difference and the
-cancellation depth at each of the 32 positions. That test is open.
+needed a better test: operand pairs that sweep the exponent difference and
+the cancellation depth at each of the 32 positions.
+
+That test is now ``+test=sweep``. With it, the same draw caught 29 of 30
+(``signoff run signoff/wdec_stage.toml --only bench,mutants``), and three
+other draws (seeds 7, 11 and 23) caught 30 of 30 each; the seed-11 draw left
+one control mutant, the stage's registered reset held at 1, whose only effect
+under a legal reset is that a write held by backpressure at the reset is
+still written, which the specification leaves open. The SRAM clock gate's
+enable held at 1 stays a survivor: only power changes. The whole run of the
+stage after the change gave 96.7% of all mutants and 100% in control logic.

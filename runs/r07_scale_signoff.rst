@@ -47,4 +47,10 @@ bit of the bound that marks a subnormal product exponent in multiplier 16,
 which needs products at the edge of that range at that position. The other
 holds the stall request's "refused while ready" term at 0 in control logic;
 the backpressure run drops ``me_ready`` in patterns that do not reach it.
-Both need better tests, which are open.
+Both needed better tests.
+
+``+test=sweep`` now drives products at the edge of that range at every
+multiplier, and ``+test=refusals`` drops ``me_ready`` in isolated bursts during
+full-rate streaming and checks ``STALL_COUNT`` against the stall rule. With
+them the same draw caught 30 of 30 and 20 of 20 in control logic, and the
+whole run of the scale partition after the change gave 100% and 100%.

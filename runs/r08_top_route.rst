@@ -100,37 +100,38 @@ of every level (``make flat-timing-routed``, mode ``func`` at SS):
      - Mean (ps)
    * - ``wdec``
      - 2,425
-     - 388.6
-     - 407.5
      - 397.8
+     - 410.5
+     - 404.6
    * - ``u_stage0``
      - 2,392
-     - 382.4
-     - 398.0
-     - 387.5
+     - 397.5
+     - 413.8
+     - 402.3
    * - ``u_stage1``
      - 2,392
-     - 386.9
-     - 402.5
-     - 392.1
+     - 396.8
+     - 413.0
+     - 401.5
    * - ``u_stage2``
      - 2,392
-     - 374.2
-     - 389.8
-     - 379.3
+     - 404.9
+     - 421.2
+     - 409.7
    * - ``u_stage3``
      - 2,392
-     - 378.2
-     - 393.8
-     - 383.4
+     - 387.3
+     - 403.6
+     - 392.1
    * - ``u_scale``
      - 6,358
-     - 362.0
-     - 379.8
-     - 371.2
+     - 374.3
+     - 392.1
+     - 383.4
 
-The largest is 407.5 ps, against the specification's 595 ps, and the mean
-arrivals of the six levels lie within 27 ps of each other. The
+The largest is 421.2 ps, against the specification's 595 ps, and the mean
+arrivals of the six levels lie within 27 ps of each other. (These figures
+are from the final layouts of section 8; the first routed top gave 407.5 ps.) The
 specification's split (trunk 180 ps, partition 360 ps) is not what the tree
 built: the top's trunk reaches the partition pins at up to 215 ps, and the
 partitions' own trees take about 190 to 235 ps; the sum stays well inside
@@ -192,13 +193,18 @@ and times the whole design with propagated clocks. All sections were met.
      - +6,572.0
      - +12.4
 
-The worst setup path lies inside ``u_stage0`` (lane 3, adder 0), +0.07 ps
-flat against +28.2 ps when the partition is timed alone: in flat timing the
-partition's clock arrives through the top's tree, and the derates on that
-longer tree, less the common-path credit, take about 16 ps from the path,
-with the clock's slew at the partition pin as the top drives it. The
-sign-off times the top with the partitions' views and does not judge flat
-timing, so this margin is the project's own figure. The engine-ready
+These figures are from the first routed top. On the final layouts (section
+8) the worst setup path at SS in ``func`` misses by 2.4 ps, inside
+``u_stage0`` (lane 0, adder 3), and keeps +36.4 ps when the stage is timed
+alone. Launch and capture skew is the same 12.0 ps in both; the data path is
+46 ps slower flat. The flat session reads the arc A to Y of AND3
+``u_stage0/_33378_`` at 52.1 ps, where the stage alone, read from its
+database or from its netlist, and a flat run of the sign-off's timer on the
+same files read 41.7 ps at the same slew and load. The difference comes
+only with the top's case analysis on ``scan_en``: with the top's clock and
+derates alone the flat session also reads 41.7 ps. So the miss is likely
+the flat session's, not the design's, but that is not proved, and the miss
+stands in ``signoff/pending``. The engine-ready
 boundary keeps +69.1 ps at 500 ps; with ``me_ready`` at rev B's 590 ps it
 misses by 20.9 ps (TNS -70.0 ps), which is rev B's work.
 
@@ -257,3 +263,125 @@ exit 2 on a missing netlist. The 147,830 placed cells (with 16 macros) are
 30% over the specification's "about 113,000": the synthesized count was
 123,023, and scan twins, the clock trees, repair and hold buffers, ties and
 taps add the rest.
+
+8. Sign-off of all three levels
+===============================
+
+The first whole run of the top found two more misses besides ``ir``:
+
+- ``drc``: 1,260 markers of M4.W.3, every one over an SRAM. The grid's vias
+  from the SRAMs' M5 straps filled the macro's 0.096 um M4 supply stripes,
+  and a vertical M4 edge of 0.096 um is an even multiple of the minimum
+  width. The partitions' own runs had drawn windows without them. The
+  straps now land on a via of the project's own whose M4 keeps to the
+  stripe's lower 0.072 um (``flow/pdn.tcl``); a deck run on a crop of the
+  stage around an SRAM then showed no M4.W.3, and so did the top's run.
+- ``electrical`` and ``structure``: ports that met partition pins alone had
+  no buffer, and the register map's unread write-data bits were not listed.
+
+The partitions were then rebuilt and signed off again, and the top after
+them (``signoff run signoff/<level>.toml --record``, six cores, one at a
+time: about 8, 8 and 26 minutes). Excerpts of the three reports:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdec_stage: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS wdec_scale: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   FAIL  ir           0 of 2 items passed, 560 s
+           fail drop/VDD: 3.405 % (at most 2), 23.8 mV at u_stage0 (55.917, 96.504)
+           fail drop/VSS: 3.4677 % (at most 2), 24.3 mV at u_stage0 (55.917, 96.12)
+   PASS  drc          3 of 3 items passed, 1369 s
+           note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF FAIL wdec (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``wdec_stage``
+     - ``wdec_scale``
+     - ``wdec``
+   * - Setup, func, SS / FF (ps)
+     - +35.5 / +145.1
+     - +26.2 / +140.0
+     - +44.5 / +216.7
+   * - Hold, func, SS / FF (ps)
+     - +29.9 / +12.2
+     - +32.1 / +11.9
+     - +15.7 / +14.9
+   * - Setup, shift, SS / FF (ps)
+     - +6,681.3 / +6,831.0
+     - +6,677.7 / +6,809.8
+     - +6,174.6 / +6,556.5
+   * - Hold, shift, SS / FF (ps)
+     - +29.9 / +12.2
+     - +32.1 / +11.9
+     - +15.7 / +14.9
+   * - Clock latency, skew, port skew (ps)
+     - 176.6, 14.3, 7.5
+     - 206.2, 18.7, 7.4
+     - 378.7, 13.6, 7.4
+   * - IR drop VDD / VSS
+     - 0.52% / 0.51%
+     - 0.45% / 0.44%
+     - 3.41% / 3.47%
+   * - Power (mW)
+     - 51.3
+     - 11.7
+     - 223.7
+   * - Utilization
+     - 51.8%
+     - 57.1%
+     - 71.2%
+   * - Mutants, all / control
+     - 96.7% / 100%
+     - 100% / 100%
+     - 100% / 95%
+   * - Coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+
+9. IR drop at the top
+=====================
+
+The top's ``ir`` miss sits at the centre of every partition: ``u_stage0`` to
+``u_stage3`` at 3.4, 3.1, 2.7 and 2.5% on VDD, ``u_scale`` at 0.85%, while the top's own cells
+see at most 0.6% in the same run. The solver draws each partition's whole
+power, that of its own run, at one node of the partition's abstract, and the
+current then runs along the abstract's M6 supply pins, straps of 0.288 um,
+toward that node. In the same solve, with the same sources and powers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change to the solve
+     - Worst drop
+   * - None (as the sign-off runs it)
+     - 3.39%
+   * - Cut resistances V6 to V8 to a thousandth
+     - 3.20%
+   * - M7 at a tenth of its resistance
+     - 3.03%
+   * - M8 at a tenth
+     - 2.72%
+   * - M6 at a tenth
+     - 1.03%
+
+The drop follows M6, the partitions' pin straps, and hardly the top's own
+mesh, so it measures how the solver attaches a partition's load rather than
+the top's grid: in the partition, the same current is spread over the whole
+area under the straps, and the partition's own run measures that part (0.52%
+at most). The row in ``signoff/pending`` starts with ``tool:``.
+
+``make top-ir`` stands in for it: the same grid, bump points and powers
+(each partition at its own run's power, the top's cells at the power of the
+top's run), solved by the router's own solver, which attaches the partitions
+at their pins. It gives 0.97% on VDD and 0.90% on VSS, against 2%. It was
+seen to fail at a limit of 0.5% (exit 1) and on a missing power report
+(exit 2). Like the sign-off's solver, it does not spread a partition's load
+over the partition's area, so it does not prove the top's share either; the
+spec's estimate of the top's share was 0.7%.

@@ -10,65 +10,93 @@ multiplies the sum by the group scale and drives a 512-bit valid/ready bus at
 off at SS, 0.63 V, 100 C, in three levels: `wdec` (top), four `wdec_stage` and
 one `wdec_scale`.
 
-![Placed top level: four stage partitions and the scale partition along the south edge, the top strip along the north edge](doc/images/wdec_placed.png)
+![Routed top level: four stage partitions and the scale partition along the south edge, the top's cells in the strip along the north edge](doc/images/wdec_routed.png)
+
+Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
+[`wdec_scale`](doc/images/wdec_scale_routed.png).
 
 ## Status
 
-The design is **not signed off**. Both partitions, `wdec_stage` and
-`wdec_scale`, pass whole sign-off runs (SIGNOFF PASS, R06 and R07). The top
-level is placed with scan stitched but has no clock tree or routing yet, so
-neither it nor the design as a whole has a sign-off verdict. The RTL is not frozen, and
-the rev B ECO has not started.
+The design is **not signed off**. Both partitions pass their whole sign-off
+runs (SIGNOFF PASS). The top is routed to GDS and its whole run passes every
+check but `ir`: 28 checks passed and `ir` failed (SIGNOFF FAIL). That miss stands in `signoff/pending` as a `tool:`
+row (below), with the project's own drop check in its place. The RTL is
+frozen (specification, section 11.4). Rev B's ECO has not started.
 
-The targets of the specification against the measured results are listed
-below. Figures come from the commit that adds this table, with the runs named
-in the last column; their records are in `runs/`.
+The figures below come from the whole sign-off runs `signoff run
+signoff/<level>.toml --record` of commit d982f76's layouts, from `make
+flat-timing-routed`, `make slvt-share` and `make top-ir` on the same
+layouts, and from the run records in `runs/` (R08 for the top).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 32 weights per cycle | 32.0 | `signoff --only bench`, workload run |
-| Latency, ingress beat to weights out | 28 cycles | 24 | `signoff --only bench`, workload run |
-| Setup, `wdec_stage` routed, worst mode and corner | 0 ps | +34.9 ps | R06, whole sign-off |
-| Hold, `wdec_stage` routed | 0 ps | +11.9 ps | R06 |
-| Setup / hold, `wdec_scale` routed, worst mode and corner | 0 ps | +26.2 / +11.9 ps | R07, whole sign-off |
-| Setup at SS, `wdec` placed | 0 ps | met, placement parasitics, ideal clocks | R02 |
-| Setup at SS, flat across the hierarchy | 0 ps | -1.8 ps at placement | R02, `make flat-timing` |
-| Insertion delay | 595 ps in all | partition trees 206 ps (stage), 235 ps (scale); top trunk not built | R05, `make insertion-delay-<level>` |
-| SLVT share | 25% of cells | 9.9% at synthesis; 5.4% and 6.3% in the routed partitions | R01, R04 |
-| Utilization, stage / scale | 53% / 58% | 51.7% / 57.1% routed | R05 |
-| Channels between partitions | 12 um | 10.038 um | R02 |
-| Static IR drop, partitions | 1% per rail | 0.46% (stage), 0.45% (scale) | R05 |
-| Static IR drop, top | 2% per rail | not measured | |
-| Matrix-engine bus rev A, `me_ready` at rev B's 590 ps | 500 / 590 ps | +86 / +90 ps boundary slack at placement | R02 |
-| Ingress and register port | 410 ps, 1.6 ns | constrained, early sign-off passes | `make early` |
-| Cells | about 113,000 placed | 123,023 at synthesis (7,169 + 4 x 23,433 + 22,122) and 16 macros | R01 |
+| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` (top) |
+|---|---|---|---|---|
+| Verdict of the whole run | SIGNOFF PASS | PASS | PASS | FAIL, `ir` only |
+| Setup, func, SS / FF (ps) | 0 | +35.5 / +145.1 | +26.2 / +140.0 | +44.5 / +216.7 |
+| Hold, func, SS / FF (ps) | 0 | +29.9 / +12.2 | +32.1 / +11.9 | +15.7 / +14.9 |
+| Setup, shift, SS / FF (ps) | 0 | +6,681.3 / +6,831.0 | +6,677.7 / +6,809.8 | +6,174.6 / +6,556.5 |
+| Hold, shift, SS / FF (ps) | 0 | +29.9 / +12.2 | +32.1 / +11.9 | +15.7 / +14.9 |
+| IR drop, worst rail | 1% / 1% / 2% | 0.52% (VDD), 0.51% (VSS) | 0.45% (VDD), 0.44% (VSS) | 3.41% (VDD), 3.47% (VSS), `tool:`; own check 0.97%, 0.90% |
+| Power on the workload (mW) | | 51.3 | 11.7 | 223.7 (whole design) |
+| Utilization | 53% / 58% / none | 51.8% | 57.1% | 71.2% (partitions as macros) |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% |
+| Coverage, lines and branches | 90% | 100% | 100% | 100% |
+| Die (um) | | 97.146 x 185.760 | 44.388 x 185.760 | 487.812 x 246.510 |
 
-The project's own checks pass: the reference model's tests, the generated
-cases, the arithmetic unit tests, the floorplan check with chains traced, the
-equivalence of the placed stage netlist, the four-state reset simulation and
-the scan shift simulation through all 13 chains of the assembled top.
+Across the hierarchy (`make flat-timing-routed`, R08): setup **-2.4 ps** and
+hold +11.3 ps at SS, setup +216.1 ps and hold +12.4 ps at FF in `func`;
+setup +6,169.0 / +6,562.3 ps and hold +11.3 / +12.4 ps in `shift`. The setup
+miss lies inside `u_stage0`, on a path that keeps +36.4 ps when the stage is
+timed alone (below). Insertion delay of `clk`, late with derates, at most
+421.2 ps at SS against 595 ps, the six levels' means within 27 ps of each
+other. SLVT share 4.9% of 147,958 cells against 25% (`make slvt-share`).
+Throughput 32.0 weights per cycle and latency 24 cycles (limit 28), from the
+bench's workload run. Channels 10.038 um against 12 um.
 
-Open: the top's clock tree, routing and GDS, partition views from the routed
-partitions, flat timing and IR drop on the routed design, the whole sign-off
-of `wdec`, adder and multiplier mutants of the partition-level draws and one
-stall-request mutant that need better tests (R06, R07), RTL freeze, and the rev B ECO. `signoff/pending` lists the
-misses with their figures.
+The project's own checks pass but routed flat timing: the reference model's
+tests, the generated cases, the arithmetic unit tests, the floorplan check
+with chains traced, the equivalence of the placed stage netlist, the
+four-state reset simulation, the scan shift simulation through all 13 chains
+of the assembled top, the partitions' insertion delay, the SLVT share, the
+committed bump points and the top's own IR drop check.
+
+Open:
+- `wdec:ir` (`tool:`): the sign-off's drop solver draws each partition's whole
+  current at one node of its abstract's M6 supply pins, so the current runs
+  along the partition's 0.288 um pin straps toward that node. It reads
+  3.41% (VDD) and 3.47% (VSS) at the partitions' centres, and falls to about
+  1.0% when M6's resistance is cut to a tenth; the top's own cells see at
+  most 0.6% in the same run (R08, section 9). The project's `make top-ir` solves the same grid, bumps and
+  powers with the router's own solver and gives 0.97% (VDD) and 0.90% (VSS) against the 2% limit.
+- Routed flat timing misses setup by 2.4 ps at SS in `func`, inside
+  `u_stage0`. The flat session reads one AND3 arc on that path at 52.1 ps
+  where the stage alone, and a flat run of the sign-off's timer, read
+  41.7 ps; the difference comes only with the top's case analysis on
+  `scan_en`. Likely the flat session's, not proved (`flat_timing` in
+  `signoff/pending`, R08). It runs in `make signoff`, not in CI.
+- Rev B: `me_ready` at 590 ps misses by 20.9 ps on the routed rev A (flat
+  timing); the top constrains it at rev A's 500 ps. The ingress settled
+  about 160 um east of the north-west corner that the plan gives it.
+- Mutant survivors that no port can see under the specification: an SRAM
+  clock gate's enable held at 1 (stage), and the stall-request register's
+  reset (top), R03 and R06.
+- The locked planned cell counts are twice the specification's estimates
+  (`signoff/pending`, `limits_cells`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface (ports, packets, registers, resets), design review table, integration notes |
+| `doc/` | Specification, interface (ports, packets, registers, resets), design review table, integration notes, layout pictures |
 | `model/` | Reference model of the whole block and its tests |
 | `rtl/`, `sim/` | RTL, one module per file; behavioural model of the SRAM macro for simulation |
 | `tb/` | Self-checking top-level testbench |
-| `tests/cases/` | Generated test cases with their generator; `tests/units/` unit tests of the arithmetic and partitions |
+| `tests/` | Generated test cases with their generator, unit tests, reset and scan simulations |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, scan swap, taps, power grid, placement and view steps |
-| `scripts/` | Floorplan check, flat timing, build helpers |
-| `signoff/` | Sign-off configurations and the locked limits |
+| `flow/` | Floorplan, scan, taps, power grid, placement, clock tree, routing, finish, views, GDS merge and pictures |
+| `scripts/` | Floorplan check, flat timing, insertion delay, top IR drop, SLVT share, build helpers |
+| `signoff/` | Sign-off configurations, the locked limits, the bump feed points, pending items |
 | `tools/` | Synthesis script, make rules for the tools, tool versions and which tool runs each step |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs, a record of each run that decided something, and the sign-off figures |
 
 ## Tools
 
@@ -87,17 +115,20 @@ It runs the model's tests, the generated-case check, the arithmetic unit
 tests, the testbench with coverage and mutants through
 `signoff --only lock,design,bench,coverage,mutants`, the stage partition and
 the top through placement with the floorplan check, the equivalence of the
-placed stage netlist to its RTL, the four-state reset simulation, the scan
-shift simulation and the early sign-off of every level. It takes about ten
-minutes. Other targets:
+placed stage netlist to its RTL, every level routed to GDS, the bump check
+and the SLVT share, the four-state reset simulation,
+the scan shift simulation and the early sign-off of every level. Other
+targets:
 
+    make signoff               # every level to GDS, each whole sign-off, then the project's checks
     make synth                 # every level
     make place                 # every level through legal placement, scan stitched
-    make route                 # partitions through clock tree, routing, fill and GDS
-    make flat-timing           # flat timing across the hierarchy, slow and fast corners
+    make route                 # every level through clock tree, routing, fill and GDS
+    make flat-timing-routed    # flat timing of the routed design, both corners and modes
+    make top-ir                # the top's IR drop, after the top's whole sign-off run
     make early                 # early sign-off of constraints and taps
-    make signoff-layout-wdec_stage
     signoff run signoff/wdec_stage.toml   # whole sign-off of a level
 
 `build/` is a working folder. Each synthesis and layout step is redone only
-when the content of its inputs changes.
+when the content of its inputs changes. Whole sign-off runs go one at a time
+(the top's needs up to 36 GB).
