@@ -1666,8 +1666,12 @@ fail is given only where it was run on a bad input.
      - Setup and hold across the hierarchy on every level's extracted
        parasitics with propagated clocks, at SS and FF in modes ``func`` and
        ``shift``; in ``func`` at SS, the insertion delay of ``clk`` at every
-       register and SRAM clock pin of every level against 595 ps
-     - A truncated top parasitics file (exit 2), run record R08
+       register and SRAM clock pin of every level against 595 ps; in
+       ``func`` at each corner, the distance of every register on a port path
+       from the mean arrival of ``clk`` against 30 ps, and the largest slew
+       at a register clock pin
+     - A truncated top parasitics file (exit 2), a port-skew limit of 5 ps
+       (a miss), run record R08
    * - SLVT share
      - ``make slvt-share``
      - SLVT cells among the standard cells of the routed netlists (fill,

@@ -208,6 +208,12 @@ stands in ``signoff/pending``. The engine-ready
 boundary keeps +69.1 ps at 500 ps; with ``me_ready`` at rev B's 590 ps it
 misses by 20.9 ps (TNS -70.0 ps), which is rev B's work.
 
+On the final layouts, the 1,033 registers on port paths of every level lie
+within 13.8 ps (SS) and 6.5 ps (FF) of the mean late arrival of ``clk``,
+against 30 ps, and the largest slew at a register clock pin is 45.5 ps at SS
+and 24.9 ps at FF; no constraint limits it. With a port-skew limit of 5 ps
+the check reported the miss.
+
 The check was seen to fail: with the top's parasitics cut to their first
 100,000 bytes it stopped with exit 2, and the partition insertion-delay
 check with a limit of 100 ps stopped with exit 1 (206.2 ps).

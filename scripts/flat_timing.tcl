@@ -280,6 +280,72 @@ if {$routed && $mode eq "func" && $corner eq "slow"} {
 }
 
 # ============================================================================
+# Port registers and clock slew
+# ============================================================================
+# Routed, in mode func at each corner: the late clock arrival of every
+# register of every level that an input port reaches or that reaches an
+# output port, with no register between, against the mean late arrival of
+# all registers of clk, within the specification's 30 ps (PORT_SKEW_LIMIT
+# overrides it). Also the largest slew at a register clock pin, which no
+# constraint limits, as a figure.
+set port_skew_limit [env_or PORT_SKEW_LIMIT 30.0]
+set port_lines {}
+if {$routed && $mode eq "func"} {
+  proc late_rise {pin} {
+    tee -variable text -quiet [list report_arrival -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    return $late
+  }
+  set all_lates {}
+  set clock_pins [all_registers -rise_clock [get_clocks clk] -clock_pins]
+  foreach pin $clock_pins {
+    set late [late_rise $pin]
+    if {$late ne ""} { lappend all_lates $late }
+  }
+  if {![llength $all_lates]} { error "port skew: clk reaches no register" }
+  set mean [expr {[tcl::mathop::+ {*}$all_lates] / double([llength $all_lates])}]
+
+  # Data ports only: the clock ports would reach every register
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { dict set clock_ports [get_full_name $source] 1 }
+  }
+  set data_inputs [lmap port [all_inputs] {expr {[dict exists $clock_ports [get_full_name $port]] ? [continue] : $port}}]
+  set port_registers {}
+  foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] { dict set port_registers [get_full_name $clock_pin] $clock_pin }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} { dict set port_registers [get_full_name $pin] $pin }
+  }
+  set worst_gap 0.0
+  set worst_pin ""
+  set counted 0
+  dict for {name pin} $port_registers {
+    set late [late_rise $pin]
+    if {$late eq ""} continue
+    incr counted
+    set gap [expr {abs($late - $mean)}]
+    if {$gap > $worst_gap} { set worst_gap $gap; set worst_pin $name }
+  }
+  if {!$counted} { error "port skew: no register on a port path has a clk arrival" }
+  set worst_slew 0.0
+  foreach pin $clock_pins {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst_slew} { set worst_slew $slew }
+  }
+  lappend port_lines [format "mean late arrival of %d clk registers: %.1f ps" [llength $all_lates] $mean]
+  lappend port_lines [format "registers on port paths: %d, largest distance from the mean %.1f ps at %s (limit %.1f ps)" $counted $worst_gap $worst_pin $port_skew_limit]
+  lappend port_lines [format "largest slew at a register clock pin: %.1f ps (no constraint limits it)" $worst_slew]
+  if {$worst_gap > $port_skew_limit} {
+    miss port_skew [format "%.1f ps from the mean at %s, over %.1f ps" $worst_gap $worst_pin $port_skew_limit]
+  } else {
+    pass port_skew [format "%d port registers within %.1f ps of the mean, limit %.1f ps; clock pin slew at most %.1f ps" $counted $worst_gap $port_skew_limit $worst_slew]
+  }
+}
+
+# ============================================================================
 # Totals
 # ============================================================================
 set totals [list \
@@ -287,6 +353,11 @@ set totals [list \
   "setup TNS (ps)" [total_negative_slack -max] \
   "hold WNS (ps)"  [worst_slack -min] \
   "hold TNS (ps)"  [total_negative_slack -min]]
+if {[llength $port_lines]} {
+  puts $report ""
+  puts $report "Port registers and clock slew, late arrivals with derates"
+  puts $report [join $port_lines \n]
+}
 if {[llength $insertion_lines]} {
   puts $report ""
   puts $report "Insertion delay of clk at SS across the hierarchy, late arrivals with derates"

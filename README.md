@@ -48,7 +48,8 @@ setup +6,169.0 / +6,562.3 ps and hold +11.3 / +12.4 ps in `shift`. The setup
 miss lies inside `u_stage0`, on a path that keeps +36.4 ps when the stage is
 timed alone (below). Insertion delay of `clk`, late with derates, at most
 421.2 ps at SS against 595 ps, the six levels' means within 27 ps of each
-other. SLVT share 4.9% of 147,958 cells against 25% (`make slvt-share`).
+other; the 1,033 registers on port paths within 13.8 ps of the mean arrival
+(30 ps), clock-pin slew at most 45.5 ps. SLVT share 4.9% of 147,958 cells against 25% (`make slvt-share`).
 Throughput 32.0 weights per cycle and latency 24 cycles (limit 28), from the
 bench's workload run. Channels 10.038 um against 12 um.
 
