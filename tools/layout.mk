@@ -73,6 +73,9 @@ endef
 
 $(foreach level,wdec_stage wdec_scale,$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_views,$(level),$(corner)))))
 
+# The slow session also writes the abstract, the netlist and the parasitics
+$(foreach level,wdec_stage wdec_scale,$(eval $(VIEW_DIR)/$(level).lef $(VIEW_DIR)/$(level).v $(VIEW_DIR)/$(level).spef: $(VIEW_DIR)/$(level).slow.stamp))
+
 # The top's netlist and placement parasitics, for flat timing at placement
 $(VIEW_DIR)/wdec.slow.stamp: $(LAYOUT_DIR)/wdec/place.stamp flow/views.tcl $(LAYOUT_COMMON) constraints/wdec.func.sdc
 	@mkdir -p $(VIEW_DIR)
