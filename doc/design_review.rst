@@ -151,8 +151,9 @@ is marked as planned.
      - 14 um channels offer about 494 usable tracks, 82%. Read data may also
        run over the macros on M5 and M6, where the straps leave 94% of the
        M5 tracks open (section 9.2).
-     - Planned: global-route overflow of the stage with its congestion map,
-       in a run record
+     - Global route of the stage with its congestion map: no overflow, and
+       148 and 176 wires at the mouths of the pin channels against 510
+       usable tracks (run record R04)
    * - R13
      - minor
      - A four-way vector-set multiplexer between the group buffer and the
@@ -214,8 +215,9 @@ is marked as planned.
        accepts these constraints on every level, so the rejection was not
        seen. The network is timed in neither mode, and its delay is to be
        measured on the routed design (section 7.5).
-     - ``signoff run --early`` on every level. Planned: the scan shift
-       simulation and the delay of ``scan_en`` on the routed design
+     - ``signoff run --early`` on every level, and the scan shift
+       simulation through every chain (``make scan-shift``). Open: the delay
+       of ``scan_en`` on the routed design
    * - R18
      - minor
      - ``rst_n`` falls just inside the setup window of the first ``clk``

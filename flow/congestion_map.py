@@ -82,6 +82,9 @@ with open(segment_file) as handle:
         segments.append((int(x0) / dbu, int(y0) / dbu, int(x1) / dbu, int(y1) / dbu, layer0))
 if not segments:
     stop(segment_file + " holds no wire segments")
+# Only the layers that the level routes on count: a partition stops at M6
+used_layers = {segment[4] for segment in segments}
+pitches = {layer: pitch for layer, pitch in pitches.items() if layer in used_layers}
 
 centres = sorted({segment[0] for segment in segments} | {segment[2] for segment in segments})
 steps = [b - a for a, b in zip(centres, centres[1:]) if b - a > 1e-6]
