@@ -34,8 +34,8 @@ corner, and the LEF view gives every pin's exact place.
    * - Ingress (NoC)
      - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[255:0]``
      - ``clk``
-     - Rev A: west, y = 191.44 to 207.70 um (the northern 21 um of the
-       edge), on M4 (``in_data[127:0]`` and the control ports) and M6
+     - Rev A: west, y = 208.59 to 224.85 um (in the strip, 21.8 um below the
+       north edge), on M4 (``in_data[127:0]`` and the control ports) and M6
        (``in_data[255:128]``). Rev B: north, western third
    * - Matrix-engine bus
      - ``me_valid``, ``me_ready``, ``me_data[511:0]``
@@ -229,10 +229,12 @@ and function. They are listed below.
      - 500 ps in and out (55%)
      - 590 ps in and out (65%)
    * - Ingress pins
-     - West edge, y = 191.44 to 207.70 um
-     - North edge, western third (x below 159.7 um)
+     - West edge, y = 208.59 to 224.85 um
+     - North edge, western third (x below 162.6 um)
    * - Build
-     - Full implementation, with ``me_ready`` constrained to rev B's 590 ps
+     - Full implementation. The scale partition holds ``me_ready``'s logic
+       to rev B's 590 ps; the top constrains the port at 500 ps, and the
+       routed design misses 590 ps by 20.9 ps (specification, section 5.4)
      - Timing ECO on rev A's routed database: clock tree frozen, at most
        1,500 instances added, moved or resized, no sequential change,
        equivalent to rev A's RTL

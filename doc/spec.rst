@@ -1284,11 +1284,11 @@ them. Positions are on each level's own die, from its lower left corner.
      - West
      - Rev A: ``in_valid``, ``in_ready``, ``in_first`` and ``in_data[127:0]``
        on M4 at 0.096 um, ``in_data[255:128]`` on M6 at 0.128 um, all within
-       the strip (y = 191.44 to 207.70 um)
+       the strip (y = 208.59 to 224.85 um)
    * - ``wdec``
      - North
-     - ``clk`` on M5 at the middle (x = 239.58 um). Rev B: ``in_*`` within
-       the western third (x below 159.7 um)
+     - ``clk`` on M5 at the middle (x = 243.90 um). Rev B: ``in_*`` within
+       the western third (x below 162.6 um)
    * - ``wdec``
      - East
      - ``me_*`` on M4, each in line with its pin on ``u_scale``
