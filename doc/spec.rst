@@ -1438,8 +1438,8 @@ derived at that figure. On the trial outline of 18,046 um2 it is about
 The top is assumed to be fed from a regular array of bumps over the die: VDD
 and VSS bumps alternate in a checkerboard on a 25 um square grid, each on a
 10 um square pad. Each rail therefore has a bump on a lattice 35.4 um apart,
-one for every 1,250 um2. The trial die holds 18 columns from x = 27.086 um
-and 8 rows from y = 18.610 um, 72 bumps for each rail, about 5 mA each.
+one for every 1,250 um2. The frozen die holds 19 columns from x = 18.906 um
+and 9 rows from y = 23.255 um, 86 VDD and 85 VSS bumps, about 4 mA each.
 Sign-off's feed points are three points on the rail's M9 strap under each pad,
 at its centre and 4 um either side, because M9 is thin (about 0.4 ohm per
 square) and a single point would overstate the drop.
@@ -1453,6 +1453,13 @@ the top's drop is estimated at about 0.7%. The sheet model ignores current
 crowding at the via stacks under each pad, so the array is chosen to keep its
 figure under half of the top's 2% share. A grid of 50 um for each rail would
 put the spreading term alone at about 1.34% and leave no such margin.
+
+Measured on the routed top (run record R08): the sign-off reads 3.41% (VDD)
+and 3.47% (VSS) at the partitions' centres, where its solver draws each
+partition's whole power at one node of the partition's M6 pins, and at most
+0.6% at the top's own cells; the project's own solve of the same grid reads
+0.97% and 0.90%. Neither spreads a partition's load over its area, so the
+top's share is not yet measured as the budget defines it.
 
 11. Verification and sign-off
 =============================
