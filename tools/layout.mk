@@ -118,7 +118,10 @@ flat-timing: $(VIEW_DIR)/wdec.slow.stamp $(PARTITION_VIEWS)
 # Each run is a step of its own, so that all four report.
 FLAT_ROUTED := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-routed-$(mode)-$(corner)))
 .PHONY: flat-timing-routed $(FLAT_ROUTED)
-flat-timing-routed: $(FLAT_ROUTED)
+# All four run, and the step fails after them if any missed
+flat-timing-routed: $(LAYOUT_DIR)/wdec/finish.stamp $(PARTITION_VIEWS)
+	@failed=""; for run in $(FLAT_ROUTED); do $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; done; \
+	  if [ -n "$$failed" ]; then echo "flat timing missed in:$$failed"; exit 1; fi
 $(FLAT_ROUTED): flat-timing-routed-%: $(LAYOUT_DIR)/wdec/finish.stamp $(PARTITION_VIEWS)
 	env CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
