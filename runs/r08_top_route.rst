@@ -391,3 +391,27 @@ seen to fail at a limit of 0.5% (exit 1) and on a missing power report
 (exit 2). Like the sign-off's solver, it does not spread a partition's load
 over the partition's area, so it does not prove the top's share either; the
 spec's estimate of the top's share was 0.7%.
+
+10. make signoff from a clean checkout
+======================================
+
+``make signoff LAYOUT_THREADS=4 SIGNOFF_THREADS=6`` on a fresh clone of
+commit 5179126, with an empty build folder, took 49 minutes:
+
+.. code-block:: text
+
+   === route passed in 165 s
+   SIGNOFF PASS wdec_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS wdec_scale: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN wdec (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   === flat-timing-routed FAILED in 8 s
+   failed steps: flat-timing-routed
+   12 passed, 1 failed
+
+The rebuilt layouts equal those of the main build byte for byte (final DEF
+and GDS of every level), and the partitions' runs matched the figures of
+``runs/signoff.csv`` (check ``record``). The first attempt had stopped at
+the top's GDS, whose rule named the partitions' abstracts without a rule that
+makes them; that is fixed. Further deck runs with other draws of windows
+(``--only drc --seed``) passed on the stage (seeds 2 and 3, 38 windows each)
+and the scale (seed 2, 36 of 95 windows).

@@ -19,9 +19,16 @@ Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
 
 The design is **not signed off**. Both partitions pass their whole sign-off
 runs (SIGNOFF PASS). The top is routed to GDS and its whole run passes every
-check but `ir`: 28 checks passed and `ir` failed (SIGNOFF FAIL). That miss stands in `signoff/pending` as a `tool:`
-row (below), with the project's own drop check in its place. The RTL is
-frozen (specification, section 11.4). Rev B's ECO has not started.
+check but `ir`, which stands in `signoff/pending` as a `tool:` row (below),
+with the project's own drop check in its place: SIGNOFF OPEN, 29 checks
+passed. The RTL is frozen (specification, section 11.4). Rev B's ECO has not
+started.
+
+`make signoff` on a clean checkout of commit 5179126 rebuilt every level to
+GDS in under 3 minutes (the layouts equal, byte for byte, those of the main
+build), ran the three whole sign-offs one at a time (9.4, 9.2 and 27.4
+minutes) and the project's checks: 12 steps passed and routed flat timing
+missed (below), in 49 minutes in all.
 
 The figures below come from the whole sign-off runs `signoff run
 signoff/<level>.toml --record` of commit d982f76's layouts, from `make
@@ -30,7 +37,7 @@ layouts, and from the run records in `runs/` (R08 for the top).
 
 | Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` (top) |
 |---|---|---|---|---|
-| Verdict of the whole run | SIGNOFF PASS | PASS | PASS | FAIL, `ir` only |
+| Verdict of the whole run | SIGNOFF PASS | PASS | PASS | OPEN, `ir` only (`tool:`) |
 | Setup, func, SS / FF (ps) | 0 | +35.5 / +145.1 | +26.2 / +140.0 | +44.5 / +216.7 |
 | Hold, func, SS / FF (ps) | 0 | +29.9 / +12.2 | +32.1 / +11.9 | +15.7 / +14.9 |
 | Setup, shift, SS / FF (ps) | 0 | +6,681.3 / +6,831.0 | +6,677.7 / +6,809.8 | +6,174.6 / +6,556.5 |
