@@ -125,8 +125,8 @@ tests, the testbench with coverage and mutants through
 the top through placement with the floorplan check, the equivalence of the
 placed stage netlist to its RTL, every level routed to GDS, the bump check
 and the SLVT share, the four-state reset simulation,
-the scan shift simulation and the early sign-off of every level. Other
-targets:
+the scan shift simulation and the early sign-off of every level. On a
+fresh clone it took 12 minutes (14 steps passed). Other targets:
 
     make signoff               # every level to GDS, each whole sign-off, then the project's checks
     make synth                 # every level
