@@ -413,5 +413,6 @@ and GDS of every level), and the partitions' runs matched the figures of
 ``runs/signoff.csv`` (check ``record``). The first attempt had stopped at
 the top's GDS, whose rule named the partitions' abstracts without a rule that
 makes them; that is fixed. Further deck runs with other draws of windows
-(``--only drc --seed``) passed on the stage (seeds 2 and 3, 38 windows each)
-and the scale (seed 2, 36 of 95 windows).
+(``--only drc --seed``) passed on the stage (seeds 2 and 3, 38 windows each),
+the scale (seed 2, 36 of 95 windows) and the top (seed 2, 245 of 1,225
+windows).
