@@ -71,3 +71,17 @@ min    = 32.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 28
+
+# Outline: the partitions sized at their utilization (53% and 58%), plain
+# channels of 12 um or less and the top's strip, frozen at RTL freeze at
+# 120,251 um2; a rectangle of about 5:2, long side east-west
+
+[[goal]]
+figure = "die_area_um2"
+max    = 120300
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 2.3
+max    = 2.7
