@@ -107,7 +107,10 @@ set tap_count 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set needed [expr {$cell_area + $scan_delta + $hold_area + $growth_area + $tap_count * $tap_area + $macro_area}]
   set core_target [expr {$needed / $target_utilization}]
-  if {[llength $macro_row] > 0} {
+  if {[llength $macro_row] > 0 && $core_rows > 0} {
+    set core_height [expr {$core_rows * $row_height}]
+    set core_width  [snap_up [expr {max($row_width, $core_target / $core_height)}] $site_width]
+  } elseif {[llength $macro_row] > 0} {
     set core_width  [snap_up $row_width $site_width]
     set core_height [snap_up [expr {$core_target / $core_width}] $row_height]
   } elseif {$outline_from ne ""} {

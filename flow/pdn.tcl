@@ -21,7 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # M6 straps are the partition's supply pins, which the top level joins from
-# M7. They stand 10.8 um (40 rows) apart.
+# M7. Their width and pitch are the level's own (supply_straps).
 # Rails run on M1 and M2 together, as in the kit's own grid. The M2 rail more
 # than halves the resistance of the 18 nm M1 rail, which held most of the
 # drop, and it gives every rail V1 its M2 end cap. A V1 without one must
@@ -39,7 +39,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+lassign $supply_straps strap_width strap_pitch strap_offset
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -73,7 +74,7 @@ if {$level_kind eq "top"} {
     return [format %.3f $offset]
   }
 
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_m7_pitch -offset [expr {$mesh_m7_pitch / 2}]
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [pair_offset $bump_y0 [microns [$core yMin]] $mesh_pitch $mesh_width $mesh_spacing]
   add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -122,7 +123,29 @@ if {$level_kind eq "top"} {
 set failed_vias [file join $build_dir reports pdn_failed_vias.rpt]
 file delete $failed_vias
 pdngen -failed_via_report $failed_vias
-if {[file exists $failed_vias]} { error "the grid left vias out: see $failed_vias" }
+
+# At the top, an M7 strap can graze the end of a channel's M6 strap, which
+# stops short of the partition's obstruction. Such a sliver, narrower than
+# one cut, takes no via, and the channel strap still meets the next M7
+# straps in full. Every other via left out stops the flow.
+set min_cut 0.072
+set slivers 0
+if {[file exists $failed_vias]} {
+  set text [split [read [set channel [open $failed_vias]]] \n]
+  close $channel
+  set kind ""
+  foreach line $text {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+    if {$level_kind eq "top" && $kind eq "Build - core - M6 -> M7" && $x1 - $x0 < $min_cut} {
+      incr slivers
+      continue
+    }
+    error "the grid left a via out ($kind at $x0 $y0): see $failed_vias"
+  }
+  if {$slivers == 0} { error "unparsed failed-via report: see $failed_vias" }
+  puts "M6 to M7 slivers without a via: $slivers"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM landing vias

@@ -64,28 +64,36 @@ set router_adjustment      0.25
 # every 10.8 um), and the cells' own wiring on M2, taken as half.
 set strip_layers           {M2 0.5 M4 0.0 M6 0.07}
 # Nets whose pins lie on both sides of one vertical line across the strip,
-# at the worst line. The partitions' north pins alone give 378, but the
-# ingress's datapath and the code skew lines run along the strip as well:
-# on the placed top without the ingress fence, 832 nets crossed x = 70 um.
-set strip_crossing_nets    832
+# at the worst line (scripts/strip_crossings.tcl on the placed top). The
+# partitions' north pins alone give 378, but the ingress's datapath and the
+# code skew lines run along the strip as well. With the ingress unfenced
+# the worst line had 950 nets, above u_stage1; with the fences below, 594,
+# inside the ingress's fence.
+set strip_crossing_nets    594
 
-# Fences in the strip, each as name, region type, west and east edge in
-# shares of the die width, and patterns of the register names it holds.
-# The register file and the event counters stand in the western third, in
-# reach of the ingress, whose events the counters take in the same cycle.
-# The ingress itself is not fenced. A fence holds registers only, since the
-# logic between them has no names of its module; with the ingress's and the
-# first skew ranks' registers fenced to the western third, their logic
-# gathered at the fence's east edge, 3,578 nets crossed one vertical line
-# there, and global routing overflowed along the whole height of the strip.
-# Unfenced, no line across the strip is crossed by more than 832 nets, and
-# the ingress still settles in the western half, between its west pins and
-# the partitions. The database escapes brackets that are no bus index.
+# Fences in the strip, each as name, region type, west and east edge, and
+# patterns of the register names it holds. An edge is core_west, core_east,
+# or the west or east side of a partition. The fences follow the data: the
+# ingress, the register file and the event counters stand in the north-west
+# corner above u_stage0, between the ingress pins of both revisions (west
+# edge in rev A, western third of the north edge in rev B) and the first
+# stage. Each code line of the skew stands above the stage that it feeds,
+# and the group scale's line above u_scale, so that only the lines' inputs
+# and the codebook writes run along the strip. Unfenced, the ingress
+# settled between x = 160 and 300 um, above u_stage1 and u_stage2, and 832
+# nets crossed one vertical line of the strip. A fence holds registers
+# only, since the logic between them has no names of its module. The
+# database escapes brackets that are no bus index.
 set strip_fences {
-  {registers INCLUSIVE 0.00 0.33 {
+  {ingress INCLUSIVE {core_west} {centre u_stage1} {
+    {^u_ingress\.}
     {^u_core_regs\.}
     {^u_regfile\.}
   }}
+  {code_line_1 INCLUSIVE {centre u_stage1} {east u_stage1} {{^u_code_skew\.code_1}}}
+  {code_line_2 INCLUSIVE {west u_stage2} {east u_stage2} {{^u_code_skew\.code_2}}}
+  {code_line_3 INCLUSIVE {west u_stage3} {east u_stage3} {{^u_code_skew\.code_3}}}
+  {scale_line  INCLUSIVE {west u_scale}  {east u_scale}  {{^u_code_skew\.scale_line}}}
 }
 
 # stall_mid is fenced near the middle of the die, at the south edge of the
@@ -140,6 +148,12 @@ set tap_master             TAPCELL_ASAP7_75t_R
 set tap_pitch              25.0
 set routing_layers         M2-M7
 set top_layer              M7
+
+# The top's own M6 straps stay narrow, since M6 carries the strip's nets.
+# M7 pairs stand every 5.4 um, so that each of a partition's M6 supply pins
+# is crossed every 5.4 um.
+set supply_straps          {0.288 10.8 5.4}
+set mesh_m7_pitch          5.4
 set supply_pin_layer       M9
 set bump_pitch             25.0
 set bump_pad               10.0
@@ -149,10 +163,7 @@ set bump_feed_offset       4.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Extra options of global placement, none at the top. With the ingress
-# fenced, neither a density of 0.30 nor routability-driven placement took
-# the overflow at the fence's edge away (19,091 and 13,114 gcell edges);
-# dropping the fence did.
+# Extra options of global placement, none at the top.
 set place_density          0.50
-set place_options          {}
+set place_options          {-routability_driven}
 set placed_units           {u_ingress u_code_skew u_regfile u_core_regs}

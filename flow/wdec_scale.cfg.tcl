@@ -13,9 +13,12 @@ set core_margin            {2.16 2.16 1.08 1.08}
 set outline_from           wdec_stage
 
 # Area reserved on top of the synthesized netlist, as for the stage
-# partition. The partition holds no macro, so no SRAM hold buffers are
-# reserved.
-set tree_repair_allowance  0.10
+# partition. The routed partition grows by 7 to 11% over the scan netlist.
+# Most of it is timing repair of me_ready's paths to the output clock gates,
+# whose enables see the gates' early clock, and repair does not always
+# upsize the same gates (the 398 gates took 127 um2 in one run and 278 in
+# another). It holds no macro, so no SRAM hold buffers are reserved.
+set tree_repair_allowance  0.07
 set hold_buffers_per_input 0
 set hold_buffer_cell       BUFx2_ASAP7_75t_R
 
@@ -63,6 +66,15 @@ set tap_master             TAPCELL_ASAP7_75t_R
 set tap_pitch              25.0
 set routing_layers         M2-M6
 set top_layer              M6
+
+# M6 supply pins, width and pitch. The top's drop analysis draws the
+# partition's whole current at one node of these pins, and with straps of
+# 0.288 um every 10.8 um most of the top's drop (2.4 of 3.4 points) lay in
+# them. Straps of 0.608 um, the widest that M6 takes, every 5.4 um carry
+# four times the current a micron; they block a quarter of M6's tracks.
+# At an offset of 1.35 um no pair straddles the SRAMs' top edge or halo,
+# where the macro grid's M5 straps could not land on them.
+set supply_straps          {0.608 5.4 1.35}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -10,13 +10,20 @@ set utilization_tolerance  0.02
 set core_margin            {2.16 2.16 1.08 1.08}
 set outline_from           ""
 
+# The core height is fixed and the width follows from the area. At 592 rows
+# (159.84 um) the four stages and the scale partition make a die of about
+# 5:2 with the top's strip, and the logic band above the macros still takes
+# the 513 partial-sum pins at 0.144 um.
+set core_rows              592
+
 # Area reserved on top of the synthesized netlist. Flip-flops grow by their
-# scan twins' area exactly. Each SRAM signal input gets five hold buffers,
-# since the macro needs about 55 ps of hold at every corner. The clock tree
-# and timing repair get a tenth of the cell area, which holds only while
-# timing is met after placement.
-set tree_repair_allowance  0.10
-set hold_buffers_per_input 5
+# scan twins' area exactly. The routed stage of the first outline grew by 10%
+# over the scan netlist, of which 6 points were hold buffers behind input
+# ports whose minimum input delay was 0 ps. With the budgets of the drivers'
+# clock-to-output, the tree, repair and the SRAM inputs' hold buffers take
+# about 5%, and one hold buffer an SRAM input is reserved.
+set tree_repair_allowance  0.05
+set hold_buffers_per_input 1
 set hold_buffer_cell       BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -71,6 +78,15 @@ set tap_master             TAPCELL_ASAP7_75t_R
 set tap_pitch              25.0
 set routing_layers         M2-M6
 set top_layer              M6
+
+# M6 supply pins, width and pitch. The top's drop analysis draws the
+# partition's whole current at one node of these pins, and with straps of
+# 0.288 um every 10.8 um most of the top's drop (2.4 of 3.4 points) lay in
+# them. Straps of 0.608 um, the widest that M6 takes, every 5.4 um carry
+# four times the current a micron; they block a quarter of M6's tracks.
+# At an offset of 1.35 um no pair straddles the SRAMs' top edge or halo,
+# where the macro grid's M5 straps could not land on them.
+set supply_straps          {0.608 5.4 1.35}
 
 # ----------------------------------------------------------------------------
 # Placement
