@@ -70,16 +70,24 @@ set core_edge [at_mean_arrival clk]
 # The matrix-engine bus takes the top's budgets and adds 20 ps for the top's
 # wire from this partition's east edge to the die's pins.
 
+# Every input but scan_in and me_ready comes straight from a register of the
+# top or of the last stage, and keeps 20 ps of the fastest flop's
+# clock-to-output at FF with the early derate (21.1 ps) as its minimum
+# delay. Flat hold at FF checks it. scan_in comes from a die pin.
+
 # Partial sum
 set sum_inputs [get_ports {sum_valid sum_in[*]}]
 set_input_delay {*}$core_edge -max 456 $sum_inputs
-set_input_delay {*}$core_edge -min 0   $sum_inputs
+set_input_delay {*}$core_edge -min 20  $sum_inputs
 
 # Top interface
-set top_inputs  [get_ports {rst_n stall scale[*] scan_in[*]}]
+set top_inputs  [get_ports {rst_n stall scale[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set top_outputs [get_ports {stall_req scan_out[*]}]
 set_input_delay  {*}$core_edge -max 632 $top_inputs
-set_input_delay  {*}$core_edge -min 0   $top_inputs
+set_input_delay  {*}$core_edge -min 20  $top_inputs
+set_input_delay  {*}$core_edge -max 632 $scan_inputs
+set_input_delay  {*}$core_edge -min 0   $scan_inputs
 set_output_delay {*}$core_edge -max 632 $top_outputs
 set_output_delay {*}$core_edge -min 0   $top_outputs
 

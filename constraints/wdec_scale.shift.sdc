@@ -57,10 +57,14 @@ set core_edge [at_mean_arrival clk]
 # Core clock interfaces
 # ============================================================================
 
-# Every port, scan chains included
+# Every port, scan chains included. Inputs driven by a register of the top
+# or of the partition before keep 20 ps of its clock-to-output as their
+# minimum delay, as in the functional mode.
 set port_budget 3000
 set data_inputs [all_inputs -no_clocks]
+set register_inputs [get_ports {rst_n stall scale[*] sum_valid sum_in[*]}]
 set_input_delay  {*}$core_edge -max $port_budget $data_inputs
 set_input_delay  {*}$core_edge -min 0            $data_inputs
+set_input_delay  {*}$core_edge -min 20           $register_inputs
 set_output_delay {*}$core_edge -max $port_budget [all_outputs]
 set_output_delay {*}$core_edge -min 0            [all_outputs]

@@ -72,12 +72,20 @@ set core_edge [at_mean_arrival clk]
 # from the code skew and from the stall register near the centre of the die.
 # The partition keeps 250 ps for the register beside its pin and leaves
 # 632 ps to the top.
+# Every input but scan_in comes straight from a register of the top or of
+# the stage before, whose clock-to-output is at least 22.3 ps at FF (the
+# fastest flop at its smallest slew and load), 21.1 ps with the early
+# derate. The inputs keep 20 ps of that as their minimum delay, and flat
+# hold at FF checks it. scan_in comes from a die pin.
 
 # Top interface
-set top_inputs  [get_ports {rst_n stall code_valid code[*] wr_en wr_addr[*] wr_data[*] scan_in[*]}]
+set top_inputs  [get_ports {rst_n stall code_valid code[*] wr_en wr_addr[*] wr_data[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set top_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_edge -max 632 $top_inputs
-set_input_delay  {*}$core_edge -min 0   $top_inputs
+set_input_delay  {*}$core_edge -min 20  $top_inputs
+set_input_delay  {*}$core_edge -max 632 $scan_inputs
+set_input_delay  {*}$core_edge -min 0   $scan_inputs
 set_output_delay {*}$core_edge -max 632 $top_outputs
 set_output_delay {*}$core_edge -min 0   $top_outputs
 
@@ -85,6 +93,6 @@ set_output_delay {*}$core_edge -min 0   $top_outputs
 set sum_inputs  [get_ports {sum_in[*]}]
 set sum_outputs [get_ports {sum_out[*] sum_valid}]
 set_input_delay  {*}$core_edge -max 456 $sum_inputs
-set_input_delay  {*}$core_edge -min 0   $sum_inputs
+set_input_delay  {*}$core_edge -min 20  $sum_inputs
 set_output_delay {*}$core_edge -max 456 $sum_outputs
 set_output_delay {*}$core_edge -min 0   $sum_outputs

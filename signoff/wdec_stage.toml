@@ -28,23 +28,26 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in the layout, and scan_en is low in functional operation"
 
-# Partition port budgets, derived from the top's in the specification
+# Partition port budgets, derived from the top's in the specification. The
+# least input delay is the fastest driving register's clock-to-output at FF
+# with the early derate (21.1 ps), rounded down; the SDC gives scan_in and
+# me_ready, which come from die pins, 0 ps.
 [[timing.port]]
 name      = "sum_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.456]
+input_ns  = [0.020, 0.456]
 output_ns = [0.0, 0.456]
 
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.632]
+input_ns  = [0.020, 0.632]
 output_ns = [0.0, 0.632]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
+input_ns  = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
