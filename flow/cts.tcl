@@ -62,7 +62,10 @@ set before_repair [corner_slack_lines]
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The top repairs hold on extracted wires only (flow/global_route.tcl)
+if {$level_kind ne "top"} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 if {[catch {check_placement -verbose} error]} {
   error "placement is not legal after repair ($error)"

@@ -318,33 +318,149 @@ proc make_fence {name type lx ly ux uy members} {
   odb::dbBox_create $fence [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]
   set group [odb::dbGroup_create $fence $name]
   foreach inst $members { $group addInst $inst }
-  puts [format "fence %-12s %-9s %4d registers in %.3f %.3f %.3f %.3f" $name $type [llength $members] $lx $ly $ux $uy]
+  puts [format "fence %-12s %-9s %5d cells in %.3f %.3f %.3f %.3f" $name $type [llength $members] $lx $ly $ux $uy]
 }
 
 # Stall register at the middle of the die
 lassign $stall_fence fence_width fence_height
 set fence_lx [on_site [expr {$die_width / 2 - $fence_width / 2}]]
-make_fence stall_fence EXCLUSIVE $fence_lx $strip_ly [expr {$fence_lx + $fence_width}] [expr {$strip_ly + $fence_height}] \
-  [list $stall_register]
+set stall_ux [expr {$fence_lx + $fence_width}]
+set stall_uy [expr {$strip_ly + $fence_height}]
+make_fence stall_fence EXCLUSIVE $fence_lx $strip_ly $stall_ux $stall_uy [list $stall_register]
 
-# Units over the whole height of the strip
+# Units over the whole height of the strip, each between two edges: west or
+# east of the core, or the west side, centre or east side of a partition. A fence over
+# the stall register's starts above it.
+proc span_edge {spec} {
+  lassign $spec side name
+  switch $side {
+    core_west { return $::core_lx }
+    core_east { return $::core_ux }
+    west - centre - east {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} { error "fence edge: no partition $name" }
+      set box [$inst getBBox]
+      return [microns [dict get [list west [$box xMin] centre [expr {([$box xMin] + [$box xMax]) / 2}] east [$box xMax]] $side]]
+    }
+    default { error "fence edge: unknown side $side" }
+  }
+}
+
+# Registers of each fence, by name
+set register_fence {}
 foreach fence $strip_fences {
   lassign $fence name type west east patterns
-  set members {}
   foreach pattern $patterns {
     set matched 0
     foreach inst [$block getInsts] {
       if {[regexp $pattern [$inst getName]]} {
-        dict set members $inst 1
+        if {[dict exists $register_fence $inst]} { error "fence $name: [$inst getName] is in two fences" }
+        dict set register_fence $inst $name
         incr matched
       }
     }
     if {!$matched} { error "fence $name: no register matches $pattern" }
   }
-  set members [dict keys $members]
-  set lx [expr {max($core_lx, [on_site [expr {$west * $die_width}]])}]
-  set ux [expr {min($core_ux, [on_site [expr {$east * $die_width}]])}]
-  make_fence $name $type $lx $strip_ly $ux $core_uy $members
+}
+
+# The logic between registers keeps no module name, so it joins a fence by
+# its data flow. A gate goes with the one fence whose registers feed it,
+# through other gates; a gate fed only by ports, partitions or unfenced
+# registers goes with the one fence that it feeds. Fenced registers alone
+# left the ingress's logic outside its fence, at its east edge, where
+# 3,004 nets then crossed one vertical line.
+proc is_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} { return 1 }
+  }
+  return 0
+}
+
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} { return 0 }
+  return [expr {![is_register $inst]}]
+}
+
+proc fences_before {inst} {
+  global fan_in register_fence
+  if {[dict exists $fan_in $inst]} { return [dict get $fan_in $inst] }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[dict exists $register_fence $source]} {
+      lappend found [dict get $register_fence $source]
+    } elseif {[is_gate $source]} {
+      lappend found {*}[fences_before $source]
+    }
+  }
+  set found [lsort -unique $found]
+  dict set fan_in $inst $found
+  return $found
+}
+
+proc fences_after {inst} {
+  global fan_out register_fence
+  if {[dict exists $fan_out $inst]} { return [dict get $fan_out $inst] }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set sink [$load getInst]
+      if {[dict exists $register_fence $sink]} {
+        lappend found [dict get $register_fence $sink]
+      } elseif {[is_gate $sink]} {
+        lappend found {*}[fences_after $sink]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set fan_out $inst $found
+  return $found
+}
+
+set fan_in  {}
+set fan_out {}
+set members $register_fence
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set before [fences_before $inst]
+  if {[llength $before] == 1} {
+    dict set members $inst [lindex $before 0]
+  } elseif {![llength $before]} {
+    set after [fences_after $inst]
+    if {[llength $after] == 1} { dict set members $inst [lindex $after 0] }
+  }
+}
+
+# A clock gate goes with the one fence whose registers it clocks
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set sink [$load getInst]
+      if {$sink eq $inst} continue
+      lappend found [expr {[dict exists $register_fence $sink] ? [dict get $register_fence $sink] : "none"}]
+    }
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] == 1 && $found ne "none"} { dict set members $inst $found }
+}
+
+foreach fence $strip_fences {
+  lassign $fence name type west east patterns
+  set cells [dict keys [dict filter $members value $name]]
+  set lx [expr {max($core_lx, [on_site [span_edge $west]])}]
+  set ux [expr {min($core_ux, [on_site [span_edge $east]])}]
+  set ly $strip_ly
+  if {$lx < $stall_ux && $ux > $fence_lx} { set ly $stall_uy }
+  make_fence $name $type $lx $ly $ux $core_uy $cells
 }
 
 # ============================================================================

@@ -51,7 +51,15 @@ if {$level_kind ne "top"} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The top's clock wires cross the strip, and their estimate on global
+# routes is about 55 ps later at FF than extracted (the reference register
+# of the port budgets at 308.6 ps against 250.2 ps). Hold repair then
+# buffered every engine bus output for a hold miss that extraction does not
+# show, and the buffers cost setup at SS, so the top repairs hold on
+# extracted wires only.
+if {$level_kind ne "top"} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 tee -variable route_text \
   [list global_route -end_incremental -verbose -congestion_report_file [file join $reports grt_congestion_final.rpt]]

@@ -254,6 +254,24 @@ if {![info exists place_options]} { set place_options {} }
 global_placement -timing_driven -density $place_density {*}$place_options
 set place_seconds [expr {[clock seconds] - $start}]
 
+# The top's inclusive fences guide global placement only. Detailed
+# placement keeps every other cell out of a fence, so once the strip was
+# fenced over its length the port buffers, the repair buffers and the
+# unfenced logic went into the gaps between fences, up to 230 um from
+# their pins. The fences go once the cells have their places, and their
+# boxes are kept for the report.
+set guide_boxes {}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "INCLUSIVE"} continue
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  foreach group [$region getGroups] {
+    dict set guide_boxes [$region getName] [list $boxes [lmap inst [$group getInsts] {$inst getName}]]
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+if {[dict size $guide_boxes]} { puts "fences lifted after global placement: [dict keys $guide_boxes]" }
+
 # ============================================================================
 # Scan chains
 # ============================================================================
@@ -458,6 +476,26 @@ if {$level_kind eq "top"} {
     }
     puts $regions [format "%-34s %d of %d cells inside" "fence [$region getName]" $inside [expr {$inside + [llength $outside]}]]
     if {[llength $outside]} { miss "[llength $outside] cells outside fence [$region getName], such as [lrange $outside 0 4]" }
+  }
+
+  # Cells of the fences that guided global placement, within their boxes
+  # after legalization and repair (as placed, 1 um of slack)
+  dict for {name entry} $guide_boxes {
+    lassign $entry boxes names
+    set inside 0
+    foreach cell $names {
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} continue
+      set box [$inst getBBox]
+      foreach fence $boxes {
+        lassign $fence fx0 fy0 fx1 fy1
+        if {[$box xMin] >= $fx0 - [dbu 1] && [$box xMax] <= $fx1 + [dbu 1] && [$box yMin] >= $fy0 - [dbu 1] && [$box yMax] <= $fy1 + [dbu 1]} {
+          incr inside
+          break
+        }
+      }
+    }
+    puts $regions [format "%-34s %d of %d cells inside" "guide $name" $inside [llength $names]]
   }
 
   puts $regions [format "\n%-14s %6s %10s %10s %22s" unit registers "centre x" "centre y" "x, 5 to 95%"]
