@@ -425,6 +425,9 @@ module wdec_tb;
   longint refusals = 0;
   bit     refused_prev = 1'b0;
   logic [511:0] refused_data;
+  longint refusal_start = -1;
+  bit     capture_on = 1'b0;
+  logic [511:0] captured [$];
 
   int     latency_max = 0;
   int     latency_max_calm = 0;
@@ -579,7 +582,10 @@ module wdec_tb;
     // Output beat at this edge
     if (core_checking) begin
       if (s_me_valid) begin
-        if (exp_ptr >= exp_avail) begin
+        if (capture_on) begin
+          if (me_ready)
+            captured.push_back(s_me_data);
+        end else if (exp_ptr >= exp_avail) begin
           check_fail($sformatf("me_valid high with no beat expected (case %s, %0d of %0d beats taken)",
                                case_name, exp_ptr, case_out_count));
         end else begin
@@ -599,6 +605,8 @@ module wdec_tb;
         else if (s_me_data !== refused_data)
           check_fail("me_data changed while the beat was refused");
       end
+      if (s_me_valid && !me_ready && rst_n && !refused_prev)
+        refusal_start = cycle;
       refused_prev = s_me_valid && !me_ready && rst_n;
       refused_data = s_me_data;
       if (s_me_valid && !me_ready)
@@ -877,6 +885,39 @@ module wdec_tb;
     drive_filler(1'b0);
     ingress_busy = 1'b0;
   endtask
+
+  // Bench-made packets
+  function automatic logic [256:0] decode_header(int groups, logic [7:0] scale);
+    logic [255:0] beat;
+    beat          = '0;
+    beat[255:252] = 4'd1;
+    beat[251:248] = 4'(groups - 1);
+    for (int g = 0; g < groups; g++)
+      beat[8*g +: 8] = scale;
+    return {1'b1, beat};
+  endfunction
+
+  // Planes 0 and 1 of vector v name entry first + v, planes 2 and 3 entry 0
+  function automatic logic [256:0] code_beat(bit upper_planes, int first);
+    logic [255:0] beat;
+    beat = '0;
+    if (!upper_planes)
+      for (int v = 0; v < 16; v++) begin
+        beat[8*v +: 8]       = 8'(first + v);
+        beat[128 + 8*v +: 8] = 8'(first + v);
+      end
+    return {1'b0, beat};
+  endfunction
+
+  function automatic logic [256:0] load_header(bit pair, int first, int beats);
+    logic [255:0] beat;
+    beat          = '0;
+    beat[255:252] = 4'd2;
+    beat[251]     = pair;
+    beat[247:240] = 8'(first);
+    beat[232:224] = 9'(beats - 1);
+    return {1'b1, beat};
+  endfunction
 
   // ==========================================================================
   // Register transfers
@@ -1720,6 +1761,128 @@ module wdec_tb;
     run_case("short", PREP_CLEAR);
   endtask
 
+  // Core reset while the stall holds a codebook load in its write path. A
+  // payload beat accepted at edge a reaches the write register at a + 1 at
+  // the earliest and the replicas two edges later. After a refusal at edge t0
+  // the SRAM clocks hold from t0 + 3, so no beat accepted at t0 or later is
+  // written before the reset, and the reset abandons the rest of the load.
+  // The written entries must be a prefix of the load. Which beat before t0 is
+  // the last written depends on the issue delay, which the specification
+  // does not fix.
+  localparam int          HELD_ENTRIES  = 32;
+  localparam longint      PAYLOAD_DELAY = 9;
+  localparam logic [7:0]  E4M3_ONE      = 8'h38;
+  localparam logic [15:0] FP16_ONE      = 16'h3C00;
+  localparam logic [15:0] FP16_TWO      = 16'h4000;
+  localparam logic [15:0] FP16_FOUR     = 16'h4400;
+
+  // Vector e of the two groups reads entry e of stages 0 and 1
+  task automatic decode_entries(output logic [127:0] vectors [HELD_ENTRIES]);
+    logic [256:0] beats [$];
+    int           waited;
+    captured.delete();
+    beats.push_back(decode_header(2, E4M3_ONE));
+    for (int g = 0; g < 2; g++) begin
+      beats.push_back(code_beat(1'b0, 16 * g));
+      beats.push_back(code_beat(1'b1, 16 * g));
+    end
+    send_custom(beats);
+    waited = 0;
+    while (captured.size() < HELD_ENTRIES / 4) begin
+      @(negedge clk);
+      if (++waited > 200)
+        bench_abort($sformatf("%0d of %0d output beats of the entry decode", captured.size(), HELD_ENTRIES / 4));
+    end
+    repeat (8) @(negedge clk);
+    if (captured.size() != HELD_ENTRIES / 4)
+      check_fail($sformatf("entry decode gave %0d output beats, expected %0d", captured.size(), HELD_ENTRIES / 4));
+    for (int e = 0; e < HELD_ENTRIES; e++)
+      vectors[e] = captured[e / 4][128 * (e % 4) +: 128];
+  endtask
+
+  task automatic core_reset_in_held_load();
+    logic [256:0] beats [$];
+    logic [127:0] old_vectors [HELD_ENTRIES];
+    logic [127:0] new_vectors [HELD_ENTRIES];
+    longint       complete;
+    longint       refusal;
+    longint       payload_accepts [$];
+    int           held;
+    int           written;
+
+    sink_mode  = SINK_READY;
+    capture_on = 1'b1;
+    reg_write(ADDR_CTRL, 32'd1);
+
+    // Old entries 0 to 31 of stages 0 and 1 hold 1.0, entry 0 of stages 2 and 3 holds 0
+    beats.push_back(load_header(1'b0, 0, HELD_ENTRIES));
+    repeat (HELD_ENTRIES)
+      beats.push_back({1'b0, {16{FP16_ONE}}});
+    beats.push_back(load_header(1'b1, 0, 1));
+    beats.push_back({1'b0, 256'd0});
+    send_custom(beats);
+    decode_entries(old_vectors);
+    for (int e = 0; e < HELD_ENTRIES; e++)
+      if (old_vectors[e] !== {8{FP16_TWO}})
+        check_fail($sformatf("entry %0d before the held load decodes to %h", e, old_vectors[e]));
+
+    // One group refused at its first beat, and a load of 2.0 behind it that
+    // starts once the first write may follow the group's reads
+    beats.delete();
+    beats.push_back(decode_header(1, E4M3_ONE));
+    beats.push_back(code_beat(1'b0, 0));
+    beats.push_back(code_beat(1'b1, 0));
+    beats.push_back(load_header(1'b0, 0, HELD_ENTRIES));
+    custom_cycles.delete();
+    refusal_start = -1;
+    sink_mode     = SINK_HOLD;
+    send_custom(beats);
+    complete = custom_cycles[2];
+    while (cycle < complete + PAYLOAD_DELAY - 2)
+      @(negedge clk);
+
+    beats.delete();
+    repeat (HELD_ENTRIES)
+      beats.push_back({1'b0, {16{FP16_TWO}}});
+    fork
+      send_custom(beats);
+      begin
+        wait (refusal_start > complete);
+        repeat (20) @(negedge clk);
+        ingress_stop = 1'b1;
+      end
+    join
+    ingress_stop = 1'b0;
+    refusal      = refusal_start;
+    for (int n = 4; n < custom_cycles.size(); n++)
+      payload_accepts.push_back(custom_cycles[n]);
+
+    // First entry whose beat came at or after the refusal
+    held = payload_accepts.size();
+    foreach (payload_accepts[n])
+      if (payload_accepts[n] >= refusal && held == payload_accepts.size())
+        held = n;
+    if (held >= payload_accepts.size())
+      check_fail($sformatf("no payload beat was taken at or after the refusal at cycle %0d", refusal));
+
+    core_reset_pulse();
+    sink_mode = SINK_READY;
+    decode_entries(new_vectors);
+    written = 0;
+    while (written < HELD_ENTRIES && new_vectors[written] === {8{FP16_FOUR}})
+      written++;
+    $display("[%0.3f ns] group completed at cycle %0d, refused at %0d, payload taken from cycle %0d, entries 0 to %0d written, entry %0d first taken at or after the refusal",
+             $realtime, complete, refusal, payload_accepts[0], written - 1, held);
+    for (int e = written; e < HELD_ENTRIES; e++)
+      if (new_vectors[e] !== {8{FP16_TWO}})
+        check_fail($sformatf("entry %0d after the core reset decodes to %h, neither its old value nor a prefix of the load",
+                             e, new_vectors[e]));
+    if (written > held)
+      check_fail($sformatf("entries %0d to %0d were written although their beats came at or after the refusal",
+                           held, written - 1));
+    capture_on = 1'b0;
+  endtask
+
   task automatic test_core_reset();
     int target;
     model_on = 1'b0;
@@ -1728,6 +1891,8 @@ module wdec_tb;
     core_reset_while_refused(1'b0);
     set_step("core reset while me_ready holds a beat, released in reset");
     core_reset_while_refused(1'b1);
+    set_step("core reset while the stall holds a codebook write");
+    core_reset_in_held_load();
 
     load_case("short");
     target = -1;

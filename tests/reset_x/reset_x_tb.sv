@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_x_tb.sv  Four-state reset check of the placed netlists
+// reset_x_tb.sv  Four-state reset check of the placed and routed netlists
 // ============================================================================
 
 `timescale 1ns/1ps
