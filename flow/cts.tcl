@@ -25,7 +25,7 @@ set clock_buffers    {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUF
 set clock_root       BUFx16f_ASAP7_75t_R
 set clock_max_skew   30
 set insertion_limit  [expr {$level_kind eq "top" ? 625 : 378}]
-set setup_margin     10
+set setup_margin     [expr {10 + $flat_setup_margin}]
 set hold_margin      10
 
 # ============================================================================

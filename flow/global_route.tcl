@@ -16,7 +16,7 @@ set reports [file join $build_dir reports]
 # ============================================================================
 # The pin channels were sized for a quarter of each layer held back
 set layer_adjustment 0.25
-set setup_margin     5
+set setup_margin     [expr {5 + $flat_setup_margin}]
 set hold_margin      10
 
 # ============================================================================

@@ -89,9 +89,11 @@ proc read_timing_libraries {} {
 }
 
 # A level is a partition, with its supply pins on M6, unless its settings
-# make it the top
-set level_kind       partition
-set supply_pin_layer M6
+# make it the top. Setup repair keeps no extra margin for flat timing unless
+# the settings give one.
+set level_kind        partition
+set supply_pin_layer  M6
+set flat_setup_margin 0
 source [file join $flow_dir $level.cfg.tcl]
 
 # ----------------------------------------------------------------------------

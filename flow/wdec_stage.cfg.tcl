@@ -92,3 +92,13 @@ set supply_straps          {0.608 5.4 1.35}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density          0.55
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup margin kept for flat timing, on top of the flow's own. In u_stage0
+# the top ties sum_in to -0, so with scan_en held low every partial_q
+# register loads a constant, and the router's timer counts the adder gates'
+# remaining inputs as switching together. Up to 42 ps more delay at the
+# mid_total registers than the stage alone reads (runs/r09).
+set flat_setup_margin      25
