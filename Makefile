@@ -14,8 +14,10 @@ SIGNOFF_DIR  := build/signoff
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/handoff.mk
 include tests/units/units.mk
 
 .PHONY: all test ci model cases bench synth place early floorplan-check signoff clean
