@@ -1,0 +1,159 @@
+# ============================================================================
+# handoff_views.tcl  Hand-off timing view, abstract and constraints
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $flow_dir corners.tcl]
+
+# HANDOFF_VIEW picks what the session writes: "liberty" (the timing view of
+# one corner, and at the slow corner the abstract too) or "sdc" (the
+# constraints of one mode, as read on the routed layout).
+set view      [required_env HANDOFF_VIEW]
+set output    [required_env HANDOFF_FILE]
+if {$view ni {liberty sdc}} { error "HANDOFF_VIEW must be liberty or sdc, not $view" }
+
+# A stage file by its level folder and name, which do not depend on where
+# the layout lies
+proc stage_name {name extension} {
+  return [file join [file tail $::build_dir] $name.$extension]
+}
+
+proc read_checked_sdc {path} {
+  if {![file exists $path]} { error "constraints $path are missing" }
+  tee -variable text [list read_sdc $path]
+  foreach line [split $text \n] {
+    if {[regexp -nocase {not found|does nothing|matches nothing|no objects} $line]} {
+      error "constraints $path: $line"
+    }
+  }
+  if {[llength [all_clocks]] == 0} { error "constraints $path define no clock" }
+}
+
+# Header naming the source, put ahead of a file that a writer made
+proc prepend_header {path lines} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set target [open $path w]
+  puts $target [join $lines \n]
+  puts -nonewline $target $text
+  close $target
+}
+
+# ============================================================================
+# Timing view
+# ============================================================================
+# One corner a session, as flow/views.tcl writes the partitions' views: with
+# two corners loaded, the fast view takes the slow clock-to-output.
+if {$view eq "liberty"} {
+  load_stage final
+  source $rc_script
+  set routed_spef [stage_file final spef]
+  if {![file exists $routed_spef]} { error "$routed_spef is missing: run the finish step" }
+
+  # The port driver would be counted into every arc of the view. The
+  # partitions' constraints leave it out under ::without_port_drivers, but
+  # the top's set it on every input, so set_driving_cell does nothing while
+  # the constraints are read.
+  set ::without_port_drivers 1
+  set ::clock_tree_built 1
+  set drivers_left_out 0
+  rename set_driving_cell handoff_set_driving_cell
+  proc set_driving_cell {args} { incr ::drivers_left_out }
+  set status [catch {read_checked_sdc $sdc_func} message]
+  rename set_driving_cell {}
+  rename handoff_set_driving_cell set_driving_cell
+  if {$status} { error $message }
+  puts "left out $drivers_left_out set_driving_cell commands of $sdc_func"
+
+  # The functional constraints hold scan_en at 0, which would leave the
+  # view with no arc to the scan outputs. The chip times those ports in
+  # both modes, so the view keeps the arcs through the scan output gates.
+  unset_case_analysis [get_ports $scan_enable_port]
+  read_spef $routed_spef
+
+  set design [[ord::get_db_block] getName]
+  set tag    [dict get $corner_tags $corner]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $output
+  prepend_header $output [list \
+    "/* $design timing view, $tag corner ($corner)" \
+    "   Routed layout: propagated clock tree, the router's extracted parasitics," \
+    "   no port driver. Written from [stage_name final odb], [stage_name final spef]" \
+    "   and [file tail $sdc_func] by flow/handoff_views.tcl. */"]
+  puts "wrote $output"
+
+  # Abstract
+  # The corner does not change it, so the slow session writes it. Every
+  # signal layer must be closed to the chip's wires, and the supply pins
+  # must stand on the level's supply layer.
+  set abstract [env_or HANDOFF_LEF ""]
+  if {$corner eq "slow" && $abstract ne ""} {
+    write_abstract_lef -bloat_occupied_layers $abstract
+
+    set lef [open $abstract]
+    set lef_text [read $lef]
+    close $lef
+    if {![regexp {\n  OBS\n(.*?)\n  END\n} $lef_text -> obstructions]} { error "$abstract has no obstructions" }
+    set tech [[ord::get_db] getTech]
+    set top_level_number [[$tech findLayer $top_layer] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level_number} continue
+      if {![regexp "LAYER [$layer getName] ;\n +RECT +0 0 " $obstructions]} {
+        error "$abstract leaves [$layer getName] open"
+      }
+    }
+    foreach supply {VDD VSS} {
+      if {![regexp "PIN $supply\n(.*?)END $supply\n" $lef_text -> pin_text]} { error "$abstract has no $supply pin" }
+      set layers [lsort -unique [regexp -all -inline {LAYER \S+} $pin_text]]
+      if {$layers ne [list "LAYER $supply_pin_layer"]} {
+        error "$supply pins of $abstract are on $layers, not $supply_pin_layer"
+      }
+    }
+    puts "wrote $abstract"
+  }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The mode's constraints as the routed layout reads them, with the port
+# budgets' reference pins resolved, so that the chip needs no helper of the
+# layout's to read them. Both corners are loaded, as at the finish step, with
+# the sign-off's parasitics that the hand-off carries, so the reference pin
+# is the register nearest the mean arrival at both.
+if {$view eq "sdc"} {
+  set mode [required_env MODE]
+  if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
+  set mode_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+
+  load_corner_stage final
+  foreach scene $repair_corners {
+    set spef [required_env HANDOFF_SPEF_[string toupper $scene]]
+    if {![file exists $spef]} { error "parasitics $spef are missing" }
+    read_spef -corner $scene $spef
+  }
+  set ::clock_tree_built 1
+  read_checked_sdc $mode_sdc
+
+  set design [[ord::get_db_block] getName]
+  write_sdc -no_timestamp $output
+
+  # The writer names the slow corner's library in every set_driving_cell,
+  # and a session with another corner's libraries has no library of that
+  # name, so the name is dropped.
+  set source [open $output]
+  set text [read $source]
+  close $source
+  set dropped [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+  set target [open $output w]
+  puts -nonewline $target $text
+  close $target
+  puts "dropped the library name from $dropped set_driving_cell commands"
+
+  prepend_header $output [list \
+    "# $design constraints, mode $mode" \
+    "# Written by flow/handoff_views.tcl from [file tail $mode_sdc] on the routed" \
+    "# layout, clocks propagated. The reasons for the exceptions are given in" \
+    "# [file tail $mode_sdc]."]
+  puts "wrote $output"
+}
