@@ -371,7 +371,19 @@ puts "port buffers: [llength $port_buffers] ([lrange $port_buffers 0 9])"
 # the libraries' slew, capacitance and fanout limits before the cells are
 # legalized. Timing repair waits for the clock tree.
 estimate_parasitics -placement
-repair_design
+# Both modes hold the scan enable by case analysis, so its tree has no slew
+# for repair to see. At the top its tree spans the strip, and on the routed
+# top 10 scan-enable pins took up to 334 ps at SS against the library's
+# 320 ps, so the top's scan enable is repaired as a switching net, with a
+# margin for the wires still to come. The partitions' trees stayed under
+# 285 ps.
+if {$level_kind eq "top"} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports $scan_enable_port]
+} else {
+  repair_design
+}
 detailed_placement
 
 # The pin channels' density caps guide global placement only. They go once
