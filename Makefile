@@ -17,6 +17,7 @@ include tools/layout.mk
 include tools/eco.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/scan_routed.mk
 include tools/handoff.mk
 include tests/units/units.mk
 
@@ -96,7 +97,8 @@ slvt-share: route
 
 SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec top-ir \
                  insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed \
-                 bumps-check slvt-share floorplan-check reset-x scan-shift
+                 scan-enable-routed bumps-check slvt-share floorplan-check reset-x \
+                 reset-x-routed bench-checks-routed scan-shift
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
