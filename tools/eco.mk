@@ -61,3 +61,16 @@ route-wdec_revb: $(ECO_DIR)/gds.stamp $(ECO_DIR)/eco_record.stamp
 # does, so it follows signoff-wdec_stage and signoff-wdec_scale
 signoff-wdec_revb: route-wdec_revb
 	signoff run signoff/wdec_revb.toml --out build/signoff/full_wdec_revb -j $(SIGNOFF_THREADS)
+
+# Flat timing of rev B across the hierarchy, both modes and corners, as for
+# rev A; all four run, and the step fails after them if any missed
+FLAT_REVB := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-revb-$(mode)-$(corner)))
+.PHONY: flat-timing-revb $(FLAT_REVB)
+flat-timing-revb: $(ECO_DIR)/finish.stamp $(PARTITION_VIEWS)
+	@failed=""; for run in $(FLAT_REVB); do $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; done; \
+	  if [ -n "$$failed" ]; then echo "rev B flat timing missed in:$$failed"; exit 1; fi
+$(FLAT_REVB): flat-timing-revb-%: $(ECO_DIR)/finish.stamp $(PARTITION_VIEWS)
+	env LEVEL=wdec BUILD_DIR=$(ECO_DIR) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT) \
+	  CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
+	  FLAT_DIR=build/flat/revb.$(firstword $(subst -, ,$*)).$(lastword $(subst -, ,$*)) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
