@@ -68,12 +68,12 @@ early-%: $(PNR_DIR)/%/placed.def
 # ============================================================================
 
 # What every landing runs: the model and the cases, the arithmetic units, the
-# testbench, the main partition through global placement with its floorplan
-# check and its equivalence to the RTL, every level routed to GDS with its
-# SLVT share, and the early sign-off of each level. Routed flat timing runs
-# in make signoff, where it misses by 2.4 ps (signoff/pending).
-CI_STEPS := model cases units bench place-wdec_stage floorplan-check-wdec_stage \
-            eqcheck-placed-wdec_stage place-wdec route bumps-check slvt-share \
+# testbench with and without the partitions' assertions, the main partition
+# through global placement with its floorplan check and its equivalence to the
+# RTL, every level routed to GDS with rev B's ECO and the SLVT share, and the
+# early sign-off of each level. Flat timing runs in make signoff.
+CI_STEPS := model cases units bench bench-checks place-wdec_stage floorplan-check-wdec_stage \
+            eqcheck-placed-wdec_stage place-wdec route route-wdec_revb bumps-check slvt-share \
             reset-x scan-shift early
 
 test ci:
@@ -95,8 +95,8 @@ slvt-share: route
 	$(PYTHON) scripts/slvt_share.py 25 wdec=$(PNR_DIR)/wdec/final.v \
 	  wdec_stage=$(PNR_DIR)/wdec_stage/final.vx4 wdec_scale=$(PNR_DIR)/wdec_scale/final.v
 
-SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec top-ir \
-                 insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed \
+SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signoff-wdec_revb \
+                 insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed flat-timing-revb \
                  scan-enable-routed bumps-check slvt-share floorplan-check reset-x \
                  reset-x-routed bench-checks-routed scan-shift
 
