@@ -55,16 +55,19 @@ set before_repair [corner_slack_lines]
 # Timing repair
 # ============================================================================
 # Both corners are repaired in one session. Hold keeps a margin because hold
-# inside a partition reads a few picoseconds worse in flat timing. Most hold
-# buffers go on the input ports, whose minimum delay is 0 ps from the mean
-# clock arrival. The SRAM inputs need 50 ps of hold, but their paths from
-# the logic band across the macro height meet it with few or no buffers.
+# inside a partition reads a few picoseconds worse in flat timing. Hold
+# repair pads only the ends that miss that margin: by default it also keeps
+# slack in hand at ends that meet it, and on the routed top it put two
+# buffers on an engine bus output with 43.7 ps of hold at FF while it
+# mended one scan hop in the ingress. The SRAM inputs need 50 ps of hold,
+# but their paths from the logic band across the macro height meet it with
+# few or no buffers.
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # The top repairs hold on extracted wires only (flow/global_route.tcl)
 if {$level_kind ne "top"} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 detailed_placement
 if {[catch {check_placement -verbose} error]} {

@@ -58,7 +58,7 @@ repair_timing -setup -setup_margin $setup_margin
 # show, and the buffers cost setup at SS, so the top repairs hold on
 # extracted wires only.
 if {$level_kind ne "top"} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 detailed_placement
 tee -variable route_text \

@@ -68,7 +68,7 @@ for {set round 1} {$round <= $eco_rounds && [worst_hold] < $hold_margin} {incr r
   }
 
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
 
   set touched {}
