@@ -509,8 +509,8 @@ buffer, the wire, the enable logic and the gate's setup. The 514 ``me_*`` pins
 span 147.7 um of the east edge at a pitch of 0.288 um, in line with the scale
 partition's pins and with ``me_valid`` and ``me_ready`` at their centre, so
 the farthest ``me_data`` pin lies about 74 um from ``me_ready``. At placement,
-with ideal clocks, the worst ``me_ready`` path keeps 89.6 ps at 590 ps
-(section 8.2).
+with ideal clocks, the worst ``me_ready`` path kept 89.6 ps at 590 ps (run
+record R02).
 
 On the routed design, flat timing keeps 69.1 ps at 500 ps and misses 590 ps
 by 20.9 ps at SS (run record R08). The top's clock tree reaches its own
@@ -797,95 +797,171 @@ The hop is shared between the two sides as listed below.
   partition keeps 250 ps for the register beside its pin and leaves 632 ps to
   the top.
 - The matrix-engine ports take the die's budgets of section 8.1 and add 20 ps
-  for the top's 3 um of wire from the scale partition's east edge to the die's
-  pins.
+  for the top's 7.3 um of wire, port buffer included, from the scale
+  partition's east edge to the die's pins.
 - In mode ``shift`` every partition port has 3 ns, as the die's ports have,
   with nothing added for the top's wire.
 
 The budgets set nothing aside for the late derate on the clock paths that two
 boundary registers do not share, about 36 ps for two partition trees
-(estimate). It comes out of the slack once the clock trees are built. The
-budgets of the partitions' constraint files are listed below, with the worst
-setup slack of each group in flat timing at the slow corner, taken at
-placement with ideal clocks.
+(estimate). It comes out of the slack once the clock trees are built.
+
+Every partition input except ``scan_in`` and ``me_ready`` is launched by a
+register of the top or of the neighbouring partition, so it cannot change
+earlier than the fastest clock-to-output of a flip-flop. At FF that is
+22.26 ps, for the SLVT ``DFFHQNx1`` at its smallest slew and load, and
+0.95 x 22.26 = 21.1 ps with the early derate. The scan flip-flop ``SDFHx1``
+is slower, at 22.9 ps in SLVT, 26.8 ps in LVT and 33.3 ps in RVT. The
+partitions' inputs therefore take a minimum input delay of 20 ps in both
+modes. ``scan_in`` and ``me_ready`` come from die pins and keep 0 ps, and
+every output keeps a minimum output delay of 0 ps.
+
+The budgets of the partitions' constraint files are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 26 10 10 20
+   :widths: 14 20 28 10 10 18
 
    * - Level
      - Ports
      - Other side
      - Input delay
      - Output delay
-     - Flat slack
+     - Minimum delay
    * - ``wdec_stage``
      - ``code``, ``code_valid``
      - Issue logic (stage 0) or skew line (stages 1 to 3)
      - 632 ps
      - 
-     - 104.7 ps (stage 0), 468.3 ps (stages 1 to 3)
+     - 20 ps
    * - ``wdec_stage``
      - ``wr_en``, ``wr_addr``, ``wr_data``
      - Top's write register
      - 632 ps
      - 
-     - 294.6 ps
+     - 20 ps
    * - ``wdec_stage``
      - ``sum_in``, ``sum_out``, ``sum_valid``
      - Previous stage's result register (stage 0: constant -0), next stage's
        or the scale partition's input register
      - 456 ps
      - 456 ps
-     - 529.0 ps between stages
+     - 20 ps in, 0 ps out
    * - ``wdec_stage``, ``wdec_scale``
      - ``stall``, ``rst_n``
      - ``stall_mid`` and the reset synchronizer in the top
      - 632 ps
      - 
-     - 290.7 ps (``stall``)
+     - 20 ps
    * - ``wdec_stage``, ``wdec_scale``
      - ``scan_in``, ``scan_out`` in mode ``func``
      - Top's scan ports
      - 632 ps
      - 632 ps
-     - not timed (chains not stitched)
+     - 0 ps
    * - ``wdec_scale``
      - ``sum_in``, ``sum_valid``
      - Stage 3's result register
      - 456 ps
      - 
-     - 472.4 ps (``sum_in``), 312.4 ps (``sum_valid``)
+     - 20 ps
    * - ``wdec_scale``
      - ``scale``
      - Scale skew line
      - 632 ps
      - 
-     - 410.5 ps
+     - 20 ps
    * - ``wdec_scale``
      - ``stall_req``
      - ``stall_mid`` in the top
      - 
      - 632 ps
-     - 356.9 ps
+     - 0 ps
    * - ``wdec_scale``
      - ``me_valid``, ``me_data``
      - Die pins (500 ps) plus the top's wire
      - 
      - 520 ps
-     - 86.1 ps
+     - 0 ps
    * - ``wdec_scale``
      - ``me_ready``
      - Die pin (590 ps) plus the top's wire
      - 610 ps
      - 
-     - 89.6 ps
+     - 0 ps
    * - every partition
      - every port in mode ``shift``
      - Die pins (3 ns)
      - 3 ns
      - 3 ns
-     - 
+     - As in mode ``func``
+
+Flat hold at FF across the routed hierarchy checks the minimum delays. Every
+partition boundary meets hold by 34.2 ps or more at FF and by 96.5 ps or
+more at SS (run record R10).
+
+Hold repair pads only the ends that miss its 10 ps margin, where it used to
+pad ends that already met it as well. With that and the minimum input delay,
+the routed design holds far fewer hold buffers. The counts of each level's
+routed netlist are listed below, before (first frozen outline, minimum input
+delay 0 ps) and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Hold buffers before
+     - Hold buffers after
+   * - ``wdec_stage`` (each of four)
+     - 1,819
+     - 435
+   * - ``wdec_scale``
+     - 2,023
+     - 597
+   * - ``wdec`` (own cells)
+     - 1,940, of which 908 on the engine bus
+     - 807
+   * - Design
+     - 11,239 of 147,958 placed cells
+     - 3,144 of 134,798 placed cells
+
+Setup repair in the stage keeps 25 ps of extra margin for flat timing. In
+``u_stage0`` the top ties ``sum_in`` to -0, so with ``scan_en`` low every
+``partial_q`` register loads a constant. The router's timer then counts the
+remaining inputs of the adder's gates as switching together and reads up to
+42 ps more delay at the ``mid_total`` registers than it reads for the stage
+alone. The sign-off's timer (OpenSTA) reads table delays only and does not
+see this.
+
+Routed flat timing across the hierarchy, on every level's extracted
+parasitics with propagated clocks, gives the worst slacks listed below (run
+record R10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +20.4 ps
+     - +4.0 ps
+   * - ``func``
+     - FF
+     - +210.5 ps
+     - +5.6 ps
+   * - ``shift``
+     - SS
+     - +6,373.5 ps
+     - As in ``func``
+   * - ``shift``
+     - FF
+     - +6,650.2 ps
+     - As in ``func``
 
 8.3 Clock insertion delay
 -------------------------
@@ -897,13 +973,16 @@ that pin through its clock gates to every register and SRAM clock. The trunk
 is given 180 ps and each partition tree 360 ps. Together that is 540 ps, or
 567 ps with the 5% late derate, which leaves 28 ps under the limit.
 
-The farthest partition clock pin, that of ``u_scale``, lies 214 um east and
-24 um south of the ``clk`` pin (section 9.1). Buffered about every 80 um on M6
-and M7, such a wire takes about 0.4 ps per um at SS, so the trunk needs about
-95 ps of wire and buffers plus the port buffer and the root, about 130 ps
-(estimates). A stage tree drives about 2,540 clock pins through four or five
-buffer levels and one clock gate, about 250 to 300 ps at SS (estimate). The
-top's own registers hang from the trunk with their own trees. The trunk
+The farthest partition clock pin, that of ``u_scale``, stands on the
+partition's north edge at x = 472.368 + 24.396 = 496.764 um and
+y = 166.320 um. It lies 496.764 - 264.252 = 232.5 um east and
+208.710 - 166.320 = 42.4 um south of the ``clk`` pin (sections 9.1 and 9.6).
+Buffered about every 80 um on M6 and M7, such a wire takes about 0.4 ps per
+um at SS, so the trunk needs about 0.4 x (232.5 + 42.4) = 110 ps of wire and
+buffers plus the port buffer and the root, about 145 ps (estimates). A stage
+tree drives about 2,540 clock pins through four or five buffer levels and one
+clock gate, about 250 to 300 ps at SS (estimate). The top's own registers
+hang from the trunk with their own trees. The trunk
 delays each partition pin so that trunk and partition tree are equal across
 partitions, using each partition's latency from its timing view. The
 registers on port paths must lie within the port-skew limit of the mean
@@ -914,6 +993,10 @@ from the clock tree path of its timing view. The top's tree reaches the
 partition pins at 172 to 215 ps at SS, more than the trunk's 180 ps, and its
 own registers at 389 to 408 ps; the partitions' registers lie at 362 to
 403 ps. The largest insertion delay is 407.5 ps, against the limit of 595 ps.
+
+On the present outline, routed flat timing reads an insertion delay of at
+most 461.1 ps against 595 ps, and every register on a port path lies within
+19.7 ps of the mean arrival against 30 ps (run record R10).
 
 8.4 Derates and SRAM timing
 ---------------------------
@@ -945,34 +1028,33 @@ and clock buffers in the first flavour that the flow names.
 9.1 Die and regions
 -------------------
 
-The outline in this section is frozen at RTL freeze (section 11.4). The
-layout derives it from the synthesized netlists and the partitions' frozen
-cores; from RTL freeze on, the layout uses it unchanged.
+The outline in this section is the one frozen in section 11.4. The layout
+derives it from the synthesized netlists and the partitions' frozen cores.
 
-The die is a rectangle, long side east-west. The partitions stand flush with
-the core's south edge in chain order, so that each partial-sum hop is a
+The die is a rectangle, long side east-west, of at most 120,300 um2 and with
+a ratio of width over height between 2.3 and 2.7. The partitions stand flush
+with the core's south edge in chain order, so that each partial-sum hop is a
 straight run across one channel, and the top's own logic takes a strip along
 the north edge. The outline is derived from the partition sizes of sections
 9.2 and 9.3 as follows.
 
-- The width is 3.024 + 4.32 + 4 x 97.146 + 4 x 10.038 + 44.388 = 480.468 um
+- The width is 3.024 + 4.32 + 4 x 106.218 + 4 x 10.038 + 48.762 = 521.130 um
   to the scale partition's east edge. A column of rows 4.32 um wide stands
   west of ``u_stage0`` and east of ``u_scale``: the first holds the ties of
   ``u_stage0``'s constant partial-sum input beside its pins, the second the
-  hold buffers of the engine bus. The core is rounded up to the site to
-  481.788 um, and a margin of 3.0 um on the east gives 487.812 um. The
-  channels are the planned 10 um, widened to the 0.048 um grid on which the
-  partitions' pins meet the top's tracks.
-- The height is 2.16 + 185.76 + 56.43 + 2.16 = 246.51 um, with margins of
+  hold buffers of the engine bus. The core runs from x = 3.024 um to the
+  east column's edge, 521.130 + 4.32 - 3.024 = 522.426 um, rounded up to the
+  site to 522.450 um, and a margin of 3.0 um on the east gives 528.474 um.
+  The channels are the planned 10 um, widened to the 0.048 um grid on which
+  the partitions' pins meet the top's tracks.
+- The height is 2.16 + 164.16 + 40.23 + 2.16 = 208.71 um, with margins of
   2.16 um, the partitions and the top strip (section 9.4).
 
-That gives a die of 487.812 x 246.510 um (120,251 um2) and a core of
-481.788 x 242.190 um. The ratio is 1.98 rather than about 2.5: the stage's
-measured cell count made the partitions 185.76 um tall against the 160 um of
-the first estimate, and the strip is 56.43 um tall against the 16 um of the
-plan, because the nets that cross it need that height (section 9.4). The
-regions are listed below, west to east, with their lower left corners on the
-die.
+That gives a die of 528.474 x 208.710 um (110,298 um2) and a core of
+522.450 x 204.390 um, with a ratio of 528.474 / 208.710 = 2.532. The
+partitions' height of 164.16 um and the strip's 40.23 um set the die's
+height, so both are kept low (sections 9.2 and 9.4). The regions are listed
+below, west to east, with their lower left corners on the die.
 
 .. list-table::
    :header-rows: 1
@@ -984,27 +1066,27 @@ die.
      - Contents
    * - ``u_stage0``
      - (7.344, 2.160)
-     - 97.146 x 185.760
+     - 106.218 x 164.160
      - Stage 0
    * - ``u_stage1``
-     - (114.528, 2.160)
-     - 97.146 x 185.760
+     - (123.600, 2.160)
+     - 106.218 x 164.160
      - Stage 1
    * - ``u_stage2``
-     - (221.712, 2.160)
-     - 97.146 x 185.760
+     - (239.856, 2.160)
+     - 106.218 x 164.160
      - Stage 2
    * - ``u_stage3``
-     - (328.896, 2.160)
-     - 97.146 x 185.760
+     - (356.112, 2.160)
+     - 106.218 x 164.160
      - Stage 3
    * - ``u_scale``
-     - (436.080, 2.160)
-     - 44.388 x 185.760
+     - (472.368, 2.160)
+     - 48.762 x 164.160
      - Scale partition
    * - Top strip
-     - (3.024, 187.920)
-     - 481.788 x 56.430
+     - (3.024, 166.320)
+     - 522.450 x 40.230
      - The top's own cells
 
 The channels between partitions are 10.038 um wide, plain channels under the
@@ -1012,103 +1094,97 @@ limit of 12 um. No separate channel lies between the partitions and the strip.
 Rows are cut around every partition with a halo of 1.08 um, and the strip's
 rows start above that halo. The lowest 16 rows of the strip (4.32 um) are kept
 from global placement, so that the wires from the partitions' north pins
-spread before they meet the cells' wiring; without that band, global routing
-overflowed at the middle of ``u_stage1``'s north edge, where about 140 pins
-stand within 27 um. The rows left in the channels and the edge columns take
-the top's buffers; during global placement they carry a density cap of 10%,
-so that the top's logic stays in the strip.
+spread before they meet the cells' wiring. On the first frozen outline, global
+routing overflowed without that band at the middle of ``u_stage1``'s north
+edge, where about 140 pins stand within 27 um. The rows left in the channels
+and the edge columns take the top's buffers. During global placement they
+carry a density cap of 10%, so that the top's logic stays in the strip.
 
-The top's registers are fenced as listed below.
+The top's logic is placed along its data flow. Each unit has a fence that
+guides global placement, as listed below, west to east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 34 66
 
-   * - Fence
-     - Area (um)
-     - Contents
-   * - ``registers``
-     - x = 3.024 to 160.974, the strip above the band
-     - Event counters and register file
-   * - ``stall_fence``
-     - 8.64 x 2.70 at (239.598, 191.160)
-     - ``stall_mid`` alone, at the middle of the die's width on the strip's
-       first rows above the band, next to the partitions' ``stall`` pins
+   * - Unit
+     - Fence
+   * - Ingress, register file and event counters
+     - North-west corner, from the west core edge to the middle of
+       ``u_stage1`` (x = 3.0 to 176.7 um)
+   * - Code line of stage 1
+     - From the middle of ``u_stage1`` to its east edge
+   * - Code line of stage 2
+     - Over ``u_stage2``
+   * - Code line of stage 3
+     - Over ``u_stage3``
+   * - Scale skew line
+     - Over ``u_scale``
+   * - ``stall_mid``
+     - At the middle of the die's width, at the foot of the strip just
+       above the band of free rows, next to the partitions' ``stall`` pins
 
-The event counters take the ingress's events in the same cycle, and the
-register file's held data feeds their next state, so both stand in the
-western third, in reach of the ingress. The ingress itself and the skew
-lines are not fenced. A fence holds registers only, since the logic between
-them keeps no name of its module. With the ingress's registers and the first
-register of every skew line fenced to the western third, their logic
-gathered at the fence's east edge, 3,578 nets crossed one vertical line
-there, and global routing overflowed along the full height of the strip
-(run record R08). Unfenced, the ingress settles between x = 160 and 300 um,
-over ``u_stage1`` and ``u_stage2``, between its west pins and the
-partitions. That is about 160 um east of the north-west corner that the
-plan gives it: the rev A pins on the west edge meet their budgets from there
-(flat timing, run record R08), and the distance to rev B's pins in the
-western third of the north edge is left to rev B.
+A fence holds its unit's registers, their clock gates and the logic between
+them. Logic joins a fence by its data flow. A gate goes with the one fence
+whose registers feed it, or else with the one fence that it feeds. The event
+counters take the ingress's events in the same cycle, and the register
+file's held data feeds their next state, so both share the ingress's fence.
+Each code line stands above the stage that it feeds, so its codes run east
+along the strip with the data and drop to that stage's north pins. The
+fences of the ingress and the skew lines guide global placement only and are
+lifted before detailed placement, because detailed placement keeps every
+other cell out of a fence. The ingress's registers settle between x = 51
+and 171 um (run record R10), where on the first frozen outline, unfenced,
+they settled between x = 160 and 300 um (run record R08).
 
 The cores are sized from the synthesized area with the reserves listed below,
 at each level's utilization target. Scan flip-flops grow by the exact area of
-their scan twins. Every SRAM signal input (4 x 138 = 552 in a stage) gets five
-``BUFx2_ASAP7_75t_R`` hold buffers. The clock tree and timing repair get 10%
-of the cells and their scan twins, which holds only while timing is met after
-placement. Taps are counted for the sized rows.
+their scan twins. Every SRAM signal input (4 x 138 = 552 in a stage) gets one
+``BUFx2_ASAP7_75t_R`` hold buffer. The clock tree and timing repair get 5% of
+the cells and their scan twins in the stage and 7% in the scale partition,
+which holds only while timing is met after placement. Taps are counted for
+the sized rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Area (um2)
      - ``wdec_stage``
      - ``wdec_scale``
-     - Top strip
    * - Synthesized cells
      - 2,749.3
      - 3,522.4
-     - 1,204.9
    * - Scan twins, added
      - 173.8
      - 463.5
-     - 180.2
    * - SRAM hold buffers
-     - 201.2
-     - 0
+     - 40.2
      - 0
    * - Clock tree and repair
-     - 292.3
-     - 398.6
-     - 138.5
+     - 146.2
+     - 279.0
    * - Taps
-     - 88.8
-     - 58.8
-     - 14.6
+     - 85.1
+     - 51.8
    * - Macros
      - 5,617.9
      - 0
-     - 0
    * - Total
-     - 9,123.3
-     - 4,443.3
-     - 1,538.3
+     - 8,812.5
+     - 4,316.7
    * - Target utilization
      - 53%
      - 58%
-     - 50% of the strip
    * - Core (um)
-     - 94.986 x 181.440
-     - 42.228 x 181.440
-     - 473.148 x 22.140
+     - 104.058 x 159.840
+     - 46.602 x 159.840
    * - Die (um)
-     - 97.146 x 185.760
-     - 44.388 x 185.760
-     - 
+     - 106.218 x 164.160
+     - 48.762 x 164.160
    * - Utilization as sized
-     - 52.9%
+     - 53.0%
      - 58.0%
-     - 15.4% (height set by nets)
 
 Each partition has margins of 1.08 um west and east and 2.16 um south and
 north between its core and its outline.
@@ -1116,20 +1192,22 @@ north between its core and its outline.
 9.2 Stage partition
 -------------------
 
-The stage keeps the width of its macro row, and its height follows from its
-target. The core is 94.986 um wide, and 9,123.3 / (0.53 x 94.986) = 181.2 um
-rounds up to 672 rows, 181.440 um. That is 17,234 um2, of which the four
-macros take 4 x 16.72 x 84 = 5,618 um2 (32.6%). At 53%, 0.53 x 17,234 - 5,618 =
-3,516 um2 is left for standard cells, against the 3,505 um2 reserved in section
-9.1.
+The stage's core height is fixed at 592 rows (159.840 um), low enough for the
+die's ratio, and its width follows from its target. At 53%,
+8,812.5 / (0.53 x 159.84) = 104.03 um, rounded up to the site to 104.058 um.
+That is 16,632.6 um2, of which the four macros take 4 x 16.72 x 84 = 5,618 um2
+(33.8%). At 53%, 0.53 x 16,632.6 - 5,618 = 3,197 um2 is left for standard
+cells, against the 8,812.5 - 5,617.9 = 3,195 um2 reserved in section 9.1.
 
 The macros sit in a row along the south core edge in two mirrored pairs, with
 the pins of each pair facing a 14 um pin channel between them. Both macros of
-a pair obstruct M4 up to their edges, so the two pairs stand back to back
-0.106 um apart, the M4 wide-metal spacing of 0.072 um plus the slack of the
-site grid. The row is 4 x 16.72 + 2 x 14 + 0.106 = 94.986 um wide, so it fills
-the core's width. The placement is listed below, with x measured from the
-core's west edge.
+a pair obstruct M4 up to their edges, so two pairs standing back to back need
+the M4 wide-metal spacing of 0.072 um between them, and the row needs
+4 x 16.72 + 2 x 14 + 0.072 = 94.952 um of the 104.058 um core. The row spans
+the core's width, and the 104.058 - 94.952 = 9.106 um that the wider core
+leaves lies between the pairs, which stand 9.178 um apart. The placement is
+listed below, with x measured from the partition's west die edge (the core
+starts at x = 1.08 um).
 
 .. list-table::
    :header-rows: 1
@@ -1140,19 +1218,19 @@ core's west edge.
      - Orientation
      - Pins
    * - 0
-     - 0
+     - 1.080
      - MY (mirrored)
-     - East, into channel 0 (x = 16.72 to 30.72 um)
+     - East, into channel 0 (x = 17.800 to 31.800 um)
    * - 1
-     - 30.72
+     - 31.800
      - R0
      - West, into channel 0
    * - 2
-     - 47.546
+     - 57.698
      - MY (mirrored)
-     - East, into channel 1 (x = 64.266 to 78.266 um)
+     - East, into channel 1 (x = 74.418 to 88.418 um)
    * - 3
-     - 78.266
+     - 88.418
      - R0
      - West, into channel 1
 
@@ -1168,8 +1246,8 @@ enable. The usable vertical tracks of a 14 um channel are derived below.
   two or three pairs fall in a channel, each taking about 10 tracks.
 - The router's layer adjustment of 0.25 leaves 0.75 x 659 = 494 usable tracks.
 
-The channel is then filled to about 405 / 480 = 84%. A 9 um channel would be filled
-to about 127%. Read data may also run over the macros on M5 and M6, which the
+The channel is then filled to about 405 / 494 = 82%. A 9 um channel would
+be filled to about 127%. Read data may also run over the macros on M5 and M6, which the
 macros do not obstruct. Each macro's own M5 straps, two pairs of 0.216 um
 across it, take about 28 of its 348 M5 tracks, so 92% stay open. The routed
 stage showed far less demand than this estimate: 148 and 176 wires cross the
@@ -1181,32 +1259,37 @@ project's tap script places a tap at each end of every row piece, channel
 rows included, and more taps at most 25 um apart. The widest tap spacing in
 the stage is 23.72 um, against the rule of 30 um. The channel also holds the
 hold buffers of the SRAM inputs near their pins. Two lanes have 2 x 138 input
-pins, and five buffers of 0.073 um2 on each take about 100 um2, 10% of the
-channel's 995 um2 of rows (estimate). A density cap of 35% keeps logic out of
-the channels in global placement and is removed once the cells are legal, so
-that the channels stay free for those buffers.
+pins, and one buffer of 0.073 um2 on each takes about 20 um2, 2% of the
+channel's 995 um2 of rows. The reserve of one buffer a pin is below the five
+of the estimate in section 8.4, and the routed stage holds 435 hold buffers
+in all (section 8.2), fewer than its 552 SRAM inputs. A density cap of 35%
+keeps logic out of the channels in global placement and is removed once the
+cells are legal, so that the channels stay free for those buffers.
 
-The logic band above the macros and their keep-out is 94.986 x 96.360 um.
-The adders of lanes 0 and 1 sit above channel 0 and those of lanes 2 and 3
-above channel 1, with the SRAM data registers at the channel mouths. The
-partial sum enters on the west edge and leaves on the east edge within the
-band, with its pins in lane order at the same heights on both edges (section
-9.6), so that abutting partitions line up. Codes, write data, the stall and
-the reset enter on the north edge, and the clock pin is at the middle of the
-north edge, next to the top's trunk.
+The logic band above the macros and their keep-out is 104.058 um wide and
+159.84 - 84 - 1.08 = 74.76 um tall. The adders of lanes 0 and 1 sit above
+channel 0 and those of lanes 2 and 3 above channel 1, with the SRAM data
+registers at the channel mouths. The partial sum enters on the west edge and
+leaves on the east edge within the band, with its pins in lane order at the
+same heights on both edges (section 9.6), so that abutting partitions line
+up. On the east edge the 512 ``sum_out`` pins and ``sum_valid`` at 0.144 um
+span 512 x 0.144 = 73.728 um, and the height of 592 rows is chosen so that
+the band still takes these 513 pins.
+Codes, write data, the stall and the reset enter on the north edge, and the
+clock pin is at the middle of the north edge, next to the top's trunk.
 
 9.3 Scale partition
 -------------------
 
 The scale partition takes the stage's height, so that its partial-sum pins
-line up with the stages', and its width follows from its target:
-4,443.3 / (0.58 x 181.44) = 42.22 um, rounded up to the site to 42.228 um.
-The core is 7,662 um2, and 58% of it holds the 4,443 um2 reserved in section
-9.1. The partial sum and the input register are at the west edge, at the
-stages' heights. ``sum_valid`` and ``scale`` enter on the north edge. The
+line up with the stages', and its width follows from its target. At 58%,
+4,316.7 / (0.58 x 159.84) = 46.56 um, rounded up to the site to 46.602 um.
+The core is 7,448.9 um2, and 58% of it holds the 4,316.7 um2 reserved in
+section 9.1. The partial sum and the input register are at the west edge, at
+the stages' heights. ``sum_valid`` and ``scale`` enter on the north edge. The
 multipliers and rounding fill the middle. The FIFO, the output register and
 its 32 clock gates lean toward the east edge and the ``me_*`` pins, which
-span 147.7 um in the middle of that edge.
+span 155.964 - 8.220 = 147.7 um in the middle of that edge.
 
 9.4 Top strip
 -------------
@@ -1218,34 +1301,42 @@ on the north pins of the partitions east of ``u_stage0`` alone are 378: the
 write data and address (256 + 8), the write enables of stages 1 to 3 (3),
 the code and valid lines of stages 1 to 3 (99), the scale (8), stage 3's
 ``sum_valid``, ``stall``, ``rst_n`` and ``stall_req``. The ingress's own
-datapath and the skew lines run along the strip too: on the placed top, up
-to 832 nets crossed one vertical line of the strip (x = 70 um). The usable
-horizontal tracks of the strip are derived below.
+datapath and the skew lines run along the strip too. The usable horizontal
+tracks of the strip are derived below.
 
 - M2 offers 1 / 0.036 = 27.8 tracks per um, of which half is left to the
   cells' own wiring; M4 offers 1 / 0.048 = 20.8, and M6 offers
   0.93 / 0.064 = 14.5 with 7% of its height under the top's M6 straps.
-- The router's layer adjustment of 0.25 leaves 36.9 usable tracks per um.
+- The router's layer adjustment of 0.25 leaves 36.94 usable tracks per um.
 
-At a fill of 40% the nets need 832 / (0.40 x 36.9) = 56.3 um, rounded up to
-209 rows, 56.43 um. The fill of 40% is what global routing showed: with the
-strip sized at 65% (32.7 um), it overflowed on 7,152 gcell edges and sent
-about 3,400 nets down the first channel and back, and at 41% on 3 edges
-(run record R08). The top's cells need far less: with their reserves they
-take 1,539 um2, which needs 7.5 um of strip at 50%, so the strip's rows are
-filled to about 6%.
+The nets that cross each vertical line of the strip are counted on the
+placed top. On the first frozen outline, with the ingress unfenced, the worst
+line carried 950 nets at x = 160.5 um, above ``u_stage1``. With the top's
+logic placed along its data flow (section 9.1), the worst line carries 604
+nets at x = 36.5 um, inside the ingress's fence (run record R10). The strip
+is sized from 594 nets, the first count with the fences in place and the
+strip still at its old height. At a fill of 40% they need
+594 / (0.40 x 36.94) = 40.2 um, rounded up to 149 rows, 40.23 um. The 604
+nets of the final placement fill it to 604 / (36.94 x 40.23) = 40.6%.
+
+The fill of 40% comes from global routing on the first frozen outline. With
+the strip sized for a fill of 65% (32.7 um) it overflowed on 7,152 gcell
+edges and sent about 3,400 nets down the first channel and back, and at 41%
+it overflowed on 3 edges (run record R08). The top's cells need far less.
+With their reserves they take 1,538.8 um2, 7.5% of the strip's rows.
 
 9.5 Utilization
 ---------------
 
 Utilization is defined as the sign-off command defines it for one partition:
 standard cells (logic, flip-flops, buffers, clock tree, taps and ties, without
-fill or decap) and macros, over the partition's core area. The project's
-floorplan check measures it on each partition's placement. The stage
-partitions are sized for 53% and the scale partition for 58%, and the check
+fill or decap) and macros, over the partition's core area. The stage
+partitions are sized for 53% and the scale partition for 58%. The project's
+floorplan check measures utilization on each partition's placement and
 allows 2% either side on the final placement. After placement the clock tree
 and the SRAM hold buffers are still to come, so the check's band then reaches
-lower by their reserves. The figures at placement are listed below.
+lower by their reserves. The routed figures are listed below (run record
+R10).
 
 .. list-table::
    :header-rows: 1
@@ -1253,19 +1344,20 @@ lower by their reserves. The figures at placement are listed below.
 
    * - Level
      - Target
-     - Band at placement
-     - Measured at placement
+     - Band on the final placement
+     - Routed
    * - ``wdec_stage``
      - 53%
-     - 48.1% to 55.0%
-     - 50.3%
+     - 51% to 55%
+     - 53.1%
    * - ``wdec_scale``
      - 58%
-     - 50.7% to 60.0%
-     - 53.7%
+     - 56% to 60%
+     - 57.0%
 
-The top has no utilization target. With the partitions counted as macros it
-is 83.9% at placement.
+Both partitions lie within one point of their targets. The top has no
+utilization target. With the partitions counted as macros it is about 75%
+routed.
 
 9.6 Pin sides
 -------------
@@ -1283,48 +1375,58 @@ them. Positions are on each level's own die, from its lower left corner.
    * - ``wdec``
      - West
      - Rev A: ``in_valid``, ``in_ready``, ``in_first`` and ``in_data[127:0]``
-       on M4 at 0.096 um, ``in_data[255:128]`` on M6 at 0.128 um, all within
-       the strip (y = 208.59 to 224.85 um)
+       on M4 at 0.096 um (y = 180.780 to 193.260 um, the three controls
+       lowest), ``in_data[255:128]`` on M6 at 0.128 um (y = 178.896 to
+       195.152 um), all within the strip
    * - ``wdec``
      - North
-     - ``clk`` on M5 at the middle (x = 243.90 um). Rev B: ``in_*`` within
-       the western third (x below 162.6 um)
+     - ``clk`` on M5 at the middle (x = 264.252 um). Rev B: ``in_valid``,
+       ``in_ready``, ``in_first`` and ``in_data[127:0]`` on M5 at 0.096 um
+       (x = 1.020 to 13.500 um), ``in_data[255:128]`` on M7 at 0.128 um
+       (x = 1.040 to 17.296 um), within the western third (x below
+       176.2 um)
    * - ``wdec``
      - East
      - ``me_*`` on M4, each in line with its pin on ``u_scale``
-       (y = 21.18 to 168.92 um), ``me_valid`` and ``me_ready`` at their
-       centre (y = 94.91 and 95.20 um)
+       (y = 10.380 to 158.124 um), ``me_valid`` and ``me_ready`` at their
+       centre (y = 84.108 and 84.396 um)
    * - ``wdec``
      - South
-     - On M5. At the mouth of channel 0 (x = 101.63 to 108.73 um):
+     - On M5. At the mouth of channel 0 (x = 115.020 to 121.932 um):
        ``cfg_clk``, ``cfg_rst_n``, ``reg_*``, ``scan_in[0]``,
-       ``scan_out[0]``. At the mouth of channel 1 (x = 211.88 to 212.84 um):
-       ``rst_n``, ``scan_en``, ``scan_in[2:1]``, ``scan_out[2:1]``.
+       ``scan_out[0]``. At the mouth of channel 1: ``rst_n``
+       (x = 234.348 um) and ``scan_en`` (x = 234.540 um), with
+       ``scan_in[2:1]`` and ``scan_out[2:1]`` beside them.
        ``scan_in[12:3]`` and ``scan_out[12:3]`` each right under its
-       partition's scan pin
+       partition's scan pin (x = 32.124 to 497.148 um in all)
    * - ``wdec_stage``
      - North
-     - ``clk`` at the middle. ``code[15:0]`` above pin channel 0 and
-       ``code[31:16]`` above pin channel 1. ``wr_data[63:0]``, ``wr_addr``,
-       ``wr_en`` and ``code_valid`` west of the middle, ``stall``, ``rst_n``
-       and ``wr_data[127:64]`` east of it
+     - ``clk`` at the middle (x = 53.100 um). ``code[15:0]`` above pin
+       channel 0 and ``code[31:16]`` above pin channel 1 (x = 23.340 to
+       82.860 um in all). ``wr_data[63:0]`` (from x = 38.892 um),
+       ``wr_addr``, ``wr_en`` and ``code_valid`` west of the middle,
+       ``stall``, ``rst_n`` and ``wr_data[127:64]`` (to x = 65.772 um)
+       east of it
    * - ``wdec_stage``
      - West
      - ``sum_in`` in lane order within the logic band, on M4 at 0.144 um
-       (y = 98.556 to 172.140 um)
+       (y = 87.756 to 161.340 um)
    * - ``wdec_stage``
      - East
      - ``sum_out`` at the heights of ``sum_in``, ``sum_valid`` above them
-       (y = 172.284 um)
+       (y = 161.484 um)
    * - ``wdec_stage``
      - South
-     - ``scan_en``, ``scan_in[0]`` and ``scan_out[0]`` at the mouth of pin
-       channel 0, ``scan_in[1]`` and ``scan_out[1]`` at the mouth of pin
-       channel 1
+     - ``scan_en`` (x = 24.588 um) with ``scan_in[0]`` and ``scan_out[0]``
+       beside it at the mouth of pin channel 0, ``scan_in[1]`` and
+       ``scan_out[1]`` at the mouth of pin channel 1 (x = 81.324 and
+       81.516 um)
    * - ``wdec_scale``
      - North
-     - ``clk`` at the middle, ``scale`` and ``sum_valid`` west of it,
-       ``stall_req``, ``stall`` and ``rst_n`` east of it
+     - ``clk`` at the middle (x = 24.396 um). ``scale`` (x = 22.668 to
+       24.012 um) and ``sum_valid`` (x = 24.204 um) west of it,
+       ``stall_req``, ``stall`` and ``rst_n`` east of it (x = 24.588,
+       24.780 and 24.972 um)
    * - ``wdec_scale``
      - West
      - ``sum_in`` at the heights of the stages' ``sum_out``
@@ -1332,18 +1434,20 @@ them. Positions are on each level's own die, from its lower left corner.
      - East
      - ``me_data[255:0]``, ``me_valid``, ``me_ready`` and
        ``me_data[511:256]`` on M4 at 0.288 um, centred on the edge
-       (y = 19.02 to 166.76 um)
+       (y = 8.220 to 155.964 um), ``me_valid`` and ``me_ready`` at
+       y = 81.948 and 82.236 um
    * - ``wdec_scale``
      - South
-     - ``scan_en``, ``scan_in`` and ``scan_out`` at the middle
+     - ``scan_en`` (x = 24.012 um), ``scan_in`` and ``scan_out``
+       (x = 24.204 to 24.780 um) at the middle
 
 The south pins that feed the top's own logic stand at channel mouths, because
 their nets run north through the channels to the strip. The register port
-takes channel 0, the one nearest the register file, at every other M5 track
-to fit. In rev A the 259 ingress pins take 16.3 um of the west edge within the
-strip. In rev B they move to the western third of the north edge. The ingress
-fence covers that third of the strip from the first floorplan, so the change
-is a reroute of the ``in_*`` nets with a few buffers at most.
+takes channel 0, the one nearest the register file. In rev A the 259 ingress
+pins take 195.152 - 178.896 = 16.3 um of the west edge within the strip. In
+rev B they move to the west end of the north edge, inside the western third.
+The ingress's fence covers the north-west corner in both revisions, next to
+the pins of either.
 
 10. Power
 =========
@@ -1380,11 +1484,11 @@ power only. The power grid is listed below.
      - Straps across each macro, joined to its M4 supply stripes
    * - partition
      - M6
-     - 0.288, pairs 0.096 apart
-     - 10.8 for each pair
+     - 0.608, pairs 0.096 apart
+     - 5.4 for each pair, offset 1.35
      - Straps and the partition's supply pins
    * - top
-     - M1, M2, M6
+     - M1, M2
      - as in a partition
      - as in a partition
      - The top's own rows
@@ -1394,9 +1498,14 @@ power only. The power grid is listed below.
      - 5.4 for each pair
      - Straps over the top's rows, close enough to reach every channel row
    * - top
+     - M6
+     - 0.288, pairs 0.096 apart
+     - 10.8 for each pair
+     - Straps over the top's rows
+   * - top
      - M7
      - 0.544, pairs 0.128 apart
-     - 10.8 for each pair
+     - 5.4 for each pair
      - Straps joining the partitions' M6 pins
    * - top
      - M8
@@ -1413,9 +1522,27 @@ Each macro's two M5 pairs join its M4 supply stripes at every crossing, and
 the partition's M6 straps cross them. The M2 rails halve the resistance of the
 thin M1 rails and give every rail via the M2 end cap that the kit's V1
 spacing rule asks for. With M1 rails alone and M5 pairs 10.8 um apart the
-routed partitions dropped 1.4% of the supply against their 1% share. With
-this grid they drop 0.46% (R05). The vias between M6 and M7 and between
-M8 and M9 use a cut pitch that meets the kit's via spacing rules.
+routed partitions dropped 1.4% of the supply against their 1% share. Their
+drop on the present grid is given in run record R10.
+
+A partition's whole current enters through its M6 straps, which are also its
+supply pins at the top. On the first frozen outline they were 0.288 um wide
+every 10.8 um, and the top dropped 3.41% against its 2% share (section 10.3).
+They are now 0.608 um wide, the widest that M6 takes, because M6 wider than
+0.640 um breaks the rule M6.W.2, and they stand every 5.4 um. That gives
+(0.608 / 0.288) x (10.8 / 5.4) = 4.2 times the conductance per micron of
+edge. A pair takes 2 x 0.608 + 0.096 = 1.312 um of every 5.4 um, about a
+quarter of M6's tracks, and the stage's M6 global-route usage is 25.5%
+against 18.8% before. The pairs are offset 1.35 um so that no pair straddles
+the SRAMs' top edge or their halo. The top's M7 straps stand every 5.4 um
+rather than 10.8 um, so that every partition M6 pin strap is crossed every
+5.4 um. The top's own M6 straps and the M8 and M9 mesh are unchanged.
+
+In the channels the top's M6 straps stop short of the partitions'
+obstructions. Where an M7 strap grazes the end of one, the overlap is
+narrower than one cut and takes no via. The top has 15 such slivers, and
+each of those channel straps still meets the next M7 straps in full. The vias between M6 and M7 and between M8 and M9
+use a cut pitch that meets the kit's via spacing rules.
 
 10.2 IR-drop budget
 -------------------
@@ -1429,8 +1556,9 @@ estimated at about 100 mW until the workload run measures it, about 230 mW or
 0.33 A per rail at 0.7 V. A stage partition draws about 32 mW in its macros
 and 18 mW in its logic. Over the first estimate of 95 x 160 um that is about
 3.3 W/mm2, the highest density on the die, and the bump pitch below is
-derived at that figure. On the trial outline of 18,046 um2 it is about
-2.8 W/mm2, which leaves the derivation on the safe side.
+derived at that figure. On the frozen stage outline of 106.218 x 164.160 um
+(17,437 um2) it is about 2.9 W/mm2, which leaves the derivation on the safe
+side.
 
 10.3 Bump assumption
 --------------------
@@ -1438,11 +1566,13 @@ derived at that figure. On the trial outline of 18,046 um2 it is about
 The top is assumed to be fed from a regular array of bumps over the die: VDD
 and VSS bumps alternate in a checkerboard on a 25 um square grid, each on a
 10 um square pad. Each rail therefore has a bump on a lattice 35.4 um apart,
-one for every 1,250 um2. The frozen die holds 19 columns from x = 18.906 um
-and 9 rows from y = 23.255 um, 86 VDD and 85 VSS bumps, about 4 mA each.
-Sign-off's feed points are three points on the rail's M9 strap under each pad,
-at its centre and 4 um either side, because M9 is thin (about 0.4 ohm per
-square) and a single point would overstate the drop.
+one for every 1,250 um2. The die holds 20 columns from x = 26.737 um and 8
+rows from y = 16.855 um, centred on it, with VDD where the column and row
+numbers add up to an even number. That gives 80 VDD and 80 VSS bumps, about
+4 mA each. Sign-off's feed points are three points on the rail's M9 strap
+under each pad, at its centre and 4 um either side, 240 for each rail,
+because M9 is thin (about 0.4 ohm per square) and a single point would
+overstate the drop.
 
 The pitch is derived from a sheet model of the M8 and M9 mesh. Straps of
 1.6 um every 12.5 um give each rail about 0.4 x 12.5 / 1.6 = 3.1 ohm per
@@ -1454,12 +1584,12 @@ crowding at the via stacks under each pad, so the array is chosen to keep its
 figure under half of the top's 2% share. A grid of 50 um for each rail would
 put the spreading term alone at about 1.34% and leave no such margin.
 
-Measured on the routed top (run record R08): the sign-off reads 3.41% (VDD)
-and 3.47% (VSS) at the partitions' centres, where its solver draws each
-partition's whole power at one node of the partition's M6 pins, and at most
-0.6% at the top's own cells; the project's own solve of the same grid reads
-0.97% and 0.90%. Neither spreads a partition's load over its area, so the
-top's share is not yet measured as the budget defines it.
+A preliminary whole sign-off run of the routed top on this grid reads 1.27%
+(VDD, 8.86 mV at the centre node of ``u_stage3``) and 1.28% (VSS), against
+the top's 2% (run record R10). On the first frozen outline and grid it read
+3.41% and 3.47%. The top's drop is thus within its share by the sign-off's
+own figure, and the project's own solve of the top's grid is no longer
+needed for sign-off.
 
 11. Verification and sign-off
 =============================
@@ -1700,9 +1830,18 @@ above, and reports every step.
 
 The RTL is frozen at the revision that first carries this section. No run
 called for an RTL change: both partitions passed their whole sign-off on it,
-the top routed on it, and coverage is 100% of lines and branches. From here
-on, changes to the design go through an ECO on the frozen layout, and the
-outline below is the one that the layout uses.
+the top routed on it, and coverage is 100% of lines and branches. Later
+changes to the design go through an ECO on the layout.
+
+The outline was reopened after RTL freeze, because the top's sign-off limits
+gained two goals for the die, an area of at most 120,300 um2 and a ratio of
+width over height between 2.3 and 2.7, for the requirements' rectangle of
+about 5:2. The first frozen outline, a die of 487.812 x 246.510 um
+(120,251 um2), met the area but had a ratio of 1.98. The partitions were
+reshaped lower and wider at the same utilization targets (section 9). Only
+the outline, the power grid and the partition budgets changed, and the RTL
+stays frozen. The outline that the layout uses is listed below, with the
+routed utilization of run record R10.
 
 .. list-table::
    :header-rows: 1
@@ -1713,17 +1852,17 @@ outline below is the one that the layout uses.
      - Sized at
      - Utilization, routed
    * - Die (``wdec``)
-     - 487.812 x 246.510, core 481.788 x 242.190
+     - 528.474 x 208.710 (110,298 um2, ratio 2.532), core 522.450 x 204.390
      - Partitions, channels and strip (section 9.1)
-     - Not a target
+     - About 75% with the partitions as macros, not a target
    * - ``wdec_stage`` (four)
-     - Die 97.146 x 185.760, core 94.986 x 181.440
+     - Die 106.218 x 164.160, core 104.058 x 159.840
      - 53%
-     - 51.7%
+     - 53.1%
    * - ``wdec_scale``
-     - Die 44.388 x 185.760, core 42.228 x 181.440
+     - Die 48.762 x 164.160, core 46.602 x 159.840
      - 58%
-     - 57.1%
+     - 57.0%
 
 CI runs the model tests, the case check and the arithmetic unit tests, the
 lock, design, bench, coverage and mutant groups of the sign-off command on the
