@@ -373,11 +373,33 @@ puts "port buffers: [llength $port_buffers] ([lrange $port_buffers 0 9])"
 estimate_parasitics -placement
 # Both modes hold the scan enable by case analysis, so its tree has no slew
 # for repair to see. At the top its tree spans the strip, and on the routed
-# top 10 scan-enable pins took up to 334 ps at SS against the library's
-# 320 ps, so the top's scan enable is repaired as a switching net, with a
-# margin for the wires still to come. The partitions' trees stayed under
-# 285 ps.
+# top up to 47 scan-enable pins took 334 to 412 ps at SS against the
+# library's 320 ps: timing-driven placement had left one BUFx8 at x = 285 um
+# driving 33 pins spread from x = 128 um. The top's scan enable therefore
+# loses those buffers (its port buffer stays) and is buffered again as a
+# switching net, with a margin for the wires still to come. The partitions'
+# trees stayed under 285 ps.
+proc scan_enable_buffers {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      if {![string match port_buffer* [$inst getName]]} { lappend found [$inst getName] }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
 if {$level_kind eq "top"} {
+  set stale [scan_enable_buffers $scan_enable_port]
+  if {[llength $stale]} { remove_buffers {*}$stale }
+  puts "scan enable buffers removed before its repair: [llength $stale]"
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin 20
   set_case_analysis 0 [get_ports $scan_enable_port]
