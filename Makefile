@@ -87,6 +87,8 @@ test ci:
 # checks on the routed design. Whole runs go one at a time.
 
 SIGNOFF_THREADS ?= 6
+# --release for the release bars, under which nothing may be open
+SIGNOFF_FLAGS   ?=
 
 # The specification's bar on SLVT cells, over the routed netlists of the
 # whole design (each stage partition counted four times)
@@ -98,14 +100,14 @@ slvt-share: route
 SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signoff-wdec_revb \
                  insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed flat-timing-revb \
                  scan-enable-routed bumps-check slvt-share floorplan-check reset-x \
-                 reset-x-routed bench-checks-routed scan-shift
+                 reset-x-routed bench-checks-routed scan-shift handoff-revisions
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: route
-	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/full_$* -j $(SIGNOFF_THREADS)
+	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/full_$* -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*

@@ -143,3 +143,9 @@ handoff-manifest: handoff
 
 handoff-check:
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py check --root $(HANDOFF_DIR) --rev $(REV) --manifest $(HANDOFF_MANIFEST)
+
+# Both revisions, each checked against the committed manifest
+.PHONY: handoff-revisions
+handoff-revisions:
+	$(MAKE) --no-print-directory handoff handoff-check REV=a
+	$(MAKE) --no-print-directory handoff handoff-check REV=b
