@@ -93,10 +93,13 @@ set_output_delay {*}$core_edge -min 0   $top_outputs
 
 # Matrix-engine bus
 # me_ready is held to the rev B budget of 590 ps at the die's pin, so that the
-# logic which meets it is in place before the clock tree is frozen.
+# logic which meets it is in place before the clock tree is frozen. The top
+# keeps 40 ps: its port buffer takes 22 ps at best (an SLVT BUFx6f) and the
+# wire under 1 ps, and with the 20 ps first planned rev B's sign-off missed
+# by 7.5 ps at SS on this port.
 set engine_outputs [get_ports {me_valid me_data[*]}]
 set engine_ready   [get_ports me_ready]
 set_output_delay {*}$core_edge -max 520 $engine_outputs
 set_output_delay {*}$core_edge -min 0   $engine_outputs
-set_input_delay  {*}$core_edge -max 610 $engine_ready
+set_input_delay  {*}$core_edge -max 630 $engine_ready
 set_input_delay  {*}$core_edge -min 0   $engine_ready

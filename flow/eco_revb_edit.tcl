@@ -105,10 +105,12 @@ global_route -start_incremental
 # ============================================================================
 # Engine ready
 # ============================================================================
-# The scale partition was closed with 610 ps at its me_ready pin, which
-# leaves the top 20 ps for its port buffer and wire. The wire is 7 um, but
+# The scale partition was closed with 630 ps at its me_ready pin, which
+# leaves the top 40 ps for its port buffer and wire. The wire is 7 um, but
 # rev A's port buffer is a BUFx4 of the regular threshold, 45 ps at SS. Of
 # sixteen buffers tried in its place, this one was the fastest, at 22 ps.
+# It is held, since the route step's hold repair otherwise sized it back to
+# the BUFx4.
 set ready_cell  BUFx6f_ASAP7_75t_SL
 set ready_loads {}
 foreach iterm [[[$block findBTerm me_ready] getNet] getITerms] {
@@ -118,6 +120,7 @@ if {[llength $ready_loads] != 1 || ![string match BUF* [[[lindex $ready_loads 0]
   error "me_ready does not meet one port buffer"
 }
 replace_cell [[lindex $ready_loads 0] getName] $ready_cell
+set_dont_touch [get_cells [[lindex $ready_loads 0] getName]]
 set resized_lines [interface_lines]
 
 # ============================================================================

@@ -40,7 +40,7 @@ input_ns  = [0.020, 0.456]
 [[timing.port]]
 name      = "me_ready"
 modes     = ["func"]
-input_ns  = [0.0, 0.610]
+input_ns  = [0.0, 0.630]
 
 [[timing.port]]
 name      = "me_*"
