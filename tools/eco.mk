@@ -60,7 +60,7 @@ route-wdec_revb: $(ECO_DIR)/gds.stamp $(ECO_DIR)/eco_record.stamp
 # The whole sign-off of rev B reads the partitions' whole runs, as the top's
 # does, so it follows signoff-wdec_stage and signoff-wdec_scale
 signoff-wdec_revb: route-wdec_revb
-	signoff run signoff/wdec_revb.toml --out build/signoff/full_wdec_revb -j $(SIGNOFF_THREADS)
+	signoff run signoff/wdec_revb.toml --out build/signoff/full_wdec_revb -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Flat timing of rev B across the hierarchy, both modes and corners, as for
 # rev A; all four run, and the step fails after them if any missed
