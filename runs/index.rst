@@ -104,3 +104,53 @@ record that holds its reports and diagnosis.
      - 0 router
      - 2,619
      - r08_top_route
+   * - R09
+     - testbench
+     - assertions bound to partition ports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r09_bench_assertions
+   * - R10
+     - wdec_stage
+     - whole sign-off, PASS
+     - +57.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 3,116
+     - r10_closure
+   * - R10
+     - wdec_scale
+     - whole sign-off, PASS
+     - +32.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 4,218
+     - r10_closure
+   * - R10
+     - wdec
+     - whole sign-off, PASS; flat timing routed
+     - +92.4 (flat +30.8)
+     - 0
+     - +7.5 (FF; flat +5.8)
+     - 0
+     - 0
+     - 1,804
+     - r10_closure
+   * - R11
+     - wdec_revb
+     - ECO, whole sign-off, PASS; flat timing routed
+     - +26.7 (flat +22.8)
+     - 0
+     - +3.9 (FF; flat +8.4)
+     - 0
+     - 0
+     - 1,806
+     - r11_revb_eco
