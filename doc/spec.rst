@@ -796,9 +796,11 @@ The hop is shared between the two sides as listed below.
   skew, write register, reset synchronizer, ``stall_mid`` or scan pins. The
   partition keeps 250 ps for the register beside its pin and leaves 632 ps to
   the top.
-- The matrix-engine ports take the die's budgets of section 8.1 and add 20 ps
-  for the top's 7.3 um of wire, port buffer included, from the scale
-  partition's east edge to the die's pins.
+- The matrix-engine outputs take the die's budget of section 8.1 and add
+  20 ps for the top's 7.3 um of wire and port buffer from the scale
+  partition's east edge to the die's pins. ``me_ready`` adds 40 ps to rev B's
+  590 ps: the top's port buffer takes 22 ps at best (an SLVT ``BUFx6f``),
+  and with 20 ps rev B's sign-off missed by 7.5 ps at SS (run record R11).
 - In mode ``shift`` every partition port has 3 ns, as the die's ports have,
   with nothing added for the top's wire.
 
@@ -885,8 +887,8 @@ The budgets of the partitions' constraint files are listed below.
      - 0 ps
    * - ``wdec_scale``
      - ``me_ready``
-     - Die pin (590 ps) plus the top's wire
-     - 610 ps
+     - Die pin (590 ps) plus the top's port buffer and wire
+     - 630 ps
      - 
      - 0 ps
    * - every partition
@@ -975,7 +977,7 @@ is given 180 ps and each partition tree 360 ps. Together that is 540 ps, or
 
 The farthest partition clock pin, that of ``u_scale``, stands on the
 partition's north edge at x = 472.368 + 24.396 = 496.764 um and
-y = 166.320 um. It lies 496.764 - 264.252 = 232.5 um east and
+y = 166.320 um. It lies 496.764 - 264.300 = 232.5 um east and
 208.710 - 166.320 = 42.4 um south of the ``clk`` pin (sections 9.1 and 9.6).
 Buffered about every 80 um on M6 and M7, such a wire takes about 0.4 ps per
 um at SS, so the trunk needs about 0.4 x (232.5 + 42.4) = 110 ps of wire and
@@ -1038,20 +1040,20 @@ straight run across one channel, and the top's own logic takes a strip along
 the north edge. The outline is derived from the partition sizes of sections
 9.2 and 9.3 as follows.
 
-- The width is 3.024 + 4.32 + 4 x 106.218 + 4 x 10.038 + 48.762 = 521.130 um
+- The width is 3.024 + 4.32 + 4 x 106.218 + 4 x 10.038 + 48.870 = 521.238 um
   to the scale partition's east edge. A column of rows 4.32 um wide stands
   west of ``u_stage0`` and east of ``u_scale``: the first holds the ties of
   ``u_stage0``'s constant partial-sum input beside its pins, the second the
   hold buffers of the engine bus. The core runs from x = 3.024 um to the
-  east column's edge, 521.130 + 4.32 - 3.024 = 522.426 um, rounded up to the
-  site to 522.450 um, and a margin of 3.0 um on the east gives 528.474 um.
+  east column's edge, 521.238 + 4.32 - 3.024 = 522.534 um, rounded up to the
+  site to 522.558 um, and a margin of 3.0 um on the east gives 528.582 um.
   The channels are the planned 10 um, widened to the 0.048 um grid on which
   the partitions' pins meet the top's tracks.
 - The height is 2.16 + 164.16 + 40.23 + 2.16 = 208.71 um, with margins of
   2.16 um, the partitions and the top strip (section 9.4).
 
-That gives a die of 528.474 x 208.710 um (110,298 um2) and a core of
-522.450 x 204.390 um, with a ratio of 528.474 / 208.710 = 2.532. The
+That gives a die of 528.582 x 208.710 um (110,320 um2) and a core of
+522.558 x 204.390 um, with a ratio of 528.582 / 208.710 = 2.533. The
 partitions' height of 164.16 um and the strip's 40.23 um set the die's
 height, so both are kept low (sections 9.2 and 9.4). The regions are listed
 below, west to east, with their lower left corners on the die.
@@ -1082,11 +1084,11 @@ below, west to east, with their lower left corners on the die.
      - Stage 3
    * - ``u_scale``
      - (472.368, 2.160)
-     - 48.762 x 164.160
+     - 48.870 x 164.160
      - Scale partition
    * - Top strip
      - (3.024, 166.320)
-     - 522.450 x 40.230
+     - 522.558 x 40.230
      - The top's own cells
 
 The channels between partitions are 10.038 um wide, plain channels under the
@@ -1154,7 +1156,7 @@ the sized rows.
      - ``wdec_scale``
    * - Synthesized cells
      - 2,749.3
-     - 3,522.4
+     - 3,534.4
    * - Scan twins, added
      - 173.8
      - 463.5
@@ -1163,7 +1165,7 @@ the sized rows.
      - 0
    * - Clock tree and repair
      - 146.2
-     - 279.0
+     - 279.9
    * - Taps
      - 85.1
      - 51.8
@@ -1172,16 +1174,16 @@ the sized rows.
      - 0
    * - Total
      - 8,812.5
-     - 4,316.7
+     - 4,329.5
    * - Target utilization
      - 53%
      - 58%
    * - Core (um)
      - 104.058 x 159.840
-     - 46.602 x 159.840
+     - 46.710 x 159.840
    * - Die (um)
      - 106.218 x 164.160
-     - 48.762 x 164.160
+     - 48.870 x 164.160
    * - Utilization as sized
      - 53.0%
      - 58.0%
@@ -1283,8 +1285,8 @@ clock pin is at the middle of the north edge, next to the top's trunk.
 
 The scale partition takes the stage's height, so that its partial-sum pins
 line up with the stages', and its width follows from its target. At 58%,
-4,316.7 / (0.58 x 159.84) = 46.56 um, rounded up to the site to 46.602 um.
-The core is 7,448.9 um2, and 58% of it holds the 4,316.7 um2 reserved in
+4,329.5 / (0.58 x 159.84) = 46.70 um, rounded up to the site to 46.710 um.
+The core is 7,466.1 um2, and 58% of it holds the 4,329.5 um2 reserved in
 section 9.1. The partial sum and the input register are at the west edge, at
 the stages' heights. ``sum_valid`` and ``scale`` enter on the north edge. The
 multipliers and rounding fill the middle. The FIFO, the output register and
@@ -1353,7 +1355,7 @@ R10).
    * - ``wdec_scale``
      - 58%
      - 56% to 60%
-     - 57.0%
+     - 57.2%
 
 Both partitions lie within one point of their targets. The top has no
 utilization target. With the partitions counted as macros it is about 75%
@@ -1380,7 +1382,7 @@ them. Positions are on each level's own die, from its lower left corner.
        195.152 um), all within the strip
    * - ``wdec``
      - North
-     - ``clk`` on M5 at the middle (x = 264.252 um). Rev B: ``in_valid``,
+     - ``clk`` on M5 at the middle (x = 264.300 um). Rev B: ``in_valid``,
        ``in_ready``, ``in_first`` and ``in_data[127:0]`` on M5 at 0.096 um
        (x = 1.020 to 13.500 um), ``in_data[255:128]`` on M7 at 0.128 um
        (x = 1.040 to 17.296 um), within the western third (x below
@@ -1566,7 +1568,7 @@ side.
 The top is assumed to be fed from a regular array of bumps over the die: VDD
 and VSS bumps alternate in a checkerboard on a 25 um square grid, each on a
 10 um square pad. Each rail therefore has a bump on a lattice 35.4 um apart,
-one for every 1,250 um2. The die holds 20 columns from x = 26.737 um and 8
+one for every 1,250 um2. The die holds 20 columns from x = 26.791 um and 8
 rows from y = 16.855 um, centred on it, with VDD where the column and row
 numbers add up to an even number. That gives 80 VDD and 80 VSS bumps, about
 4 mA each. Sign-off's feed points are three points on the rail's M9 strap
@@ -1852,7 +1854,7 @@ routed utilization of run record R10.
      - Sized at
      - Utilization, routed
    * - Die (``wdec``)
-     - 528.474 x 208.710 (110,298 um2, ratio 2.532), core 522.450 x 204.390
+     - 528.582 x 208.710 (110,320 um2, ratio 2.533), core 522.558 x 204.390
      - Partitions, channels and strip (section 9.1)
      - About 75% with the partitions as macros, not a target
    * - ``wdec_stage`` (four)
@@ -1860,9 +1862,9 @@ routed utilization of run record R10.
      - 53%
      - 53.1%
    * - ``wdec_scale``
-     - Die 48.762 x 164.160, core 46.602 x 159.840
+     - Die 48.870 x 164.160, core 46.710 x 159.840
      - 58%
-     - 57.0%
+     - 57.2%
 
 CI runs the model tests, the case check and the arithmetic unit tests, the
 lock, design, bench, coverage and mutant groups of the sign-off command on the
