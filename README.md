@@ -17,91 +17,78 @@ Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
 
 ## Status
 
-The design is **not signed off**. Both partitions pass their whole sign-off
-runs (SIGNOFF PASS). The top is routed to GDS and its whole run passes every
-check but `ir`, which stands in `signoff/pending` as a `tool:` row (below),
-with the project's own drop check in its place: SIGNOFF OPEN, 29 checks
-passed. The RTL is frozen (specification, section 11.4). Rev B's ECO has not
-started.
-
-`make signoff` on a clean checkout of commit 5179126 rebuilt every level to
-GDS in under 3 minutes (the layouts equal, byte for byte, those of the main
-build), ran the three whole sign-offs one at a time (9.4, 9.2 and 27.4
-minutes) and the project's checks: 12 steps passed and routed flat timing
-missed (below), in 49 minutes in all.
+Every level passes its whole sign-off run (SIGNOFF PASS) in both revisions:
+`wdec_stage`, `wdec_scale`, the top `wdec` (rev A) and `wdec_revb`, rev B's
+timing ECO of the top. Flat timing across the routed hierarchy and the
+project's other checks pass, and `signoff/pending` is empty. The RTL is
+frozen; the outline was reopened after RTL freeze for the die-area and
+aspect goals of the limits (specification, section 11.4). Release 1.0 is
+described in `doc/release_notes.rst` and the chip top's view of the block in
+`doc/integration.rst`.
 
 The figures below come from the whole sign-off runs `signoff run
-signoff/<level>.toml --record` of commit d982f76's layouts, from `make
-flat-timing-routed`, `make slvt-share` and `make top-ir` on the same
-layouts, and from the run records in `runs/` (R08 for the top).
+signoff/<level>.toml --record` of the layouts built from commit 2277fe6
+(recorded in `runs/signoff.csv`), from `make flat-timing-routed`, `make
+flat-timing-revb`, `make scan-enable-routed` and `make slvt-share` on the
+same layouts, and from run records R10 (rev A) and R11 (rev B).
 
-| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` (top) |
-|---|---|---|---|---|
-| Verdict of the whole run | SIGNOFF PASS | PASS | PASS | OPEN, `ir` only (`tool:`) |
-| Setup, func, SS / FF (ps) | 0 | +35.5 / +145.1 | +26.2 / +140.0 | +44.5 / +216.7 |
-| Hold, func, SS / FF (ps) | 0 | +29.9 / +12.2 | +32.1 / +11.9 | +15.7 / +14.9 |
-| Setup, shift, SS / FF (ps) | 0 | +6,681.3 / +6,831.0 | +6,677.7 / +6,809.8 | +6,174.6 / +6,556.5 |
-| Hold, shift, SS / FF (ps) | 0 | +29.9 / +12.2 | +32.1 / +11.9 | +15.7 / +14.9 |
-| IR drop, worst rail | 1% / 1% / 2% | 0.52% (VDD), 0.51% (VSS) | 0.45% (VDD), 0.44% (VSS) | 3.41% (VDD), 3.47% (VSS), `tool:`; own check 0.97%, 0.90% |
-| Power on the workload (mW) | | 51.3 | 11.7 | 223.7 (whole design) |
-| Utilization | 53% / 58% / none | 51.8% | 57.1% | 71.2% (partitions as macros) |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% |
-| Coverage, lines and branches | 90% | 100% | 100% | 100% |
-| Die (um) | | 97.146 x 185.760 | 44.388 x 185.760 | 487.812 x 246.510 |
+| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` |
+|---|---|---|---|---|---|
+| Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) |
+| Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 |
+| Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 |
+| Setup, shift, SS / FF (ps) | 0 | +6,785.2 / +6,870.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,391.8 / +6,659.3 |
+| Hold, shift | 0 | as func | as func | as func | as func |
+| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% |
+| Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 |
+| Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% |
+| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% |
+| Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A |
+| Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A |
+| ECO cells changed | 1,500 | | | | 34 |
+| DRC windows drawn (default draw) | no judged marker | 38 of 187 | 36 of 85 | 223 of 1,113 | 223 of 1,113 |
 
-Across the hierarchy (`make flat-timing-routed`, R08): setup **-2.4 ps** and
-hold +11.3 ps at SS, setup +216.1 ps and hold +12.4 ps at FF in `func`;
-setup +6,169.0 / +6,562.3 ps and hold +11.3 / +12.4 ps in `shift`. The setup
-miss lies inside `u_stage0`, on a path that keeps +36.4 ps when the stage is
-timed alone (below). Insertion delay of `clk`, late with derates, at most
-421.2 ps at SS against 595 ps, the six levels' means within 27 ps of each
-other; the 1,033 registers on port paths within 13.8 ps of the mean arrival
-(30 ps), clock-pin slew at most 45.5 ps. SLVT share 4.9% of 147,958 cells against 25% (`make slvt-share`).
-Throughput 32.0 weights per cycle and latency 24 cycles (limit 28), from the
-bench's workload run. Channels 10.038 um against 12 um.
+Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
+and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
+ps in `shift` (hold as in `func`); rev B meets setup by +22.8 and +140.0 ps
+and hold by +8.4 and +9.0 ps. The insertion delay of `clk` is at most
+441.3 ps at SS (limit 595 ps) and the port registers lie within 18.1 ps of
+the mean (limit 30 ps). `scan_en` reaches every scan multiplexer and clock
+gate within 1,915.2 ps in `shift` at SS (budget 6,973 ps), with no pin over
+its slew limit. The design holds 134,927 placed cells, 3,064 of them hold
+buffers (147,958 and 11,239 before the closure of R10), and its SLVT share
+is 18.5% against 25%. Throughput is 32.0 weights per cycle and latency 24
+cycles (limit 28), from the bench's workload run. Further DRC draws with
+`--seed` passed: stage seeds 4 and 5 (38 windows each) and scale seeds 3 and
+4 (36 windows each, drawn on the scale before its last synthesis, R10).
 
-The project's own checks pass but routed flat timing: the reference model's
-tests, the generated cases, the arithmetic unit tests, the floorplan check
-with chains traced, the equivalence of the placed stage netlist, the
-four-state reset simulation, the scan shift simulation through all 13 chains
-of the assembled top, the partitions' insertion delay, the SLVT share, the
-committed bump points and the top's own IR drop check.
+Rev B moves the ingress pins to the western third of the north edge and
+gives the matrix-engine bus 590 ps: 34 cells changed (22 added, 10 resized,
+2 moved) and 288 nets were rerouted, with `me_ready` at +25.9 ps against
+-0.0 ps on rev A's layout under rev B's constraints (R11).
 
 Open:
-- `wdec:ir` (`tool:`): the sign-off's drop solver draws each partition's whole
-  current at one node of its abstract's M6 supply pins, so the current runs
-  along the partition's 0.288 um pin straps toward that node. It reads
-  3.41% (VDD) and 3.47% (VSS) at the partitions' centres, and falls to about
-  1.0% when M6's resistance is cut to a tenth; the top's own cells see at
-  most 0.6% in the same run (R08, section 9). The project's `make top-ir` solves the same grid, bumps and
-  powers with the router's own solver and gives 0.97% (VDD) and 0.90% (VSS) against the 2% limit.
-- Routed flat timing misses setup by 2.4 ps at SS in `func`, inside
-  `u_stage0`. The flat session reads one AND3 arc on that path at 52.1 ps
-  where the stage alone, and a flat run of the sign-off's timer, read
-  41.7 ps; the difference comes only with the top's case analysis on
-  `scan_en`. Likely the flat session's, not proved (`flat_timing` in
-  `signoff/pending`, R08). It runs in `make signoff`, not in CI.
-- Rev B: `me_ready` at 590 ps misses by 20.9 ps on the routed rev A (flat
-  timing); the top constrains it at rev A's 500 ps. The ingress settled
-  about 160 um east of the north-west corner that the plan gives it.
-- Mutant survivors that no port can see under the specification: an SRAM
-  clock gate's enable held at 1 (stage), and the stall-request register's
-  reset (top), R03 and R06.
-- The locked planned cell counts are twice the specification's estimates
-  (`signoff/pending`, `limits_cells`).
+- Three mutants survive the sign-off's draws because no port shows them (an
+  SRAM clock gate's enable held at 1 in the stage, the scale's stall-request
+  reset held, and in the stage's seed-11 draw its registered reset held at
+  1). Assertions bound to the partitions' ports catch each of them in `make
+  bench-checks`, which the sign-off's testbench may not use (R09).
+- Rev B's hold at FF is +3.9 ps at its worst, at an ingress register.
+- The top's DRC was drawn on its default windows only.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface (ports, packets, registers, resets), design review table, integration notes, layout pictures |
+| `doc/` | Specification, interface (ports, packets, registers, resets), design review table, integration notes, release notes, hand-off manifest, layout pictures |
 | `model/` | Reference model of the whole block and its tests |
 | `rtl/`, `sim/` | RTL, one module per file; behavioural model of the SRAM macro for simulation |
-| `tb/` | Self-checking top-level testbench |
+| `tb/` | Self-checking top-level testbench, and the assertions bound to the partitions' and macros' ports |
 | `tests/` | Generated test cases with their generator, unit tests, reset and scan simulations |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, scan, taps, power grid, placement, clock tree, routing, finish, views, GDS merge and pictures |
-| `scripts/` | Floorplan check, flat timing, insertion delay, top IR drop, SLVT share, build helpers |
+| `constraints/` | SDC by level and mode (`func`, `shift`), and rev B's top |
+| `flow/` | Floorplan, scan, taps, power grid, placement, clock tree, routing, finish, views, rev B's ECO, hand-off views, GDS merge and pictures |
+| `scripts/` | Floorplan check, flat timing, scan-enable timing, insertion delay, strip crossings, cell census, interface slack, top IR drop, SLVT share, ECO report, hand-off views and manifest, build helpers |
 | `signoff/` | Sign-off configurations, the locked limits, the bump feed points, pending items |
 | `tools/` | Synthesis script, make rules for the tools, tool versions and which tool runs each step |
 | `runs/` | Table of runs, a record of each run that decided something, and the sign-off figures |
@@ -121,19 +108,23 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the generated-case check, the arithmetic unit
 tests, the testbench with coverage and mutants through
-`signoff --only lock,design,bench,coverage,mutants`, the stage partition and
-the top through placement with the floorplan check, the equivalence of the
-placed stage netlist to its RTL, every level routed to GDS, the bump check
-and the SLVT share, the four-state reset simulation,
-the scan shift simulation and the early sign-off of every level. On a
-fresh clone it took 12 minutes (14 steps passed). Other targets:
+`signoff --only lock,design,bench,coverage,mutants`, the testbench with the
+assertions bound to the partitions' ports, the stage partition and the top
+through placement with the floorplan check, the equivalence of the placed
+stage netlist to its RTL, every level routed to GDS with rev B's ECO, the
+bump check and the SLVT share, the four-state reset simulation, the scan
+shift simulation and the early sign-off of every level. Other targets:
 
-    make signoff               # every level to GDS, each whole sign-off, then the project's checks
+    make signoff               # every level and rev B to GDS, each whole sign-off, the project's checks, the hand-off of both revisions
+    make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
     make synth                 # every level
     make place                 # every level through legal placement, scan stitched
     make route                 # every level through clock tree, routing, fill and GDS
-    make flat-timing-routed    # flat timing of the routed design, both corners and modes
-    make top-ir                # the top's IR drop, after the top's whole sign-off run
+    make route-wdec_revb       # rev B's timing ECO on rev A's routed top
+    make flat-timing-routed    # flat timing of the routed design, both corners and modes (flat-timing-revb for rev B)
+    make scan-enable-routed    # scan_en to every scan multiplexer and clock gate, routed, shift at SS
+    make handoff REV=a         # hand-off views of a revision (a or b); handoff-check compares them with the manifest
+    make top-ir                # the router's own drop solve of the top, after the top's whole sign-off run
     make early                 # early sign-off of constraints and taps
     signoff run signoff/wdec_stage.toml   # whole sign-off of a level
 
