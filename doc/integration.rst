@@ -17,45 +17,59 @@ west to east along the south edge, and the scale partition ``u_scale``
 ports, packets, registers and resets are defined in the WDEC interface
 specification, and the design in the WDEC specification.
 
-Two revisions are delivered, with the same function, supplies and clock tree.
-Rev A goes on the first samples. Rev B gives the matrix-engine bus a larger
-budget and moves the ingress to the north edge, and it is used only where the
-engine's revised operand staging and the moved NoC router are both present.
-Rev B is a timing ECO on rev A's routed database, with the clock tree frozen,
-at most 1,500 instances added, moved or resized, no sequential change, and
-the result equivalent to the frozen RTL.
+Two revisions are delivered, with the same function, supplies, partitions and
+clock tree. Rev A goes on the first samples. Rev B gives the matrix-engine bus
+a larger budget and moves the ingress to the north edge, and it is used only
+where the engine's revised operand staging and the moved NoC router are both
+present. Rev B is a timing ECO on rev A's routed database, with the clock tree
+frozen, at most 1,500 instances added, moved or resized, no sequential change,
+and the result equivalent to the frozen RTL.
 
-Figures measured on a layout name the run record that gave them. They come
-from the layouts of run record R08, which the release build replaces, and
-they will be refreshed from the release run. The block is not yet signed
-off, and the open items are listed in section 10.
+Every level passes its whole sign-off run in both revisions, and the release
+runs of ``make signoff`` give their verdicts in run record R12. Figures
+measured on a layout name the run record that gave them. Run record R10 holds
+the closure of rev A and of the partitions, and R11 the ECO of rev B.
+``runs/signoff.csv`` holds the figures that the whole runs record. The
+codebook macro has a typical view only, taken with 10% derates at every
+corner and 8 mW of power, so slack at its pins, the power and the IR drop are
+estimates.
 
-The sizes of the levels are listed below.
+The levels are listed below with their final outlines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 36 30
+   :widths: 16 9 25 17 19 14
 
    * - Level
      - Copies
      - Die (um)
+     - Placed cells
+     - Utilization
      - Run
    * - ``wdec``
      - 1
-     - 487.812 x 246.510
-     - R08
+     - 528.582 x 208.710
+     - 10,746
+     - 74.8%, partitions as macros
+     - R10
    * - ``wdec_stage``
      - 4
-     - 97.146 x 185.760
-     - R08
+     - 106.218 x 164.160
+     - 25,009 each
+     - 53.1%
+     - R10
    * - ``wdec_scale``
      - 1
-     - 44.388 x 185.760
-     - R08
+     - 48.870 x 164.160
+     - 24,145
+     - 57.2%
+     - R10
 
-The top's die in R08 has an aspect of 1.98. The specification's outline is
-2.3 to 2.7 at no more than 120,300 um2, so the release layout will have
-another size and other pin positions, which its LEF and pin tables give.
+The top's die is 110,320 um2 with a ratio of 2.533, within the
+specification's outline of at most 120,300 um2 and a ratio of 2.3 to 2.7
+(R10). The design holds 134,927 placed cells and 16 codebook macros (R10).
+Rev B keeps the outline, and its ECO added, moved or resized 34 of the top's
+cells (R11).
 
 2. Ports and pins
 =================
@@ -78,12 +92,16 @@ the hand-off (section 11), generated from the routed layout.
      - ``clk``
      - West edge, within the strip along the north edge: control ports and
        ``in_data[127:0]`` on M4, ``in_data[255:128]`` on M6
-     - Western third of the north edge
+     - Western third of the north edge: control ports and
+       ``in_data[127:0]`` on M5 at 0.096 um from x = 1.020 to 13.500 um,
+       ``in_data[255:128]`` on M7 at 0.128 um from x = 1.040 to
+       17.296 um (R11)
    * - Matrix-engine bus
      - ``me_valid``, ``me_ready``, ``me_data[511:0]``
      - ``clk``
-     - East edge on M4, each pin in line with its pin on ``u_scale``,
-       ``me_valid`` and ``me_ready`` at the centre
+     - East edge on M4, each pin in line with its pin on ``u_scale``
+       (y = 10.380 to 158.124 um), ``me_valid`` at y = 84.108 um and
+       ``me_ready`` at y = 84.396 um (R10)
      - As rev A
    * - Core clock
      - ``clk``
@@ -115,6 +133,10 @@ the hand-off (section 11), generated from the routed layout.
      - M9 straps over the whole block
      - As rev A
 
+Rev B's frozen check finds no pin, port or pin order changed outside the
+``in_*`` ports and ``clk``, which is exempt because its western neighbour on
+the north edge is now the last ingress pin (R11). ``clk`` keeps its place.
+
 3. Clocks
 =========
 
@@ -124,73 +146,54 @@ block passes every crossing through its own two-flop synchronizers. Clock
 uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
 modes.
 
-The insertion delay of ``clk`` is listed below by level, as flat timing of
-the routed design measured it (``make flat-timing-routed``, mode ``func`` at
-SS, late arrivals with derates, at every register and SRAM clock pin).
+The clock figures of ``clk`` on rev A are listed below. Flat timing of the
+routed hierarchy (``make flat-timing-routed``, mode ``func``, late arrivals
+with derates at every register and SRAM clock pin) gives the insertion delay,
+the spread of the port registers and the slew. The top's whole sign-off run
+gives the mean arrival at its registers and its own port skew.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 40 24 16 20
 
-   * - Level
-     - Pins
-     - Min (ps)
-     - Max (ps)
-     - Mean (ps)
+   * - Figure
+     - Value
+     - Limit
      - Run
-   * - ``wdec``
-     - 2,425
-     - 397.8
-     - 410.5
-     - 404.6
-     - R08
-   * - ``u_stage0``
-     - 2,392
-     - 397.5
-     - 413.8
-     - 402.3
-     - R08
-   * - ``u_stage1``
-     - 2,392
-     - 396.8
-     - 413.0
-     - 401.5
-     - R08
-   * - ``u_stage2``
-     - 2,392
-     - 404.9
-     - 421.2
-     - 409.7
-     - R08
-   * - ``u_stage3``
-     - 2,392
-     - 387.3
-     - 403.6
-     - 392.1
-     - R08
-   * - ``u_scale``
-     - 6,358
-     - 374.3
-     - 392.1
-     - 383.4
-     - R08
+   * - Largest insertion delay, SS
+     - 441.3 ps
+     - 595 ps
+     - R10, flat timing
+   * - Mean arrival at the top's registers, SS / TT / FF
+     - 401.6 / 289 / 225 ps
+     -
+     - R10, top's sign-off
+   * - Port registers from the mean arrival, SS
+     - 18.1 ps at most
+     - 30 ps
+     - R10, flat timing
+   * - Port skew of the top's sign-off, SS / FF
+     - 9.0 / 6.6 ps
+     - 45.45 ps
+     - R10, top's sign-off
+   * - Slew at a clock pin, SS
+     - 40.9 ps at most
+     -
+     - R10, flat timing
 
-The largest insertion delay is 421.2 ps against the specification's 595 ps,
-and the means of the six levels lie within 27 ps of each other (R08). The
-1,033 registers on port paths lie within 13.8 ps (SS) and 6.5 ps (FF) of the
-mean late arrival, against 30 ps, and the largest slew at a register clock
-pin is 45.5 ps at SS (R08). The top's whole sign-off run gives a clock
-latency of 378.7 ps (R08).
+Rev B keeps this tree. Its frozen check finds no clock cell added, moved or
+resized, and its whole run passes the same skew and slew limits (R11).
 
 Every port budget counts from the mean clock arrival at the block's
-registers. The budgets assume that the chip delivers ``clk`` to the
-interface registers of the matrix engine and of the NoC router with that same
-latency, that is, its own latency to the block's ``clk`` pin plus the
-block's insertion delay above. Any difference between the two latencies
-comes out of the chip's share of the budget on that interface. The timing
-views carry the block's tree as the clock tree path of each arc, so a chip
-that times the block from its Liberty view sees the insertion delay of its
-corner.
+registers. The budgets therefore assume that the chip delivers ``clk`` to
+the interface registers of the matrix engine and of the NoC router with that
+same latency, which is its own latency to the block's ``clk`` pin plus about
+400 ps at SS (401.6 ps in R10). The chip top must balance the engine's clock
+tree to the block's insertion delay. Any difference between the two
+latencies comes out of the chip's share of the budget on that interface. The
+timing views carry the block's tree as the clock tree path of each arc, so a
+chip that times the block from its Liberty view sees the insertion delay of
+its corner.
 
 4. Port budgets
 ===============
@@ -280,8 +283,9 @@ budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 The resets have no budget. ``rst_n`` and ``cfg_rst_n`` may change at any
 time, and the block bounds the wire from each pin to its synchronizer at one
 core period (909 ps) without hold check. ``scan_en`` is held by case analysis
-in each mode, so no budget binds it (section 9). In the functional mode the
-scan outputs are held low, and their setup paths are not timed.
+in each mode, so no budget binds it, and its network is timed in a session of
+its own (section 9). In the functional mode the scan outputs are held low,
+and their setup paths are not timed.
 
 Every ingress and matrix-engine port except ``me_ready`` is the input or
 output of a register next to its pin, and ``in_ready`` and ``me_valid``
@@ -289,41 +293,89 @@ never depend on ``in_valid`` or ``me_ready`` in the same cycle. ``me_ready``
 is the one unregistered input: it reaches the output stage's clock gates
 beside its pin.
 
-The margins of ``me_ready`` at the two budgets of the matrix-engine bus are
-listed below (flat timing of the routed design, mode ``func``, SS).
+The worst slack at each interface under rev B's constraints is listed below,
+in ps, on rev A's layout and on rev B's. It was taken in mode ``func`` by
+``scripts/interface_slack.tcl``, one corner a session (R11). The ingress
+budget is 410 ps in both revisions, and the engine bus is at 590 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 24 30
+   :widths: 28 12 15 15 15 15
 
-   * - Layout
-     - At 500 ps
-     - At 590 ps
-     - Run
-   * - Rev A
-     - +69.1 ps
-     - -20.9 ps (TNS -70.0 ps)
-     - R08
-   * - Rev B
-     - not timed
-     - pending release run
-     - pending release run
+   * - Interface
+     - Layout
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``in_valid``, ``in_first``, ``in_data``
+     - Rev A
+     - +107.2
+     - +14.0
+     - +278.3
+     - +9.4
+   * -
+     - Rev B
+     - +99.2
+     - +16.9
+     - +272.6
+     - +11.3
+   * - ``in_ready``
+     - Rev A
+     - +191.1
+     - +134.5
+     - +328.8
+     - +76.6
+   * -
+     - Rev B
+     - +210.4
+     - +121.5
+     - +354.9
+     - +72.1
+   * - ``me_ready``
+     - Rev A
+     - -0.0
+     - +38.8
+     - +133.8
+     - +13.9
+   * -
+     - Rev B
+     - +25.9
+     - +21.1
+     - +145.1
+     - +6.5
+   * - ``me_valid``, ``me_data``
+     - Rev A
+     - +26.8
+     - +64.5
+     - +156.6
+     - +28.8
+   * -
+     - Rev B
+     - +27.7
+     - +67.9
+     - +157.3
+     - +31.0
 
-Rev A meets the 410 ps ingress budget at the west pins (R08). Rev B's timing
-ECO closes ``me_ready`` at 590 ps and the ingress at its north pins. Its
-figures are pending release run.
+Rev A's layout has no margin on ``me_ready`` at 590 ps (-0.0 ps at SS), so
+rev A must be used with the engine's 500 ps budget only. Rev B's ECO gives
+``me_ready`` +25.9 ps and keeps the ingress met at its north pins (R11). The
+script was not run on rev A under its own constraints, so no interface slack
+at 500 ps is listed. Rev A's whole run covers that budget, with a worst
+setup slack of +92.4 ps at SS in mode ``func`` (R10).
 
 5. Power
 ========
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid runs from M1 to
-M9, with M8 and M9 for power only, and its supply pins are the M9 straps over
-the whole block. The abstract blocks every layer over the die, so the chip
-routes no signal over the block.
+The block has one supply pair, ``VDD`` and ``VSS``, and the drop analysis
+takes a supply of 0.7 V. Its grid runs from M1 to M9, with M8 and M9 for
+power only, and its supply pins are the M9 straps over the whole block. The
+abstract blocks every layer over the die, so the chip routes no signal over
+the block.
 
 The block is fed from bumps over the die. The feed points that the sign-off
 uses are committed in ``signoff/wdec.bumps.toml`` (written by the grid step of
-the layout) and are listed below.
+the layout) and are listed below (R10).
 
 .. list-table::
    :header-rows: 1
@@ -332,27 +384,25 @@ the layout) and are listed below.
    * - Item
      - Value
    * - Bump array
-     - Checkerboard of 19 columns from x = 18.906 um and 9 rows from
-       y = 23.255 um, 25.0 um apart, each bump on a 10 um square pad
+     - Checkerboard of 20 columns from x = 26.791 um and 8 rows from
+       y = 16.855 um, 25 um apart
    * - Rails
-     - ``VDD`` where column plus row is even (86 bumps), ``VSS`` elsewhere
-       (85 bumps)
+     - ``VDD`` where column plus row is even (80 bumps), ``VSS`` elsewhere
+       (80 bumps)
    * - Feed points
-     - Three for each bump on its rail's M9 strap: at the pad's centre row
-       and 4 um above and below it (258 for ``VDD``, 255 for ``VSS``)
+     - Three for each bump on its rail's M9 strap under the pad, 240 for
+       each rail
 
-The array belongs to the R08 die and follows the release outline. A sparser
-feed must be checked again, because a 50 um grid for each rail is estimated
-to use most of the top's share of the drop on its own (specification,
-section 10.3).
+A sparser feed must be checked again, because the bump pitch was derived to
+keep the top's drop well inside its share (specification, section 10.3).
 
 The static IR drop is limited to 3% of the supply per rail, shared as 2% at
 the top and 1% in each partition, because the drops of the levels add. The
-drops measured on the workload's power are listed below.
+drops of the whole sign-off runs on the workload's power are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 16 16 32
+   :widths: 30 12 16 16 26
 
    * - Level
      - Limit
@@ -361,50 +411,62 @@ drops measured on the workload's power are listed below.
      - Run
    * - ``wdec_stage``
      - 1%
-     - 0.52%
-     - 0.51%
-     - R08, whole sign-off
+     - 0.57%
+     - 0.59%
+     - R10
    * - ``wdec_scale``
      - 1%
-     - 0.45%
-     - 0.44%
-     - R08, whole sign-off
-   * - ``wdec``, the sign-off's solver
+     - 0.33%
+     - 0.33%
+     - R10
+   * - ``wdec``, rev A
      - 2%
-     - 3.41%
-     - 3.47%
-     - R08, whole sign-off (open item, section 10)
-   * - ``wdec``, ``make top-ir``
+     - 1.27%
+     - 1.28%
+     - R10
+   * - ``wdec``, rev B
      - 2%
-     - 0.97%
-     - 0.90%
-     - R08, section 9
+     - 1.27%
+     - 1.28%
+     - R11
    * - Top and stage partition together
      - 3%
-     - 1.49%
-     - 1.41%
-     - R08, ``make top-ir`` and the stage's run
+     - 1.84%
+     - 1.87%
+     - R10, sum of the two runs
 
-The power on the testbench's workload is listed below, from the whole
-sign-off runs. Every codebook macro is taken as 8 mW, because the SRAM model
-has no power view, so the 128 mW of the 16 macros is an estimate.
+The top's worst drop lies at the M6 supply pins of ``u_stage3``.
+
+The power on the testbench's workload (test ``workload``, mode ``func``, TT)
+is listed below, from the whole sign-off runs. Every codebook macro is taken
+as 8 mW, because the SRAM model has no power view, so the 128 mW of the 16
+macros is an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 25 25
 
    * - Level
      - Power (mW)
      - Run
    * - ``wdec_stage``, each
-     - 51.3
-     - R08
+     - 51.8
+     - R10
    * - ``wdec_scale``
      - 11.7
-     - R08
-   * - ``wdec``, partitions included
-     - 223.7
-     - R08
+     - R10
+   * - Partitions together, as the top sees them
+     - 218.7
+     - R10
+   * - The top's own cells
+     - 6.4
+     - R10
+   * - ``wdec``, whole design, rev A
+     - 225.1
+     - R10
+   * - ``wdec``, whole design, rev B
+     - 225.1
+     - ``runs/signoff.csv``
 
 6. Resets
 =========
@@ -528,8 +590,9 @@ every group accepted before the load header is decoded with the old
 codebooks, and every group accepted after the last payload beat with the new
 ones. Decoding stalls during the load, and with the load and the decode
 packets sent without gaps, at most 516 cycles pass from the last output beat
-before the reload to the first after it (the measured figure is pending
-release run).
+before the reload to the first after it. The testbench's load test fails
+above 516 cycles and passes in the whole runs (R10, R11), but the cycle count
+that it measures is not kept in a run record, so no figure is given here.
 
 A load is dropped, and counted in ``DROP_COUNT``, when ``LOAD_EN`` is 0 at
 its header, when it would run past entry 511, or when a new header cuts it
@@ -542,107 +605,145 @@ section 3.
 
 The block has full scan with 13 chains, and every clock gate opens while
 ``scan_en`` is high. Each chain stays within one clock domain and one level,
-so no lock-up latch is needed. The chains are listed below. Their lengths
-are the specification's split of the synthesized flip-flops (specification,
-section 7.5). The lengths of the stitched chains are pending release run.
+so no lock-up latch is needed. The stitched chains of the routed design are
+listed below (R10). Rev B makes no sequential change, so its chains are the
+same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 28 18 28
+   :widths: 9 11 22 13 20 25
 
    * - Chain
      - Clock
      - Registers
-     - Length (planned)
+     - Flip-flops
+     - Ports
      - Pins
    * - 0
      - ``cfg_clk``
      - Configuration domain of the top
-     - about 50
+     - 47
+     - ``scan_in[0]``, ``scan_out[0]``
      - South edge, with the register port
-   * - 1, 2
+   * - 1
      - ``clk``
      - Core registers of the top
-     - about 1,210 each
+     - 1,213
+     - ``scan_in[1]``, ``scan_out[1]``
      - South edge, beside ``rst_n``
-   * - 3 to 10
+   * - 2
      - ``clk``
-     - ``u_stage0`` to ``u_stage3``, two each
+     - Core registers of the top
+     - 1,212
+     - ``scan_in[2]``, ``scan_out[2]``
+     - South edge, beside ``rst_n``
+   * - 3, 4
+     - ``clk``
+     - ``u_stage0``
      - 1,192 each
-     - South edge, under each partition
+     - ``scan_in[4:3]``, ``scan_out[4:3]``
+     - South edge, under ``u_stage0``
+   * - 5, 6
+     - ``clk``
+     - ``u_stage1``
+     - 1,192 each
+     - ``scan_in[6:5]``, ``scan_out[6:5]``
+     - South edge, under ``u_stage1``
+   * - 7, 8
+     - ``clk``
+     - ``u_stage2``
+     - 1,192 each
+     - ``scan_in[8:7]``, ``scan_out[8:7]``
+     - South edge, under ``u_stage2``
+   * - 9, 10
+     - ``clk``
+     - ``u_stage3``
+     - 1,192 each
+     - ``scan_in[10:9]``, ``scan_out[10:9]``
+     - South edge, under ``u_stage3``
    * - 11, 12
      - ``clk``
      - ``u_scale``
      - 3,179 each
+     - ``scan_in[12:11]``, ``scan_out[12:11]``
      - South edge, under ``u_scale``
 
 To shift, the tester raises ``scan_en``, waits for it to settle at every scan
 flip-flop and clock gate, and runs ``clk`` and ``cfg_clk`` at 10 ns each,
-without a fixed phase between them. The longest chain sets the shift time,
-about 32 us for one load at 100 MHz. ``scan_en`` low returns the flip-flops to
-their functional inputs for the capture cycle, which the functional mode's
-timing covers. The delay of the buffered ``scan_en`` network on the routed
-block is pending release run, since both modes hold ``scan_en`` constant and
-no timing view covers it. ASAP7's scan flip-flop has an inverting output, so
-a chain may invert its data, and each chain's polarity follows from the
-hand-off netlist. The scan outputs are low while ``scan_en`` is low, so they
-can be left unconnected in functional use.
+without a fixed phase between them. The longest chain (3,179 flip-flops) sets
+the shift time, about 32 us for one load at 100 MHz. ``scan_en`` low returns
+the flip-flops to their functional inputs for the capture cycle, which the
+functional mode's timing covers. ASAP7's scan flip-flop has an inverting
+output, so a chain may invert its data, and each chain's polarity follows
+from the hand-off netlist. The scan outputs are low while ``scan_en`` is low,
+so they can be left unconnected in functional use.
+
+Both modes hold ``scan_en`` constant, so no mode times its network and no
+timing view covers it. ``make scan-enable-routed`` lifts the case analysis in
+a session of its own and times ``scan_en`` across rev A's routed hierarchy in
+mode ``shift`` at SS. Its figures are listed below (R10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 22 30
+
+   * - Figure
+     - Value
+     - Limit
+   * - Latest arrival at a scan-enable pin, after the port
+     - 1,915.2 ps
+     - 6,973 ps
+   * - Worst setup slack at a scan-enable pin
+     - +4,920.1 ps
+     - 0 ps
+   * - Scan-enable pins over their library slew limit
+     - 0
+     - 0
+
+The limit is the 10 ns shift period less the 3 ns input delay and 27 ps of
+setup uncertainty, so ``scan_en`` may change up to 3 ns after a shift edge
+and still settle before the next. Rev B's layout was not timed this way.
 
 10. Known limitations
 =====================
 
-The items that stand open in the design's sign-off are listed below, one for
-each row of ``signoff/pending``, with their reasons.
+Every level passes its whole sign-off run in both revisions, and
+``signoff/pending`` is empty. The limitations that the chip should know are
+listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 20 26 54
 
    * - Item
      - Figure
-     - Reason
-   * - ``wdec:ir`` (a fault of the sign-off's tool)
-     - 3.41% (``VDD``) and 3.47% (``VSS``) against 2% (R08)
-     - The sign-off's drop solver draws each partition's whole current at one
-       node of its abstract's M6 supply pins, so the current runs along the
-       partition's 0.288 um pin straps toward it. The drop peaks at the
-       partitions' centres, falls to about 1.0% when M6's resistance is cut
-       to a tenth in the same solve, and is at most 0.6% at the top's own
-       cells. ``make top-ir`` solves the same grid, bumps and powers with the
-       router's solver and gives 0.97% and 0.90%
-   * - ``flat_timing``
-     - Setup -2.4 ps at SS in mode ``func`` (R08)
-     - Flat timing of the routed hierarchy misses on an adder path inside
-       ``u_stage0`` that keeps +36.4 ps when the stage is timed alone. The
-       flat session reads one AND3 arc at 52.1 ps where the stage alone and
-       a flat run of the sign-off's timer read 41.7 ps, and the difference
-       appears only with the top's case analysis on ``scan_en``. The miss is
-       likely the flat session's, not the design's, but that is not proved
-
-Other limitations that the chip should know are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
      - Limitation
-   * - Rev B
-     - Its timing ECO is not yet in the repository. On rev A's routed
-       layout ``me_ready`` misses 590 ps by 20.9 ps (R08)
-   * - Outline
-     - The R08 die has an aspect of 1.98 against the specification's 2.3 to
-       2.7. The release layout is rebuilt to it
-   * - SRAM views
-     - The codebook macro has a typical view only, taken with 10% derates at
-       every corner and 8 mW of power, so slack at its pins, power and drop
-       are estimates
-   * - ``scan_en``
-     - The network is timed in neither mode, and its delay is not yet
-       measured (section 9)
-   * - Top's rule check
-     - The sign-off's deck runs on a sample of the top's windows (245 of
-       1,225 in R08, two draws passed)
+   * - Surviving mutants
+     - 3 (R10)
+     - Three mutants survive the sign-off's draws: an SRAM clock gate's
+       enable held at 1 (stage), ``u_scale.rst_q`` held at 1 in the
+       stall-request register (top's draw), and ``rst_n_q`` held at 1
+       (stage, seed 11). The assertions bound to the partitions' ports catch
+       each of them in ``make bench-checks``, but the sign-off's testbench
+       may not use those assertions
+   * - Rule check on windows
+     - Stage 38 of 187 windows, scale 36 of 85, top 223 of 1,113 (R10)
+     - DRC is judged on windows that the sign-off draws. Besides the default
+       draws, the stage was drawn with seeds 4 and 5 (38 windows each) and
+       the scale with seeds 3 and 4. Every draw passed. The scale's seeded
+       draws were made before its last synthesis, so only its default draw
+       covers the final scale. The top was drawn on its default windows
+       only, in both revisions
+   * - Hold at FF in rev B
+     - +3.9 ps (R11), rev A +7.5 ps (R10)
+     - Rev B's worst hold at FF lies in the ingress and has less margin than
+       rev A's
+   * - Setup arc in the top's Liberty view
+     - None
+     - The Liberty writer leaves out exceptions with ``-through`` or
+       ``-to``, so the top's view keeps a setup arc from ``clk`` to
+       ``scan_out[12:1]``, which the functional constraints declare false.
+       The view is tighter than the block there
 
 11. Hand-off views
 ==================
@@ -722,17 +823,15 @@ below.
   timing views.
 - The timing views use the router's extraction, which the partitions'
   views were built from and the top was built against.
-- The Liberty writer leaves out exceptions with ``-through`` or ``-to``, so
-  the top's view keeps a setup arc from ``clk`` to ``scan_out[12:1]``,
-  which the functional constraints declare false. The view is tighter than
-  the block there.
+- The top's Liberty view keeps the false setup arc to ``scan_out[12:1]``
+  given in section 10.
 - The constraints name registers inside the block as reference pins, so
   they serve timing with the netlist and the SPEF, not with the timing
   view.
 
-``doc/handoff_manifest.csv`` lists every file of each revision with its size
-and SHA-256. ``make handoff-check REV=a`` compares ``build/handoff/a`` with
-it and fails on any missing, extra or differing file. ``make
-handoff-manifest REV=a`` writes the revision's rows after building it. The
-committed manifest was generated from a test build of the R08 layouts, and
-it must be regenerated from the release build of both revisions.
+``doc/handoff_manifest.csv`` lists every file of both revisions, twelve for
+each of the three levels, with its size and SHA-256. It was generated from
+the final layouts and their whole sign-off runs. ``make handoff-check
+REV=a`` (or ``REV=b``) compares ``build/handoff/<rev>`` with it and fails on
+any missing, extra or differing file. It passed on both revisions. ``make
+handoff-manifest REV=a`` writes the revision's rows after building it.
