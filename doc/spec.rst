@@ -920,13 +920,13 @@ delay 0 ps) and after.
      - 435
    * - ``wdec_scale``
      - 2,023
-     - 597
+     - 525
    * - ``wdec`` (own cells)
      - 1,940, of which 908 on the engine bus
-     - 807
+     - 799
    * - Design
      - 11,239 of 147,958 placed cells
-     - 3,144 of 134,798 placed cells
+     - 3,064 of 134,927 placed cells
 
 Setup repair in the stage keeps 25 ps of extra margin for flat timing. In
 ``u_stage0`` the top ties ``sum_in`` to -0, so with ``scan_en`` low every
@@ -950,19 +950,19 @@ record R10).
      - Hold
    * - ``func``
      - SS
-     - +20.4 ps
-     - +4.0 ps
+     - +30.8 ps
+     - +5.8 ps
    * - ``func``
      - FF
-     - +210.5 ps
-     - +5.6 ps
+     - +219.9 ps
+     - +9.8 ps
    * - ``shift``
      - SS
-     - +6,373.5 ps
+     - +6,163.4 ps
      - As in ``func``
    * - ``shift``
      - FF
-     - +6,650.2 ps
+     - +6,574.3 ps
      - As in ``func``
 
 8.3 Clock insertion delay
@@ -997,8 +997,8 @@ own registers at 389 to 408 ps; the partitions' registers lie at 362 to
 403 ps. The largest insertion delay is 407.5 ps, against the limit of 595 ps.
 
 On the present outline, routed flat timing reads an insertion delay of at
-most 461.1 ps against 595 ps, and every register on a port path lies within
-19.7 ps of the mean arrival against 30 ps (run record R10).
+most 441.3 ps against 595 ps, and every register on a port path lies within
+18.1 ps of the mean arrival against 30 ps (run record R10).
 
 8.4 Derates and SRAM timing
 ---------------------------

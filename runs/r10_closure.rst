@@ -218,21 +218,21 @@ placed cells and hold buffers of the routed netlists, counted by
    * - ``wdec_scale``
      - 25,557
      - 2,023
-     - 24,100
-     - 597
+     - 24,145
+     - 525
    * - ``wdec``
      - 16,617
      - 1,940
-     - 10,662
-     - 807
+     - 10,746
+     - 799
    * - Design
      - 147,958
      - 11,239
-     - 134,798
-     - 3,144
+     - 134,927
+     - 3,064
 
 With the budgets alone (and the default padding) the counts were 921, 1,258
-and 2,812. The top's 807 sit behind the ``in_data`` ports, whose minimum
+and 2,812. The top's 799 sit behind the ``in_data`` ports, whose minimum
 input delay at the die is 0 ps while the ingress registers clock up to
 about 38 ps after the top's mean at FF, on the ingress's and the skew's own
 scan hops, and on 2 paths into the engine bus.
@@ -333,8 +333,8 @@ margin took the stage to 21.7%), and the partitions' insertion delay is at
 most 214.7 ps (stage) and 234.9 ps (scale) against 378 ps.
 
 Further DRC draws, each ``signoff run --only drc --seed N`` with its own
-folder, passed: stage seeds 4 and 5 (38 of 187 windows each), scale seeds 3
-and 4 (36 of 85 each). No further draw of the top was run.
+folder, passed: stage seeds 4 and 5 (38 of 187 windows each) and scale seeds
+3 and 4 (36 of 85 each), the scale's on its final layout.
 
 9. What was not run
 ===================
