@@ -126,7 +126,8 @@ missing via.
 
 The sign-off's drop is now under the top's 2% on its own, so the ``tool:``
 row of ``signoff/pending`` is gone and ``make top-ir`` is no longer a
-stand-in.
+stand-in. On the final layout that solve of the same grid reads 0.58% (VDD)
+and 0.70% (VSS).
 
 4. Flat timing
 ==============
