@@ -730,10 +730,9 @@ listed below.
      - Stage 38 of 187 windows, scale 36 of 85, top 223 of 1,113 (R10)
      - DRC is judged on windows that the sign-off draws. Besides the default
        draws, the stage was drawn with seeds 4 and 5 (38 windows each) and
-       the scale with seeds 3 and 4. Every draw passed. The scale's seeded
-       draws were made before its last synthesis, so only its default draw
-       covers the final scale. The top was drawn on its default windows
-       only, in both revisions
+       the scale with seeds 3 and 4 (36 windows each), all on the final
+       layouts. Every draw passed. The top was drawn on its default
+       windows only, in both revisions
    * - Hold at FF in rev B
      - +3.9 ps (R11), rev A +7.5 ps (R10)
      - Rev B's worst hold at FF lies in the ingress and has less margin than

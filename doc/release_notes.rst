@@ -352,8 +352,8 @@ give the limitations with their reasons.
        catch each of them (R10)
    * - Rule check
      - Judged on drawn windows. The top was drawn on its default 223 of
-       1,113 windows only (R10, R11), and the final scale partition on its
-       default 36 of 85 (R10)
+       1,113 windows only (R10, R11); the stage and the scale partitions
+       also on two further draws each (R10)
    * - Hold at FF in rev B
      - +3.9 ps at its worst, in the ingress (R11)
    * - Setup arc in the top's Liberty view

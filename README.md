@@ -61,7 +61,7 @@ buffers (147,958 and 11,239 before the closure of R10), and its SLVT share
 is 18.5% against 25%. Throughput is 32.0 weights per cycle and latency 24
 cycles (limit 28), from the bench's workload run. Further DRC draws with
 `--seed` passed: stage seeds 4 and 5 (38 windows each) and scale seeds 3 and
-4 (36 windows each, drawn on the scale before its last synthesis, R10).
+4 (36 windows each), on the final layouts (R10).
 
 Rev B moves the ingress pins to the western third of the north edge and
 gives the matrix-engine bus 590 ps: 34 cells changed (22 added, 10 resized,
