@@ -38,6 +38,23 @@ def spef_design(path):
     return None
 
 
+def copy_without_date(source, target):
+    """Copies a SPEF file with an empty *DATE. The extractor stamps the time
+    of the run there, and a rebuilt hand-off must equal its manifest."""
+    with open(source, "rb") as reader, open(target, "wb") as writer:
+        stamped = False
+        for line in reader:
+            if not stamped and line.startswith(b"*DATE "):
+                line = b'*DATE ""\n'
+                stamped = True
+            writer.write(line)
+            if line.startswith(b"*NAME_MAP") or line.startswith(b"*PORTS"):
+                shutil.copyfileobj(reader, writer)
+                break
+        if not stamped:
+            fail(f"{source} has no *DATE line in its header")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a whole sign-off run's parasitics for the hand-off")
     parser.add_argument("--run", required=True, help="folder of the level's whole sign-off run")
@@ -84,7 +101,7 @@ def main():
             fail(f"{source} is of design {design!r}, not {arguments.design!r}")
         target = f"{arguments.out}.{corner}.spef"
         os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
-        shutil.copyfile(source, target + ".tmp")
+        copy_without_date(source, target + ".tmp")
         os.replace(target + ".tmp", target)
         print(f"wrote {target} from {source}")
 
