@@ -233,10 +233,11 @@ placed cells and hold buffers of the routed netlists, counted by
      - 3,064
 
 With the budgets alone (and the default padding) the counts were 921, 1,258
-and 2,812. The top's 799 sit behind the ``in_data`` ports, whose minimum
-input delay at the die is 0 ps while the ingress registers clock up to
-about 38 ps after the top's mean at FF, on the ingress's and the skew's own
-scan hops, and on 2 paths into the engine bus.
+and 2,812. The top's 799 sit behind the ``in_data`` and ``in_first`` ports (529), whose
+minimum input delay at the die is 0 ps while the ingress registers clock up
+to about 38 ps after the top's mean at FF, and on the skew's, the
+ingress's and the counters' own paths (249), with 21 in other logic; none is
+on the engine bus.
 
 6. Scan enable
 ==============
