@@ -1044,7 +1044,7 @@ the north edge. The outline is derived from the partition sizes of sections
   to the scale partition's east edge. A column of rows 4.32 um wide stands
   west of ``u_stage0`` and east of ``u_scale``: the first holds the ties of
   ``u_stage0``'s constant partial-sum input beside its pins, the second the
-  hold buffers of the engine bus. The core runs from x = 3.024 um to the
+  port buffers of the engine bus. The core runs from x = 3.024 um to the
   east column's edge, 521.238 + 4.32 - 3.024 = 522.534 um, rounded up to the
   site to 522.558 um, and a margin of 3.0 um on the east gives 528.582 um.
   The channels are the planned 10 um, widened to the 0.048 um grid on which
