@@ -15,6 +15,17 @@ one `wdec_scale`.
 Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
 [`wdec_scale`](doc/images/wdec_scale_routed.png).
 
+## Release 1.0
+
+Release 1.0 delivers both revisions: rev A (`wdec`) for the first samples,
+and rev B (`wdec_revb`), a timing ECO of rev A's routed top that gives the
+matrix-engine bus 590 ps and moves the ingress to the western third of the
+north edge. Every level of both revisions is signed off (SIGNOFF PASS),
+nothing is pending, and `make handoff REV=a|b` builds the hand-off views
+that `doc/handoff_manifest.csv` lists. The release notes
+(`doc/release_notes.rst`) give the targets against the measured figures.
+RELEASE_RUN
+
 ## Status
 
 Every level passes its whole sign-off run (SIGNOFF PASS) in both revisions:
@@ -113,7 +124,9 @@ assertions bound to the partitions' ports, the stage partition and the top
 through placement with the floorplan check, the equivalence of the placed
 stage netlist to its RTL, every level routed to GDS with rev B's ECO, the
 bump check and the SLVT share, the four-state reset simulation, the scan
-shift simulation and the early sign-off of every level. Other targets:
+shift simulation and the early sign-off of every level. `.ci/run` on a
+fresh clone of commit ec992cb with an empty HOME took 14 minutes (16 steps
+passed). Other targets:
 
     make signoff               # every level and rev B to GDS, each whole sign-off, the project's checks, the hand-off of both revisions
     make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
