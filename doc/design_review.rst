@@ -74,8 +74,10 @@ is marked as planned.
        590 ps (section 5.4).
      - Flat timing at placement, 89.6 ps at 590 ps (run record R02).
        Routed flat timing: +69.1 ps at 500 ps, -20.9 ps at 590 ps (run
-       record R08). The top constrains ``me_ready`` at 500 ps; rev B's ECO
-       is to close the 20.9 ps. Open: sign-off of ``wdec_revb``
+       record R08). The scale partition now closes it at 630 ps at its pin,
+       and rev B's ECO holds a faster port buffer: ``wdec_revb`` is SIGNOFF
+       PASS with ``me_ready`` at +25.9 ps at SS, and flat timing of rev B
+       meets it by +29.4 ps (run record R11)
    * - R5
      - minor
      - A full reload sent as two packets, with a drain of the pipeline
@@ -202,7 +204,8 @@ is marked as planned.
        keeps its endpoints to about 40 (section 5.1).
      - ``+test=backpressure``, and flat timing at placement, 89.6 ps at
        590 ps (run record R02); routed, +69.1 ps at 500 ps and -20.9 ps at
-       590 ps (run record R08)
+       590 ps (run record R08), and +29.4 ps at 590 ps on rev B (run record
+       R11)
    * - R17
      - moderate
      - With ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, the
@@ -215,9 +218,12 @@ is marked as planned.
        accepts these constraints on every level, so the rejection was not
        seen. The network is timed in neither mode, and its delay is to be
        measured on the routed design (section 7.5).
-     - ``signoff run --early`` on every level, and the scan shift
-       simulation through every chain (``make scan-shift``). Open: the delay
-       of ``scan_en`` on the routed design
+     - ``signoff run --early`` on every level, the scan shift simulation
+       through every chain (``make scan-shift``), and ``make
+       scan-enable-routed``, which times ``scan_en`` across the routed
+       hierarchy in ``shift`` at SS: at most 1,915.2 ps to any scan-enable
+       pin against 6,973 ps, and no pin over its slew limit after the top's
+       tree was rebuilt (run record R10)
    * - R18
      - minor
      - ``rst_n`` falls just inside the setup window of the first ``clk``
