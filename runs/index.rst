@@ -154,3 +154,13 @@ record that holds its reports and diagnosis.
      - 0
      - 1,806
      - r11_revb_eco
+   * - R12
+     - all levels, rev A and B
+     - clean checkout, make signoff with --release, all PASS
+     - as R10, R11
+     - 0
+     - as R10, R11
+     - 0
+     - 0
+     - n/a
+     - r12_release_runs

@@ -24,7 +24,11 @@ north edge. Every level of both revisions is signed off (SIGNOFF PASS),
 nothing is pending, and `make handoff REV=a|b` builds the hand-off views
 that `doc/handoff_manifest.csv` lists. The release notes
 (`doc/release_notes.rst`) give the targets against the measured figures.
-RELEASE_RUN
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release
+commit ec992cb passed all 18 steps in 58 minutes: `signoff run --release`
+gave SIGNOFF PASS for `wdec_stage` (28 checks), `wdec_scale` (27), `wdec`
+(30) and `wdec_revb` (31), each with every recorded figure reproduced, and
+the hand-off views of both revisions equal the manifest (run record R12).
 
 ## Status
 
