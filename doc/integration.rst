@@ -26,7 +26,8 @@ frozen, at most 1,500 instances added, moved or resized, no sequential change,
 and the result equivalent to the frozen RTL.
 
 Every level passes its whole sign-off run in both revisions, and the release
-runs of ``make signoff`` give their verdicts in run record R12. Figures
+runs of ``make signoff`` on a clean checkout gave SIGNOFF PASS at every level
+(run record R12). Figures
 measured on a layout name the run record that gave them. Run record R10 holds
 the closure of rev A and of the partitions, and R11 the ECO of rev B.
 ``runs/signoff.csv`` holds the figures that the whole runs record. The

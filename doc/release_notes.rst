@@ -22,7 +22,8 @@ Every measured figure names its run record. R10 is the closure of rev A and
 of the partitions, and R11 the ECO of rev B. ``runs/signoff.csv`` holds the
 figures that the whole sign-off runs record. The release runs (``signoff run
 --release``), which ``make signoff`` starts on a clean checkout of the
-release commit, give their verdicts in run record R12.
+release commit, gave SIGNOFF PASS at every level of both revisions (run
+record R12).
 
 2. Sign-off
 ===========
@@ -60,10 +61,11 @@ listed below.
      - SIGNOFF PASS
      - 30
      - R11
-   * - Every level, release run
+   * - Every level, release run (``--release``, clean checkout of commit
+       ec992cb)
      - A and B
-     - Release run: see run record R12
-     -
+     - SIGNOFF PASS at every level
+     - 28, 27, 30 and 31
      - R12
 
 Rev B's run adds the frozen check, which finds no change of logic, clock
@@ -345,7 +347,9 @@ give the limitations with their reasons.
    * - Item
      - State
    * - Release runs
-     - Their verdicts are given in run record R12
+     - None open: every level passed under ``--release`` on a clean
+       checkout of commit ec992cb, and the hand-off views equal the
+       manifest (R12)
    * - Surviving mutants
      - Three mutants survive the sign-off's draws (two in the stage, one in
        the top's draw), and the assertions bound to the partitions' ports
