@@ -19,6 +19,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/scan_routed.mk
 include tools/handoff.mk
+include eco/revc.mk
 include tests/units/units.mk
 
 .PHONY: all test ci model cases bench synth place early floorplan-check signoff clean
