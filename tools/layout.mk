@@ -37,14 +37,14 @@ $(LAYOUT_DIR)/$(1)/place.stamp: $(LAYOUT_DIR)/$(1)/pdn.stamp flow/place.tcl flow
 
 $(LAYOUT_DIR)/$(1)/placed.def: $(LAYOUT_DIR)/$(1)/place.stamp
 
-.PHONY: place-$(1) floorplan-check-$(1) eqcheck-placed-$(1)
+.PHONY: place-$(1) floorplan-check-$(1) equivalence-placed-$(1)
 place-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
 
 floorplan-check-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
 	env LEVEL=$(1) DESIGN=$(LAYOUT_DIR)/$(1)/placed.odb STAGE=placed CHAINS=1 \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl
 
-eqcheck-placed-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
+equivalence-placed-$(1): $(LAYOUT_DIR)/$(1)/place.stamp
 	SYNTH_DIR=$(SYNTH_DIR) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$(1))" EQCHECK_DIR=build/eqcheck/placed \
 	  tools/eqcheck.sh $(1) $(LAYOUT_DIR)/$(1)/placed.v
 endef

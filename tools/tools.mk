@@ -64,11 +64,11 @@ $(SYNTH_DIR)/%/synth.stamp: tools/synth.tcl constraints/%.func.sdc $$(SYNTH_RTL_
 # Equivalence of the synthesized netlist
 # ============================================================================
 
-.PHONY: eqcheck $(addprefix eqcheck-,$(SYNTH_LEVELS))
+.PHONY: equivalence $(addprefix equivalence-,$(SYNTH_LEVELS))
 
-eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+equivalence: $(addprefix equivalence-,$(SYNTH_LEVELS))
 
-$(foreach level,$(SYNTH_LEVELS),$(eval eqcheck-$(level): $(SYNTH_DIR)/$(level)/netlist.v))
+$(foreach level,$(SYNTH_LEVELS),$(eval equivalence-$(level): $(SYNTH_DIR)/$(level)/netlist.v))
 
-$(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%:
+$(addprefix equivalence-,$(SYNTH_LEVELS)): equivalence-%:
 	SYNTH_DIR=$(SYNTH_DIR) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$*)" tools/eqcheck.sh $*
