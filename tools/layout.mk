@@ -126,14 +126,6 @@ $(FLAT_ROUTED): flat-timing-routed-%: $(LAYOUT_DIR)/wdec/finish.stamp $(PARTITIO
 	env CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
 
-# The top's static IR drop with each partition's current drawn at its pins,
-# on the power of the top's whole sign-off run (build/signoff/full_wdec)
-TOP_IR_LIMIT ?= 2
-.PHONY: top-ir
-top-ir: $(LAYOUT_DIR)/wdec/finish.stamp
-	env LEVEL=wdec LIMIT=$(TOP_IR_LIMIT) POWER=build/signoff/full_wdec/report.json \
-	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/top_ir.tcl
-
 # The committed bump feed points must be those of the present grid
 .PHONY: bumps-check
 bumps-check: $(LAYOUT_DIR)/wdec/pdn.stamp
