@@ -74,7 +74,7 @@ early-%: $(PNR_DIR)/%/placed.def
 # RTL, every level routed to GDS with rev B's ECO and the SLVT share, and the
 # early sign-off of each level. Flat timing runs in make signoff.
 CI_STEPS := model cases units bench bench-checks place-wdec_stage floorplan-check-wdec_stage \
-            eqcheck-placed-wdec_stage place-wdec route route-wdec_revb bumps-check slvt-share \
+            equivalence-placed-wdec_stage place-wdec route route-wdec_revb bumps-check slvt-share \
             reset-x scan-shift early
 
 test ci:

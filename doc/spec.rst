@@ -1764,7 +1764,7 @@ Each was run once on a bad input and seen to fail, as listed below.
        pin sides, scan flip-flops and chains, routing layers
      - A placement with lane 1 flipped (exit 1) and a missing design (exit 2)
    * - Equivalence of the placed netlist
-     - ``make eqcheck-placed-wdec_stage``
+     - ``make equivalence-placed-wdec_stage``
      - The stage's placed netlist against its RTL
      - A netlist with one XOR2 changed to XNOR2
    * - Flat timing

@@ -54,7 +54,7 @@ same layouts, and from run records R10 (rev A) and R11 (rev B).
 | Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 |
 | Setup, shift, SS / FF (ps) | 0 | +6,785.2 / +6,870.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,391.8 / +6,659.3 |
 | Hold, shift | 0 | as func | as func | as func | as func |
-| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% (`make top-ir`: 0.58% / 0.70%) | 1.27% / 1.28% |
+| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% |
 | Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 |
 | Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% |
@@ -141,7 +141,6 @@ passed). Other targets:
     make flat-timing-routed    # flat timing of the routed design, both corners and modes (flat-timing-revb for rev B)
     make scan-enable-routed    # scan_en to every scan multiplexer and clock gate, routed, shift at SS
     make handoff REV=a         # hand-off views of a revision (a or b); handoff-check compares them with the manifest
-    make top-ir                # the router's own drop solve of the top, after the top's whole sign-off run
     make early                 # early sign-off of constraints and taps
     signoff run signoff/wdec_stage.toml   # whole sign-off of a level
 
