@@ -1,15 +1,32 @@
 diff -ru a/rtl/wdec.v b/rtl/wdec.v
 --- a/rtl/wdec.v
 +++ b/rtl/wdec.v
-@@ -103,7 +103,8 @@
+@@ -74,6 +74,7 @@
+   wire        load_event;
+   wire [1:0]  drop_event;
+   wire        stall_event;
++  wire        load_write_event;
+ 
+   wdec_regfile u_regfile (
+     .cfg_clk          (cfg_clk),
+@@ -103,7 +104,8 @@
      .group_event      (group_event),
      .load_event       (load_event),
      .drop_event       (drop_event),
 -    .stall_event      (stall_event)
 +    .stall_event      (stall_event),
-+    .load_write_event (|wr_en)
++    .load_write_event (load_write_event)
    );
  
+   // ==========================================================================
+@@ -138,6 +140,8 @@
+     .stall_event     (stall_event)
+   );
+ 
++  assign load_write_event = |wr_en;
++
+   // ==========================================================================
+   // Code skew
    // ==========================================================================
 diff -ru a/rtl/wdec_core_regs.v b/rtl/wdec_core_regs.v
 --- a/rtl/wdec_core_regs.v
