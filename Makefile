@@ -20,6 +20,8 @@ include tools/scan.mk
 include tools/scan_routed.mk
 include tools/handoff.mk
 include eco/revc.mk
+include tools/revc_equiv.mk
+include tests/formal/formal.mk
 include tests/units/units.mk
 
 .PHONY: all test ci model cases bench synth place early floorplan-check signoff clean
