@@ -214,3 +214,25 @@ $(eval $(call level_route,wdec,$(addprefix --block ,$(foreach level,$(ROUTE_LEVE
 
 .PHONY: route
 route: $(addprefix route-,$(ROUTE_LEVELS) wdec)
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+# Drawn into doc/images and committed. The top's pictures show the routed
+# partitions inside their outlines.
+PICTURE_DIR      := doc/images
+PICTURE_BLOCKS   := $(LAYOUT_DIR)/wdec_stage/final.def $(LAYOUT_DIR)/wdec_scale/final.def
+PICTURES         := $(addprefix $(PICTURE_DIR)/,wdec_placed.png wdec_routed.png \
+                      wdec_stage_placed.png wdec_stage_routed.png wdec_scale_routed.png)
+
+$(PICTURE_DIR)/wdec_placed.png:       $(LAYOUT_DIR)/wdec/placed.def $(PICTURE_BLOCKS)
+$(PICTURE_DIR)/wdec_routed.png:       $(LAYOUT_DIR)/wdec/final.def $(PICTURE_BLOCKS)
+$(PICTURE_DIR)/wdec_stage_placed.png: $(LAYOUT_DIR)/wdec_stage/placed.def
+$(PICTURE_DIR)/wdec_stage_routed.png: $(LAYOUT_DIR)/wdec_stage/final.def
+$(PICTURE_DIR)/wdec_scale_routed.png: $(LAYOUT_DIR)/wdec_scale/final.def
+$(PICTURES): flow/picture.py
+	$(LAYOUT_PYTHON) flow/picture.py $@ $(filter %.def,$^)
+
+.PHONY: pictures
+pictures: $(PICTURES)
