@@ -10,10 +10,21 @@ multiplies the sum by the group scale and drives a 512-bit valid/ready bus at
 off at SS, 0.63 V, 100 C, in three levels: `wdec` (top), four `wdec_stage` and
 one `wdec_scale`.
 
-![Routed top level: four stage partitions and the scale partition along the south edge, the top's cells in the strip along the north edge](doc/images/wdec_routed.png)
+![Routed top level by cell group: the four stage partitions and the scale partition in black outlines along the south edge, their cells light grey and SRAM macros dark grey, the top's ingress, register file, code skew and port buffers in colour in the strip along the north edge, pins outside the die edge](doc/images/wdec_routed.png)
+
+The picture is drawn by `make pictures` from rev A's routed layout. The
+partitions lie in black outlines, with their cells light grey, their SRAM
+macros dark grey and their pins as dark bars inside their edges. The top's
+cells are coloured by group: ingress blue, register file and counters purple,
+code-skew lines green, stall, reset and scan-output cells cyan, port buffers
+red, clock-tree buffers pink, and timing, hold and slew buffers olive. The
+pins lie outside the die edge: `in_*` navy, `me_*` wine, `reg_*` purple,
+`scan_*` teal, clocks and resets black. Fill, taps, wiring and power are not
+drawn.
 
 Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
-[`wdec_scale`](doc/images/wdec_scale_routed.png).
+[`wdec_scale`](doc/images/wdec_scale_routed.png). Placed:
+[`wdec`](doc/images/wdec_placed.png), [`wdec_stage`](doc/images/wdec_stage_placed.png).
 
 ## Release 1.0
 
