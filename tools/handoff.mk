@@ -10,6 +10,7 @@ HANDOFF_MANIFEST ?= doc/handoff_manifest.csv
 HANDOFF_THREADS  ?= 2
 HANDOFF_LAYPNR   ?= $(or $(LAYPNR),laypnr)
 HANDOFF_PYTHON   ?= $(or $(PYTHON),python3)
+HANDOFF_TCLSH    ?= tclsh
 
 # A revision's top keeps one name for its layout folder, its whole sign-off
 # run and its constraints. Both revisions take rev A's partitions.
@@ -45,9 +46,19 @@ handoff_judged_wdec       := $(call handoff_layout,wdec)/final.def $(call handof
 # A run's report names each input by its path in the checkout
 handoff_input = $(patsubst $(HANDOFF_PNR)/%,build/pnr/%,$(1))=$(1)
 
+# Rev B's constraints read rev A's, so both files count for rev B
+handoff_constraints = $(sort constraints/$(HANDOFF_TOP).$(1).sdc constraints/wdec.$(1).sdc)
+
+# Every level: layout, abstract, netlist, pins, parasitics and constraints.
+# The partitions keep one timing view a corner, the one that the top was
+# built with. The top gets one a mode and corner, each with port-only
+# constraints for timing it from the abstract.
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_OUT)/$(level)/$(level),\
-  .gds .lef .v .pins.csv $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+  .gds .lef .v .def .odb .pins.csv $(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))) \
+  $(foreach part,$(HANDOFF_PARTS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(part)/$(part).$(corner).lib)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_OUT)/wdec/wdec.$(mode).$(corner).lib $(HANDOFF_OUT)/wdec/wdec.$(mode).$(corner).ports.sdc))
 
 handoff_copy = @mkdir -p $(@D) && cp $(1) $@.tmp && mv $@.tmp $@ && echo "copied $(1)"
 
@@ -57,15 +68,22 @@ handoff_session = @mkdir -p $(@D) $(HANDOFF_LOGS) && \
   env LEVEL=$(1) BUILD_DIR=$(call handoff_layout,$(1)) VIEWS_DIR=$(HANDOFF_VIEWS) \
     SDC_FUNC=constraints/$(handoff_name_$(1)).func.sdc SDC_SHIFT=constraints/$(handoff_name_$(1)).shift.sdc $(3) \
     $(HANDOFF_LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 \
-  || { tail -n 30 $(HANDOFF_LOGS)/$(2).log; exit 1; }; grep -h '^wrote' $(HANDOFF_LOGS)/$(2).log
+  || { tail -n 30 $(HANDOFF_LOGS)/$(2).log; exit 1; }; grep -h -e '^wrote' -e '^arcs into' $(HANDOFF_LOGS)/$(2).log
 
 # ============================================================================
 # Every level
 # ============================================================================
-# GDS, the router's final netlist, the pin table from the routed DEF, the
-# sign-off run's parasitics at each corner and the constraints of each mode
+# GDS, the routed DEF and the router's database, the router's final
+# netlist, the pin table from the routed DEF, the sign-off run's parasitics
+# at each corner and the constraints of each mode
 define handoff_level
 $(HANDOFF_OUT)/$(1)/$(1).gds: $(call handoff_layout,$(1))/final.gds
+	$$(call handoff_copy,$$<)
+
+$(HANDOFF_OUT)/$(1)/$(1).def: $(call handoff_layout,$(1))/final.def
+	$$(call handoff_copy,$$<)
+
+$(HANDOFF_OUT)/$(1)/$(1).odb: $(call handoff_layout,$(1))/final.odb
 	$$(call handoff_copy,$$<)
 
 $(HANDOFF_OUT)/$(1)/$(1).v: $(call handoff_layout,$(1))/final.v
@@ -80,7 +98,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1).$(corner).spef) &: 
 	$(HANDOFF_PYTHON) scripts/handoff_parasitics.py --run $(call handoff_run,$(1)) --design $(1) \
 	  $(foreach file,$(handoff_judged_$(1)),--input $(call handoff_input,$(file))) --out $(HANDOFF_OUT)/$(1)/$(1)
 
-$(HANDOFF_OUT)/$(1)/$(1).%.sdc: constraints/$(handoff_name_$(1)).%.sdc $(call handoff_layout,$(1))/final.odb \
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/$(1).$(mode).sdc): $(HANDOFF_OUT)/$(1)/$(1).%.sdc: \
+    constraints/$(handoff_name_$(1)).%.sdc $(if $(filter wdec,$(1)),constraints/wdec.%.sdc) $(call handoff_layout,$(1))/final.odb \
     $(HANDOFF_OUT)/$(1)/$(1).slow.spef $(HANDOFF_OUT)/$(1)/$(1).fast.spef $(HANDOFF_FLOW) flow/$(1).cfg.tcl $(handoff_views_$(1))
 	$$(call handoff_session,$(1),$(1).$$*.sdc,HANDOFF_VIEW=sdc MODE=$$* HANDOFF_FILE=$$@ \
 	  HANDOFF_SPEF_SLOW=$(HANDOFF_OUT)/$(1)/$(1).slow.spef HANDOFF_SPEF_FAST=$(HANDOFF_OUT)/$(1)/$(1).fast.spef)
@@ -102,21 +121,35 @@ endef
 # ============================================================================
 # Top
 # ============================================================================
-# The top's own timing view, one corner a session over the partitions' views
-# of that corner, and its abstract from the slow session
+# The top's own timing view, one mode and corner a session over the
+# partitions' views of that corner, and its abstract from the func session
+# at the slow corner
 handoff_views_wdec := $(foreach part,$(HANDOFF_PARTS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(part).$(corner).lib))
+handoff_writes_lef  = $(and $(filter func,$(1)),$(filter slow,$(2)))
 
-define handoff_top_corner
-$(HANDOFF_OUT)/wdec/wdec.$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_OUT)/wdec/wdec.lef) &: \
-    constraints/$(HANDOFF_TOP).func.sdc $(call handoff_layout,wdec)/final.odb $(call handoff_layout,wdec)/final.spef \
-    $(HANDOFF_FLOW) flow/wdec.cfg.tcl $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_VIEWS)/$(part).$(1).lib)
-	$$(call handoff_session,wdec,wdec.$(1).lib,HANDOFF_VIEW=liberty CORNER=$(1) HANDOFF_FILE=$(HANDOFF_OUT)/wdec/wdec.$(1).lib \
-	  $(if $(filter slow,$(1)),HANDOFF_LEF=$(HANDOFF_OUT)/wdec/wdec.lef))
+define handoff_top_view
+$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib $(if $(call handoff_writes_lef,$(1),$(2)),$(HANDOFF_OUT)/wdec/wdec.lef) &: \
+    $(call handoff_constraints,$(1)) $(call handoff_layout,wdec)/final.odb $(call handoff_layout,wdec)/final.spef \
+    $(HANDOFF_FLOW) flow/wdec.cfg.tcl $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_VIEWS)/$(part).$(2).lib)
+	$$(call handoff_session,wdec,wdec.$(1).$(2).lib,HANDOFF_VIEW=liberty MODE=$(1) CORNER=$(2) \
+	  HANDOFF_FILE=$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib $(if $(call handoff_writes_lef,$(1),$(2)),HANDOFF_LEF=$(HANDOFF_OUT)/wdec/wdec.lef))
+endef
+
+# Port-only constraints of a mode and corner, from the top's constraints and
+# the mean clock arrival that its whole sign-off run measured. The corner's
+# parasitics are copied only from a run that judged this layout, so they
+# stand for that check here.
+define handoff_top_ports
+$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).ports.sdc: $(call handoff_constraints,$(1)) scripts/handoff_port_sdc.tcl \
+    $(call handoff_run,wdec)/report.json $(HANDOFF_OUT)/wdec/wdec.$(2).spef
+	$(HANDOFF_TCLSH) scripts/handoff_port_sdc.tcl --constraints constraints/$(HANDOFF_TOP).$(1).sdc --mode $(1) --corner $(2) \
+	  --run $(call handoff_run,wdec) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach part,$(HANDOFF_PARTS),$(eval $(call handoff_partition,$(part))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_corner,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_top_view,$(mode),$(corner)))$(eval $(call handoff_top_ports,$(mode),$(corner)))))
 
 # The finish step writes each level's netlist with its DEF, and each view
 # session its corner's timing view with its stamp
@@ -141,8 +174,61 @@ handoff-manifest: handoff
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py write --root $(HANDOFF_DIR) --rev $(REV) --manifest $(HANDOFF_MANIFEST) \
 	  --source "layout $(HANDOFF_PNR), whole sign-off runs $(HANDOFF_SIGNOFF)/full_*, checkout $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
-handoff-check:
+handoff-check: handoff-check-manifest handoff-check-ports
+
+handoff-check-manifest:
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py check --root $(HANDOFF_DIR) --rev $(REV) --manifest $(HANDOFF_MANIFEST)
+
+# ============================================================================
+# Port constraints against the abstract
+# ============================================================================
+# Each mode and corner is read in a session that links only the top's LEF
+# and its timing view of that mode and corner. The check passes only on its
+# own pass line and a clean exit. $(1) is the log's name, $(2) the corner,
+# $(3) the timing view and $(4) the constraints.
+HANDOFF_CHECK_DIR := $(HANDOFF_LOGS)/ports
+
+handoff_port_check = mkdir -p $(HANDOFF_CHECK_DIR) && \
+  env LEVEL=wdec CORNER=$(2) BUILD_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CELL=wdec HANDOFF_WORK=$(HANDOFF_CHECK_DIR) \
+    HANDOFF_LEF=$(HANDOFF_OUT)/wdec/wdec.lef HANDOFF_LIBERTY=$(3) HANDOFF_SDC=$(4) \
+    $(HANDOFF_LAYPNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_port_check.tcl > $(HANDOFF_CHECK_DIR)/$(1).log 2>&1
+
+HANDOFF_PORT_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-check-ports-$(mode)-$(corner)))
+.PHONY: handoff-check-manifest handoff-check-ports handoff-check-ports-negative $(HANDOFF_PORT_CHECKS)
+
+handoff-check-ports: $(HANDOFF_PORT_CHECKS)
+	@echo "PORT CONSTRAINTS PASS revision $(REV): $(words $(HANDOFF_PORT_CHECKS)) modes and corners"
+
+$(HANDOFF_PORT_CHECKS): handoff-check-ports-%:
+	@$(call handoff_port_check,$*,$(lastword $(subst -, ,$*)),$(HANDOFF_OUT)/wdec/wdec.$(subst -,.,$*).lib,$(HANDOFF_OUT)/wdec/wdec.$(subst -,.,$*).ports.sdc); \
+	status=$$?; log=$(HANDOFF_CHECK_DIR)/$*.log; \
+	grep -h -e '^worst slack' -e '^PORT CONSTRAINTS' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PORT CONSTRAINTS PASS' $$log; then \
+	  grep -q '^PORT CONSTRAINTS FAIL' $$log || tail -n 20 $$log; echo "port constraints $* of revision $(REV) failed, see $$log"; exit 1; fi
+
+# Bad inputs, each of which the check must refuse: a renamed port, a port
+# left without its delays and a missing file. The target passes only if
+# every run fails with the expected reason.
+HANDOFF_NEGATIVE_DIR := $(HANDOFF_CHECK_DIR)/negative
+handoff_negative_view := $(HANDOFF_OUT)/wdec/wdec.func.slow.lib
+handoff_negative_sdc  := $(HANDOFF_OUT)/wdec/wdec.func.slow.ports.sdc
+
+handoff-check-ports-negative:
+	@mkdir -p $(HANDOFF_NEGATIVE_DIR)
+	@test -f $(handoff_negative_sdc) || { echo "$(handoff_negative_sdc) is missing: run make handoff REV=$(REV)"; exit 1; }
+	@sed 's/\bin_valid\b/in_valid_renamed/' $(handoff_negative_sdc) > $(HANDOFF_NEGATIVE_DIR)/renamed_port.sdc
+	@grep -v -e '-clock clk_io .* \[get_ports in_ready\]$$' $(handoff_negative_sdc) > $(HANDOFF_NEGATIVE_DIR)/no_delay.sdc
+	@grep -q in_valid_renamed $(HANDOFF_NEGATIVE_DIR)/renamed_port.sdc && \
+	  test $$(($$(wc -l < $(handoff_negative_sdc)) - $$(wc -l < $(HANDOFF_NEGATIVE_DIR)/no_delay.sdc))) -eq 2 || \
+	  { echo "the bad inputs were not made"; exit 1; }
+	@for case in renamed_port:in_valid_renamed no_delay:in_ready missing_file:missing; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  ( $(call handoff_port_check,negative/$$name,slow,$(handoff_negative_view),$(HANDOFF_NEGATIVE_DIR)/$$name.sdc) ); status=$$?; \
+	  line=$$(grep -h '^PORT CONSTRAINTS' $(HANDOFF_CHECK_DIR)/negative/$$name.log); echo "$$name: exit $$status, $$line"; \
+	  if [ $$status -eq 0 ] || ! echo "$$line" | grep -q "^PORT CONSTRAINTS FAIL.*$$expected"; then \
+	    echo "the check did not refuse $$name as expected"; exit 1; fi; \
+	done
+	@echo "PORT CONSTRAINTS NEGATIVE PASS: the check refused every bad input"
 
 # Both revisions, each checked against the committed manifest
 .PHONY: handoff-revisions
