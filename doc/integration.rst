@@ -194,7 +194,9 @@ tree to the block's insertion delay. Any difference between the two
 latencies comes out of the chip's share of the budget on that interface. The
 timing views carry the block's tree as the clock tree path of each arc, so a
 chip that times the block from its Liberty view sees the insertion delay of
-its corner.
+its corner. The port constraints of the hand-off give that mean
+arrival as the source latency of a virtual clock at each corner (section
+11.2).
 
 4. Port budgets
 ===============
@@ -204,7 +206,9 @@ the chip's share of each path, from its launching register's clock to the
 block's pin and from the block's pin to its capturing register's setup. The
 block keeps the rest of the period less 27 ps of setup uncertainty. The
 minimum input and output delay is 0 ps on every port, and every port is
-budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The same
+budgets stand in the port constraints of the hand-off, which name the
+block's ports and clocks only (section 11.2).
 
 .. list-table::
    :header-rows: 1
@@ -738,12 +742,6 @@ listed below.
      - +3.9 ps (R11), rev A +7.5 ps (R10)
      - Rev B's worst hold at FF lies in the ingress and has less margin than
        rev A's
-   * - Setup arc in the top's Liberty view
-     - None
-     - The Liberty writer leaves out exceptions with ``-through`` or
-       ``-to``, so the top's view keeps a setup arc from ``clk`` to
-       ``scan_out[12:1]``, which the functional constraints declare false.
-       The view is tighter than the block there
 
 11. Hand-off views
 ==================
@@ -751,8 +749,9 @@ listed below.
 ``make handoff REV=a`` (or ``REV=b``) builds the views of one revision from
 the repository and the routed layouts into ``build/handoff/<rev>/<level>/``,
 for the top ``wdec`` and for each partition. It needs the whole sign-off run
-of every level on the same layouts, and it never starts one. The files of
-each level are listed below.
+of every level on the same layouts, and it never starts one. Like the
+layouts, the views are built into ``build/`` and never committed. The files
+that every level has are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -760,6 +759,11 @@ each level are listed below.
 
    * - File
      - Contents
+   * - ``<level>.def``
+     - The routed DEF, the one that the level's whole sign-off run judged
+   * - ``<level>.odb``
+     - The router's own database of the same layout, written with the DEF
+       by the finish step. A clean rebuild gives the same bytes
    * - ``<level>.gds``
      - The router's GDS. The top's holds the partitions' layouts in place of
        their abstracts
@@ -767,11 +771,6 @@ each level are listed below.
      - Abstract: outline, signal pins, supply pins on the level's supply
        layer (M6 in a partition, M9 at the top), and every layer up to it
        blocked over the die
-   * - ``<level>.slow.lib``, ``.typical.lib``, ``.fast.lib``
-     - Timing view at SS, TT and FF, each written in a session with that
-       corner alone loaded, from the functional constraints without the
-       port driver and with ``scan_en`` left free so that the arcs to the
-       scan outputs stay, on the router's extracted parasitics
    * - ``<level>.v``
      - The router's final netlist, with the chains stitched. It also holds
        the fill and tap instances, which have no signal pins
@@ -787,6 +786,30 @@ each level are listed below.
      - Pin table by edge (north, east, south, west): port, direction, edge,
        layer, position along the edge from its west or south end, and the
        pin's centre, in um, from the routed DEF
+
+The timing views and the port constraints depend on the level. They are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - File
+     - Level
+     - Contents
+   * - ``<level>.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - Partition
+     - The timing views that the top was built with and signed off
+       against, one for each corner, written from the functional
+       constraints with ``scan_en`` left free
+   * - ``wdec.<mode>.<corner>.lib``
+     - Top
+     - Timing view of one mode (``func``, ``shift``) at one corner
+       (``slow``, ``typical``, ``fast``), six files (section 11.1)
+   * - ``wdec.<mode>.<corner>.ports.sdc``
+     - Top
+     - Port constraints of one mode at one corner, for the timing view of
+       the same name, six files (section 11.2)
 
 The sources of each revision are listed below. Both revisions take the
 partitions of rev A.
@@ -804,7 +827,7 @@ partitions of rev A.
    * - Top's constraints
      - ``constraints/wdec.func.sdc``, ``constraints/wdec.shift.sdc``
      - ``constraints/wdec_revb.func.sdc``, ``constraints/wdec_revb.shift.sdc``
-   * - Top's whole sign-off run
+   * - Top's whole sign-off run, also for the mean clock arrival
      - ``build/signoff/full_wdec``
      - ``build/signoff/full_wdec_revb``
    * - Partitions
@@ -817,21 +840,128 @@ below.
 
 - The parasitics are copied from a run only when its report lists the same
   DEF and GDS (and, for the top, the same partition views and layouts) as
-  the hand-off, so the SPEF always belongs to the GDS beside it.
+  the hand-off, so the SPEF always belongs to the GDS beside it. The port
+  constraints are made only where the same holds.
 - ASAP7 has one set of extraction rules, so the three SPEF files of a level
   hold the same values. The corners differ in the cell libraries and the
   timing views.
 - The timing views use the router's extraction, which the partitions'
   views were built from and the top was built against.
-- The top's Liberty view keeps the false setup arc to ``scan_out[12:1]``
-  given in section 10.
-- The constraints name registers inside the block as reference pins, so
-  they serve timing with the netlist and the SPEF, not with the timing
+- The ``<level>.<mode>.sdc`` constraints name registers inside the block as
+  reference pins, so they serve timing with the netlist and the SPEF. The
+  port constraints serve timing with the abstract and the top's timing
   view.
 
-``doc/handoff_manifest.csv`` lists every file of both revisions, twelve for
-each of the three levels, with its size and SHA-256. It was generated from
-the final layouts and their whole sign-off runs. ``make handoff-check
-REV=a`` (or ``REV=b``) compares ``build/handoff/<rev>`` with it and fails on
-any missing, extra or differing file. It passed on both revisions. ``make
-handoff-manifest REV=a`` writes the revision's rows after building it.
+``doc/handoff_manifest.csv`` lists every file of both revisions with its
+size and SHA-256: 23 files of the top and 14 of each partition, 51 for each
+revision. It is generated from the final layouts and their whole sign-off
+runs by ``make handoff-manifest REV=a`` (or ``REV=b``) after the build.
+``make handoff-check REV=a`` (or ``REV=b``) compares
+``build/handoff/<rev>`` with it and fails on any missing, extra or differing
+file, and then checks the port constraints of every mode and corner (section
+11.2).
+
+11.1 Timing views by mode
+-------------------------
+
+The top has one timing view for each mode and corner, so that neither mode
+carries an arc that only the other has. Each is written in a session with
+that corner alone loaded, from the mode's constraints without the port
+driver and with the mode's case analysis, on the router's extracted
+parasitics. The functional mode holds ``scan_en`` at 0, which holds every
+scan output at 0. The case analysis removes the arcs through the top's own
+scan output gates, and the session cuts the arcs into the partitions' scan
+outputs, because the partitions' views carry no logic function. The shift
+mode holds ``scan_en`` at 1, and each scan output keeps its arc from its
+chain's clock. No view has an arc from ``scan_en``, which both modes hold
+constant. Its network is timed in a session of its own (section 9).
+
+The arcs into ``scan_out[12:0]`` are listed below, as each view's session
+reads them back from the written file (``make handoff`` of both revisions).
+The writer gives every arc two timing groups, one with the early and one
+with the late times. The figures are the same at every corner and in both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - View
+     - Timing groups into ``scan_out[12:0]``
+     - Related pins
+     - Timing groups in the view
+   * - ``wdec.func.<corner>.lib``
+     - 0
+     -
+     - 1,658
+   * - ``wdec.shift.<corner>.lib``
+     - 26, two into each pin
+     - ``clk`` (chains 1 to 12), ``cfg_clk`` (chain 0)
+     - 1,684
+
+The session fails if a ``func`` view keeps an arc into a scan output or a
+``shift`` view lacks one. The partitions' views stay as the top was built
+with them, with ``scan_en`` free, so they keep their arcs into their scan
+outputs.
+
+11.2 Port constraints
+---------------------
+
+Each ``wdec.<mode>.<corner>.ports.sdc`` names the block's ports and clocks
+only, so that a chip top can time the block from its abstract and the
+timing view of the same mode and corner. It is generated by
+``scripts/handoff_port_sdc.tcl`` from the revision's constraints of the mode
+and from the mean clock arrival that the top's whole sign-off run measured.
+It holds the following, in the order of the constraint files, with their
+comments:
+
+- the clocks ``clk`` and ``cfg_clk`` with their periods and uncertainties;
+- ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, and in
+  ``func`` the scan outputs held at 0 as well;
+- the port driver and load;
+- one virtual clock for each clock, ``clk_io`` and ``cfg_clk_io``, with its
+  period and uncertainty and the mean arrival as its source latency;
+- every port budget, against the virtual clock of its clock;
+- every exception with its reason, the bounds and hold exceptions between
+  ``clk`` and ``cfg_clk`` covering their virtual clocks as well.
+
+The port budgets count from the mean arrival at the block's registers
+(section 3). A source latency on ``clk`` itself cannot state that, because
+it delays the block's own registers by the same amount and cancels out.
+The virtual clocks stand for the neighbours' registers instead, which are
+assumed to see the block's mean arrival. The mean arrival differs from
+corner to corner and SDC has no corners, so one file is written for each
+corner and is read with the timing view of that corner. The derates of the
+block's constraints are not set, because the timing views were written with
+them. The source latencies are listed below, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Virtual clock
+     - Corner
+     - Rev A (R10)
+     - Rev B (R11)
+     - Clock
+   * - ``clk_io``
+     - SS / TT / FF
+     - 401.6 / 288.9 / 224.8
+     - 399.9 / 287.6 / 223.7
+     - ``clk``
+   * - ``cfg_clk_io``
+     - SS / TT / FF
+     - 163.4 / 119.4 / 94.0
+     - 163.4 / 119.4 / 93.9
+     - ``cfg_clk``
+
+``make handoff-check`` reads each file in a session of the layout tool that
+links only the top's LEF and its timing view of the same mode and corner,
+through a generated wrapper whose ports are the block's signal pins. The
+check fails on any warning or error while the constraints are read (an
+object that matches nothing, among others), on any finding of the timer's
+constraint check (a port without a delay, an unconstrained endpoint), on an
+unconstrained path, on a missing file, and on a session that ends without
+its pass line. ``make handoff-check-ports-negative`` runs it on a renamed
+port, an output without its delays and a missing file, and passes only if
+the check refuses each of them with the expected reason.

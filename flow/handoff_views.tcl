@@ -6,8 +6,8 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir corners.tcl]
 
 # HANDOFF_VIEW picks what the session writes: "liberty" (the timing view of
-# one corner, and at the slow corner the abstract too) or "sdc" (the
-# constraints of one mode, as read on the routed layout).
+# one mode and corner, and in one slow session the abstract too) or "sdc"
+# (the constraints of one mode, as read on the routed layout).
 set view      [required_env HANDOFF_VIEW]
 set output    [required_env HANDOFF_FILE]
 if {$view ni {liberty sdc}} { error "HANDOFF_VIEW must be liberty or sdc, not $view" }
@@ -43,9 +43,15 @@ proc prepend_header {path lines} {
 # ============================================================================
 # Timing view
 # ============================================================================
-# One corner a session, as flow/views.tcl writes the partitions' views: with
-# two corners loaded, the fast view takes the slow clock-to-output.
+# One mode and one corner a session, as flow/views.tcl writes the
+# partitions' views: with two corners loaded, the fast view takes the slow
+# clock-to-output. Each mode gets its own view, so that neither carries an
+# arc that the other mode's case analysis removes.
 if {$view eq "liberty"} {
+  set mode [required_env MODE]
+  if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
+  set mode_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+
   load_stage final
   source $rc_script
   set routed_spef [stage_file final spef]
@@ -60,32 +66,72 @@ if {$view eq "liberty"} {
   set drivers_left_out 0
   rename set_driving_cell handoff_set_driving_cell
   proc set_driving_cell {args} { incr ::drivers_left_out }
-  set status [catch {read_checked_sdc $sdc_func} message]
+  set status [catch {read_checked_sdc $mode_sdc} message]
   rename set_driving_cell {}
   rename handoff_set_driving_cell set_driving_cell
   if {$status} { error $message }
-  puts "left out $drivers_left_out set_driving_cell commands of $sdc_func"
+  puts "left out $drivers_left_out set_driving_cell commands of $mode_sdc"
 
-  # The functional constraints hold scan_en at 0, which would leave the
-  # view with no arc to the scan outputs. The chip times those ports in
-  # both modes, so the view keeps the arcs through the scan output gates.
-  unset_case_analysis [get_ports $scan_enable_port]
+  # In func, scan_en is held at 0, which holds every scan output at 0: the
+  # case analysis removes the arcs through the top's own scan output gates.
+  # The partitions' views have no logic function to carry it into their
+  # gates, so the arcs into each partition's scan outputs are cut here.
+  # The writer leaves out the false path to the scan outputs itself, since
+  # it names them with -to.
+  set scan_output_port scan_out
+  set scan_output_bit  [format {^%s\[[0-9]+\]$} $scan_output_port]
+  set cut_arcs 0
+  if {$mode eq "func"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ni $partitions} continue
+      foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![regexp $scan_output_bit $pin_name]} continue
+        set_disable_timing -to $pin_name [get_cells [$inst getName]]
+        incr cut_arcs
+      }
+    }
+    if {!$cut_arcs} { error "no partition scan output found to cut in mode $mode" }
+  }
+  puts "cut the arcs into $cut_arcs partition scan outputs"
   read_spef $routed_spef
 
   set design [[ord::get_db_block] getName]
   set tag    [dict get $corner_tags $corner]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $output
+  write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $output
   prepend_header $output [list \
-    "/* $design timing view, $tag corner ($corner)" \
+    "/* $design timing view, mode $mode, $tag corner ($corner)" \
     "   Routed layout: propagated clock tree, the router's extracted parasitics," \
-    "   no port driver. Written from [stage_name final odb], [stage_name final spef]" \
-    "   and [file tail $sdc_func] by flow/handoff_views.tcl. */"]
+    "   no port driver, the mode's case analysis. Written from" \
+    "   [stage_name final odb], [stage_name final spef] and [file tail $mode_sdc]" \
+    "   by flow/handoff_views.tcl. */"]
+
+  # Arcs into the scan outputs, read back from the written view: none in
+  # func, where they are held at 0, and at least one into each in shift
+  set source [open $output]
+  set text [read $source]
+  close $source
+  set counts {}
+  set pin_pattern [format {\n    pin\("(%s\[[0-9]+\])"\) \{} $scan_output_port]
+  foreach {whole name} [regexp -all -inline $pin_pattern $text] {
+    set start [string first $whole $text]
+    set end [string first "\n    \}" $text $start]
+    if {$end < 0} { error "$output: pin $name has no end" }
+    dict set counts $name [regexp -all {related_pin :} [string range $text $start $end]]
+  }
+  if {![dict size $counts]} { error "$output has no pin $scan_output_port" }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  dict for {name count} $counts {
+    if {$mode eq "func" && $count > 0} { error "$output keeps $count arcs into $name in mode func" }
+    if {$mode eq "shift" && $count == 0} { error "$output has no arc into $name in mode shift" }
+  }
+  puts "arcs into the scan outputs: $total timing groups over [dict size $counts] pins"
   puts "wrote $output"
 
   # Abstract
-  # The corner does not change it, so the slow session writes it. Every
-  # signal layer must be closed to the chip's wires, and the supply pins
-  # must stand on the level's supply layer.
+  # Neither the mode nor the corner changes it, so one slow session writes
+  # it. Every signal layer must be closed to the chip's wires, and the
+  # supply pins must stand on the level's supply layer.
   set abstract [env_or HANDOFF_LEF ""]
   if {$corner eq "slow" && $abstract ne ""} {
     write_abstract_lef -bloat_occupied_layers $abstract

@@ -12,22 +12,26 @@ import sys
 
 COLUMNS = ["path", "view", "bytes", "sha256"]
 
-# File name endings of the views, longest first
-VIEWS = [
-    (".slow.lib", "Liberty SS"),
-    (".typical.lib", "Liberty TT"),
-    (".fast.lib", "Liberty FF"),
-    (".slow.spef", "SPEF SS"),
-    (".typical.spef", "SPEF TT"),
-    (".fast.spef", "SPEF FF"),
-    (".func.sdc", "SDC func"),
-    (".shift.sdc", "SDC shift"),
-    (".pins.csv", "pin table"),
-    (".gds", "GDS"),
-    (".lef", "LEF abstract"),
-    (".v", "netlist"),
-]
-
+# File name endings of the views, the most specific first. The top has a
+# timing view and port constraints for each mode and corner, the partitions
+# a timing view for each corner.
+CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
+MODES = ["func", "shift"]
+VIEWS = (
+    [(f".{mode}.{corner}.ports.sdc", f"port SDC {mode} {tag}") for mode in MODES for corner, tag in CORNERS]
+    + [(f".{mode}.{corner}.lib", f"Liberty {mode} {tag}") for mode in MODES for corner, tag in CORNERS]
+    + [(f".{corner}.lib", f"Liberty {tag}") for corner, tag in CORNERS]
+    + [(f".{corner}.spef", f"SPEF {tag}") for corner, tag in CORNERS]
+    + [(f".{mode}.sdc", f"SDC {mode}") for mode in MODES]
+    + [
+        (".pins.csv", "pin table"),
+        (".gds", "GDS"),
+        (".lef", "LEF abstract"),
+        (".def", "routed DEF"),
+        (".odb", "router database"),
+        (".v", "netlist"),
+    ]
+)
 
 def fail(text, code=1):
     print(f"handoff_manifest.py: {text}", file=sys.stderr)
