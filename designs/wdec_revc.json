@@ -57,7 +57,7 @@
       "+test=backpressure +seed=1",
       "+test=refusals",
       "+test=gaps +seed=2",
-      "+test=loads",
+      "+test=loads +then=load_stalls",
       "+test=malformed",
       "+test=special",
       "+test=sweep",

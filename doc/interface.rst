@@ -509,3 +509,101 @@ After either reset ends, the first access or beat is served normally. The
 requester may raise ``reg_req`` in the first ``cfg_clk`` cycle after
 ``cfg_rst_n`` has risen, and the sender may present a header in the first
 cycle in which ``in_ready`` is high.
+
+8. Revision C
+=============
+
+Revision C changes how the core counters count. Ports, packets, register
+addresses, access types, reset values and every outcome that this section
+does not name are those of sections 1 to 7, which also describe revisions A
+and B. The changes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Revisions A and B
+     - Revision C
+   * - ``GROUP_COUNT``, ``LOAD_COUNT``, ``DROP_COUNT``
+     - Wrap to 0 after 0xFFFFFFFF
+     - Stop at 0xFFFFFFFF
+   * - ``STALL_COUNT``
+     - Held cycles, wraps to 0 after 0xFFFFFFFF
+     - Held cycles plus written load payload beats, stops at 0xFFFFFFFF
+
+8.1 Stall count
+---------------
+
+``STALL_COUNT`` counts every ``clk`` cycle in which the decoding pipeline is
+held by backpressure, as in revisions A and B, and one cycle more for every
+load payload beat that writes a codebook entry. After a clear or a core
+reset, and below saturation, it therefore grows by H + W, where H is the
+number of held cycles and W the number of payload beats written. The cases
+are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Payload beat that writes an entry (section 3.3)
+     - Adds exactly 1, although it writes two stages and all their replicas
+   * - Cycle held by backpressure
+     - Adds exactly 1, however many payload beats wait in it
+   * - Payload beat held by backpressure on its way to the codebooks
+     - Adds 1 of its own. The codebooks are not written while the pipeline
+       is held, so the beat is counted in a cycle that is not held, and no
+       cycle is counted twice
+   * - Payload beat of a dropped load, or beyond the announced count
+     - Adds nothing, because it writes nothing (section 3.4)
+   * - Load cut short by a new header
+     - Each payload beat that arrived before the header adds 1
+   * - Core reset during a load
+     - The counter is cleared (section 7.1). Payload beats accepted before
+       the reset add nothing after it
+
+Payload beats are counted in the order in which they are accepted. Each is
+counted at one ``clk`` edge after the edge that accepts it, within 16
+``clk`` cycles in which the pipeline is not held. A read that meets a load
+in progress therefore returns a count that holds a prefix of the accepted
+payload beats, and for beats accepted within those 16 cycles the order is
+free. A clear takes effect as section 5.2 states, so a payload beat counted
+in the same cycle as the clear is lost.
+
+8.2 Saturation
+--------------
+
+``GROUP_COUNT``, ``LOAD_COUNT``, ``DROP_COUNT`` and ``STALL_COUNT`` stop at
+0xFFFFFFFF instead of wrapping. A counter at 0xFFFFFFFF stays there until a
+write clears it or a core reset clears every counter. A write still clears a
+counter whatever the data, and a clear still wins over an event in the same
+``clk`` cycle. The outcomes where a clear, an event and saturation meet are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Event while the counter is 0xFFFFFFFF
+     - The counter stays 0xFFFFFFFF
+   * - ``DROP_COUNT`` at 0xFFFFFFFE, and a header that cuts a packet short
+       and is dropped itself, which adds 2 in one cycle
+     - 0xFFFFFFFF
+   * - ``DROP_COUNT`` at 0xFFFFFFFF, and a drop of 1 or 2
+     - 0xFFFFFFFF
+   * - Clear and event in one ``clk`` cycle, at any value
+     - 0. The event is not counted
+   * - Clear of a counter at 0xFFFFFFFF
+     - 0, and counting starts again from 0
+   * - Read of a counter at 0xFFFFFFFF
+     - 0xFFFFFFFF. The read leaves the counter unchanged
+   * - Read that meets the event which saturates the counter
+     - 0xFFFFFFFF or the value before it, as the counter stood at one
+       ``clk`` edge between the request and the acknowledge (section 5.2)
+
+``STALL_COUNT`` grows by at most one in each ``clk`` cycle, so it takes at
+least 2^32 - 1 cycles, about 3.9 s at 1.1 GHz, to saturate from 0.

@@ -529,6 +529,130 @@ def test_counter_wrap():
     assert model.group_count == 0
 
 
+# ==============================================================================
+# Revisions: saturating counters and load beats in STALL_COUNT
+# ==============================================================================
+
+LOAD_PAIR0_FIRST8_40 = 0x20080027 << 224
+LOAD_PAIR1_FIRST250_3 = 0x28FA0002 << 224
+LOAD_PAIR1_FIRST254_3 = 0x28FE0002 << 224
+UNKNOWN_KIND = 0x7 << 252
+
+
+def run_revision(stream, revision, load_enable=True):
+    model = wm.WdecModel(revision)
+    model.load_enable = load_enable
+    for data, first in stream:
+        model.accept(data, first)
+    return model
+
+
+def payload(count):
+    return [(uniform(0x3C00) | (uniform(0x4000) << 128), False)] * count
+
+
+def test_unknown_revision():
+    with pytest.raises(ValueError):
+        wm.WdecModel("d")
+    with pytest.raises(ValueError):
+        wm.counter_next(0, 1, revision="revc")
+
+
+@pytest.mark.parametrize("revision", ["a", "b"])
+def test_counters_wrap_before_rev_c(revision):
+    assert wm.counter_next(0xFFFFFFFF, 1, revision=revision) == 0
+    assert wm.counter_next(0xFFFFFFFE, 2, revision=revision) == 0
+    assert wm.counter_next(0xFFFFFFFF, 2, revision=revision) == 1
+    assert wm.counter_next(0xFFFFFFFF, 1, clear=True, revision=revision) == 0
+
+
+# value, increment, clear, rev C result
+SATURATION_CASES = [
+    (0xFFFFFFFE, 1, False, 0xFFFFFFFF),
+    (0xFFFFFFFF, 1, False, 0xFFFFFFFF),
+    (0xFFFFFFFE, 2, False, 0xFFFFFFFF),   # DROP_COUNT's two drops in one cycle
+    (0xFFFFFFFD, 2, False, 0xFFFFFFFF),
+    (0xFFFFFFFC, 2, False, 0xFFFFFFFE),
+    (0xFFFFFFFF, 0, False, 0xFFFFFFFF),
+    (0xFFFFFFFF, 1, True, 0),              # clear wins over an event
+    (0xFFFFFFFF, 2, True, 0),
+    (0x00000005, 0, True, 0),
+]
+
+
+@pytest.mark.parametrize("value, increment, clear, expected", SATURATION_CASES)
+def test_counters_saturate_in_rev_c(value, increment, clear, expected):
+    assert wm.counter_next(value, increment, clear, "c") == expected
+
+
+def test_load_beats_counted_as_stalls():
+    stream = codebook_beats() + [(LOAD_PAIR0_FIRST8_40, True)] + payload(40)
+    for revision in ("a", "b"):
+        model = run_revision(stream, revision)
+        model.hold(7)
+        assert model.stall_count == 7
+    model = run_revision(stream, "c")
+    assert model.stall_count == 48
+    model.hold(7)
+    assert model.stall_count == 55
+    assert model.counts() == (0, 3, 0)
+
+
+def test_only_written_beats_counted():
+    # a load past entry 511, a cut load, a disabled load and surplus beats
+    stream = codebook_beats() + [(LOAD_PAIR1_FIRST254_3, True)] + payload(3)
+    stream += [(LOAD_PAIR1_FIRST250_3, True)] + payload(2) + [(UNKNOWN_KIND, True)]
+    stream += [(LOAD_PAIR0_FIRST8_40, True)] + payload(40) + payload(5)
+    model = run_revision(stream, "c")
+    assert model.stall_count == 8 + 2 + 40
+    assert model.counts() == (0, 3, 3)
+    model = run_revision(codebook_beats(), "c", load_enable=False)
+    assert model.stall_count == 0
+    assert model.counts() == (0, 0, 2)
+
+
+def test_counters_stop_at_maximum():
+    stream = codebook_beats() + [(DECODE_TWO_GROUPS, True)]
+    model = run_revision(stream, "c")
+    model.group_count = 0xFFFFFFFE
+    model.load_count = 0xFFFFFFFF
+    model.stall_count = 0xFFFFFFF0
+    for data, first in group_beats([0, 0, 0, 0]) + group_beats([1, 1, 1, 1]):
+        model.accept(data, first)
+    for data, first in [(LOAD_PAIR0_FIRST8_40, True)] + payload(40):
+        model.accept(data, first)
+    assert model.group_count == 0xFFFFFFFF
+    assert model.load_count == 0xFFFFFFFF
+    assert model.stall_count == 0xFFFFFFFF
+    model.hold(3)
+    assert model.stall_count == 0xFFFFFFFF
+    model.clear("STALL_COUNT")
+    model.hold(3)
+    assert model.stall_count == 3
+    assert model.group_count == 0xFFFFFFFF
+
+
+def test_drop_count_two_at_once_saturates():
+    stream = codebook_beats() + [(DECODE_TWO_GROUPS, True)] + group_beats([0, 0, 0, 0])[:1]
+    model = run_revision(stream, "c")
+    model.drop_count = 0xFFFFFFFE
+    model.accept(UNKNOWN_KIND, True)
+    assert model.drops[-2:] == [(12, "cut"), (12, "kind")]
+    assert model.drop_count == 0xFFFFFFFF
+    model = run_revision(stream, "b")
+    model.drop_count = 0xFFFFFFFE
+    model.accept(UNKNOWN_KIND, True)
+    assert model.drop_count == 0
+
+
+def test_core_reset_clears_stall_count():
+    model = run_revision(codebook_beats(), "c")
+    model.hold(2)
+    assert model.stall_count == 10
+    model.core_reset()
+    assert model.stall_count == 0
+
+
 def test_unloaded_entry_read_fails():
     model = wm.WdecModel()
     model.accept(DECODE_ONE_GROUP_SCALE_1, True)

@@ -154,6 +154,10 @@ BEATS_PER_GROUP   = 4
 KIND_DECODE = 1
 KIND_LOAD   = 2
 
+# Rev A and rev B count alike. Rev C saturates the counters and counts each
+# written load payload beat in STALL_COUNT.
+REVISIONS = ("a", "b", "c")
+
 
 def field(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
@@ -230,14 +234,30 @@ class LoadPacket:
         self.received = 0
 
 
+def counter_next(value, increment, clear=False, revision="b"):
+    """Counter value after one clk edge with its clear and its events."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    if clear:
+        return 0
+    if revision == "c":
+        return min(value + increment, MASK32)
+    return (value + increment) & MASK32
+
+
 class WdecModel:
     """Ingress parser, codebooks, arithmetic and core counters of WDEC.
 
     Beats are numbered in the order accept() sees them, from 0 at
     construction. A core reset keeps the numbering and the codebooks.
+    STALL_COUNT's held cycles depend on timing, so the caller adds them
+    with hold().
     """
 
-    def __init__(self):
+    def __init__(self, revision="b"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.codebooks = [[None] * ENTRIES for stage in range(STAGES)]
         self.writers = [[None] * ENTRIES for stage in range(STAGES)]
         self.load_enable = False
@@ -249,11 +269,29 @@ class WdecModel:
         self.group_count = 0
         self.load_count = 0
         self.drop_count = 0
+        self.stall_count = 0
         self.drops = []
         self.discarded = []
 
     def counts(self):
         return (self.group_count, self.load_count, self.drop_count)
+
+    # ------------------------------------------------------------------
+    # Counters
+    # ------------------------------------------------------------------
+
+    def _add(self, value, increment):
+        return counter_next(value, increment, revision=self.revision)
+
+    def hold(self, cycles):
+        """Count cycles in which backpressure holds the pipeline."""
+        self.stall_count = self._add(self.stall_count, cycles)
+
+    def clear(self, name):
+        """Register write to GROUP_COUNT, LOAD_COUNT, DROP_COUNT or STALL_COUNT."""
+        counters = {"GROUP_COUNT": "group_count", "LOAD_COUNT": "load_count",
+                    "DROP_COUNT": "drop_count", "STALL_COUNT": "stall_count"}
+        setattr(self, counters[name], 0)
 
     # ------------------------------------------------------------------
     # Ingress
@@ -275,7 +313,7 @@ class WdecModel:
         return self._code_beat(index, data)
 
     def _drop(self, index, reason):
-        self.drop_count = (self.drop_count + 1) & MASK32
+        self.drop_count = self._add(self.drop_count, 1)
         self.drops.append((index, reason))
 
     def _header(self, index, data):
@@ -309,8 +347,10 @@ class WdecModel:
         self._write(index, 2 * pair, address, unpack_centroid(field(data, 127, 0)))
         self._write(index, 2 * pair + 1, address, unpack_centroid(field(data, 255, 128)))
         packet.received += 1
+        if self.revision == "c":
+            self.stall_count = self._add(self.stall_count, 1)
         if packet.received == packet.beats:
-            self.load_count = (self.load_count + 1) & MASK32
+            self.load_count = self._add(self.load_count, 1)
             self.packet = None
 
     def _write(self, index, stage, address, centroid):
@@ -333,7 +373,7 @@ class WdecModel:
         packet.held = None
         if packet.received == 2 * len(packet.scales):
             self.packet = None
-        self.group_count = (self.group_count + 1) & MASK32
+        self.group_count = self._add(self.group_count, 1)
         return self._decode_group(index, codes, packet.scales[group])
 
     # ------------------------------------------------------------------
