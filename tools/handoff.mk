@@ -12,11 +12,17 @@ HANDOFF_LAYPNR   ?= $(or $(LAYPNR),laypnr)
 HANDOFF_PYTHON   ?= $(or $(PYTHON),python3)
 HANDOFF_TCLSH    ?= tclsh
 
-# A revision's top keeps one name for its layout folder, its whole sign-off
-# run and its constraints. Both revisions take rev A's partitions.
+# A revision's top keeps one name for its layout folder and its whole
+# sign-off run. Rev C takes rev B's constraints, and every revision takes
+# rev A's partitions.
 HANDOFF_TOP_a    := wdec
 HANDOFF_TOP_b    := wdec_revb
-HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a or b, not '$(REV)'))
+HANDOFF_TOP_c    := wdec_revc
+HANDOFF_SDC_a    := wdec
+HANDOFF_SDC_b    := wdec_revb
+HANDOFF_SDC_c    := wdec_revb
+HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b or c, not '$(REV)'))
+HANDOFF_SDC      := $(HANDOFF_SDC_$(REV))
 
 HANDOFF_OUT      := $(HANDOFF_DIR)/$(REV)
 HANDOFF_LOGS     := $(HANDOFF_DIR)/logs/$(REV)
@@ -30,6 +36,10 @@ HANDOFF_FLOW     := flow/handoff_views.tcl flow/setup.tcl flow/corners.tcl
 handoff_name_wdec       := $(HANDOFF_TOP)
 handoff_name_wdec_stage := wdec_stage
 handoff_name_wdec_scale := wdec_scale
+
+handoff_sdc_wdec        := $(HANDOFF_SDC)
+handoff_sdc_wdec_stage  := wdec_stage
+handoff_sdc_wdec_scale  := wdec_scale
 
 handoff_layout = $(HANDOFF_PNR)/$(handoff_name_$(1))
 handoff_run    = $(HANDOFF_SIGNOFF)/full_$(handoff_name_$(1))
@@ -46,8 +56,8 @@ handoff_judged_wdec       := $(call handoff_layout,wdec)/final.def $(call handof
 # A run's report names each input by its path in the checkout
 handoff_input = $(patsubst $(HANDOFF_PNR)/%,build/pnr/%,$(1))=$(1)
 
-# Rev B's constraints read rev A's, so both files count for rev B
-handoff_constraints = $(sort constraints/$(HANDOFF_TOP).$(1).sdc constraints/wdec.$(1).sdc)
+# Rev B's constraints read rev A's, so both files count for rev B and rev C
+handoff_constraints = $(sort constraints/$(HANDOFF_SDC).$(1).sdc constraints/wdec.$(1).sdc)
 
 # Every level: layout, abstract, netlist, pins, parasitics and constraints.
 # The partitions keep one timing view a corner, the one that the top was
@@ -66,7 +76,7 @@ handoff_copy = @mkdir -p $(@D) && cp $(1) $@.tmp && mv $@.tmp $@ && echo "copied
 # log's name and $(3) the session's variables
 handoff_session = @mkdir -p $(@D) $(HANDOFF_LOGS) && \
   env LEVEL=$(1) BUILD_DIR=$(call handoff_layout,$(1)) VIEWS_DIR=$(HANDOFF_VIEWS) \
-    SDC_FUNC=constraints/$(handoff_name_$(1)).func.sdc SDC_SHIFT=constraints/$(handoff_name_$(1)).shift.sdc $(3) \
+    SDC_FUNC=constraints/$(handoff_sdc_$(1)).func.sdc SDC_SHIFT=constraints/$(handoff_sdc_$(1)).shift.sdc $(3) \
     $(HANDOFF_LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 \
   || { tail -n 30 $(HANDOFF_LOGS)/$(2).log; exit 1; }; grep -h -e '^wrote' -e '^arcs into' $(HANDOFF_LOGS)/$(2).log
 
@@ -99,7 +109,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1).$(corner).spef) &: 
 	  $(foreach file,$(handoff_judged_$(1)),--input $(call handoff_input,$(file))) --out $(HANDOFF_OUT)/$(1)/$(1)
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/$(1).$(mode).sdc): $(HANDOFF_OUT)/$(1)/$(1).%.sdc: \
-    constraints/$(handoff_name_$(1)).%.sdc $(if $(filter wdec,$(1)),constraints/wdec.%.sdc) $(call handoff_layout,$(1))/final.odb \
+    constraints/$(handoff_sdc_$(1)).%.sdc $(if $(filter wdec,$(1)),constraints/wdec.%.sdc) $(call handoff_layout,$(1))/final.odb \
     $(HANDOFF_OUT)/$(1)/$(1).slow.spef $(HANDOFF_OUT)/$(1)/$(1).fast.spef $(HANDOFF_FLOW) flow/$(1).cfg.tcl $(handoff_views_$(1))
 	$$(call handoff_session,$(1),$(1).$$*.sdc,HANDOFF_VIEW=sdc MODE=$$* HANDOFF_FILE=$$@ \
 	  HANDOFF_SPEF_SLOW=$(HANDOFF_OUT)/$(1)/$(1).slow.spef HANDOFF_SPEF_FAST=$(HANDOFF_OUT)/$(1)/$(1).fast.spef)
@@ -142,7 +152,7 @@ endef
 define handoff_top_ports
 $(HANDOFF_OUT)/wdec/wdec.$(1).$(2).ports.sdc: $(call handoff_constraints,$(1)) scripts/handoff_port_sdc.tcl \
     $(call handoff_run,wdec)/report.json $(HANDOFF_OUT)/wdec/wdec.$(2).spef
-	$(HANDOFF_TCLSH) scripts/handoff_port_sdc.tcl --constraints constraints/$(HANDOFF_TOP).$(1).sdc --mode $(1) --corner $(2) \
+	$(HANDOFF_TCLSH) scripts/handoff_port_sdc.tcl --constraints constraints/$(HANDOFF_SDC).$(1).sdc --mode $(1) --corner $(2) \
 	  --run $(call handoff_run,wdec) --out $$@
 endef
 
