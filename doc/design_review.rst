@@ -11,7 +11,8 @@ The plan was reviewed against the requirements before any design work. Each
 finding below was shown with a concrete failing case, and the plan was then
 fixed. Rows R1 to R12 come from the review of the plan. Rows R13 onward were
 found while the specification was derived from it, and were checked again
-against the built design. Sections cited are those of the WDEC specification
+against the built design. Rows D1 to D7 come from a reading of release 1.0
+as a chip-integration team receives it, and were fixed in release 1.0.1. Sections cited are those of the WDEC specification
 unless another document is named.
 
 Severity is serious where a target is missed or data is lost or corrupted,
@@ -255,3 +256,74 @@ is marked as planned.
      - ``+test=reg_reset`` in each phase of a register read,
        ``+test=reset_sweep`` at every cycle of a read, and
        ``+test=registers`` with accesses during a core reset
+   * - D1
+     - serious
+     - The hand-off held GDS, LEF, Liberty, netlist, SPEF and SDC, but no
+       routed database, which the specification names first among the
+       deliverables of each revision.
+     - ``make handoff`` copies the routed DEF and the router's database of
+       every level into each revision's hand-off, and the manifest lists
+       their sizes and digests (integration notes, section 11).
+     - ``make handoff-check`` of both revisions against the regenerated
+       manifest, 51 files each, on the clean checkout of release 1.0.1
+       (run record R13)
+   * - D2
+     - serious
+     - The hand-off constraints resolve every port budget against a
+       register inside the block, so a chip top that times the block from
+       its LEF and Liberty cannot read them.
+     - Port constraints of each mode and corner name only the block's ports
+       and clocks: the clocks, the mean insertion delay as the source
+       latency of a virtual clock, the crossing bounds, ``scan_en`` held in
+       ``func``, every budget and every exception with its reason
+       (integration notes, section 11.2).
+     - ``make handoff-check`` loads each file against the top's LEF and
+       timing view alone and fails on an unmatched object or an
+       unconstrained port. ``make handoff-check-ports-negative`` shows it
+       refusing a renamed port, an output without its delays and a missing
+       file (run record R13)
+   * - D3
+     - moderate
+     - The top's Liberty view kept a setup arc from ``clk`` to
+       ``scan_out[12:1]``, which ``func`` declares false, so a chip top
+       timing ``func`` saw an arc that the mode does not have.
+     - The top's hand-off view is written for each mode and corner.
+       ``func`` holds ``scan_en`` and cuts the partitions' scan-output
+       arcs, and ``shift`` keeps them (integration notes, section 11.1).
+       The views that the top is built with are unchanged.
+     - The view sessions of ``make handoff`` read each file back: no arc
+       into a scan output in ``func``, 26 timing groups in ``shift``
+       (run record R13)
+   * - D4
+     - minor
+     - In the README's picture of the routed top, one solid layer covered
+       the die, so the partitions, the macros and the top's groups of cells
+       could not be told apart.
+     - Every committed picture is drawn from the DEF by cell group, with
+       fill, wiring and power left out, and with a legend and a caption
+       naming the colours.
+     - ``make pictures``, the five pictures in ``doc/images``
+   * - D5
+     - minor
+     - A make target outside the tool folder named the equivalence checker.
+     - The targets are named after their step: ``equivalence-<level>`` and
+       ``equivalence-placed-<level>``.
+     - CI, step ``equivalence-placed-wdec_stage``
+   * - D6
+     - moderate
+     - The top's DRC was judged on its default draw of 223 of 1,113
+       windows only, in both revisions.
+     - Two further seeded draws (seeds 6 and 7) of each revision's final
+       GDS, each with its own run folder. A seed draws the same windows in
+       both revisions, since their dies are equal.
+     - ``signoff run --only drc --seed 6`` and ``--seed 7`` on rev A and
+       rev B, 223 windows each, with the windows covered estimated by
+       ``scripts/drc_windows.py`` (run record R13)
+   * - D7
+     - minor
+     - ``make top-ir`` solved the top's drop a second time, although the
+       sign-off's own ``ir`` check now passes at the top.
+     - The target is removed. The integration notes take the drop from the
+       whole sign-off runs and need no other figure.
+     - The whole sign-off runs of every level (``ir``), run record R13
+

@@ -360,9 +360,6 @@ give the limitations with their reasons.
        also on two further draws each (R10)
    * - Hold at FF in rev B
      - +3.9 ps at its worst, in the ingress (R11)
-   * - Setup arc in the top's Liberty view
-     - A ``clk`` to ``scan_out`` arc that the constraints declare false
-       stays in the view
    * - Figures not taken
      - Rev B's SLVT share and scan-enable timing were not measured. The
        cycle count of a full codebook reload is not kept in a run record.
@@ -373,8 +370,10 @@ give the limitations with their reasons.
 =================
 
 The views of each revision are listed in the WDEC integration notes, section
-11. ``doc/handoff_manifest.csv`` lists the twelve files of each level for
-both revisions with their sizes and SHA-256 digests, generated from the final
-layouts and their whole sign-off runs (``make handoff-manifest REV=a`` and
-``REV=b``). ``make handoff-check REV=a`` and ``make handoff-check REV=b``
-compare a build with it, and both passed.
+11. ``doc/handoff_manifest.csv`` lists every file of both revisions with its
+size and SHA-256 digest, 51 files for each revision: 23 of the top and 14 of
+each partition. It is generated from the final layouts and their whole
+sign-off runs (``make handoff-manifest REV=a`` and ``REV=b``). ``make
+handoff-check REV=a`` and ``make handoff-check REV=b`` compare a build with
+it and load the top's port constraints against its abstract, and both
+passed.
