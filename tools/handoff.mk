@@ -243,5 +243,5 @@ handoff-check-ports-negative:
 # Both revisions, each checked against the committed manifest
 .PHONY: handoff-revisions
 handoff-revisions:
-	$(MAKE) --no-print-directory handoff handoff-check REV=a
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-ports-negative REV=a
 	$(MAKE) --no-print-directory handoff handoff-check REV=b
