@@ -26,6 +26,22 @@ Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
 [`wdec_scale`](doc/images/wdec_scale_routed.png). Placed:
 [`wdec`](doc/images/wdec_placed.png), [`wdec_stage`](doc/images/wdec_stage_placed.png).
 
+## Release 1.0.1
+
+Release 1.0.1 completes the hand-off of rev A and rev B. Their layouts,
+constraints and RTL are those of 1.0, and their GDS keep 1.0's digests. The
+changes from 1.0 are listed below.
+
+| Change | Where |
+|---|---|
+| The hand-off of each revision holds the routed DEF and the router's database of every level, 51 files a revision | `make handoff REV=a\|b`, integration notes, section 11 |
+| Port constraints of the top for each mode and corner, in terms of its own ports and clocks, loaded against its LEF and timing view alone by `make handoff-check`, which refuses a renamed port | integration notes, section 11.2 |
+| The top's timing view is written per mode, and `func`'s has no arc into the scan outputs | integration notes, section 11.1 |
+| Layout pictures drawn by cell group, with a caption of the colours | `make pictures` |
+| The equivalence targets are named after their step | `make equivalence-placed-wdec_stage` |
+| Two seeded DRC draws of the top in each revision | run record R13 |
+| `make top-ir` is removed: the top's whole sign-off judges its drop | |
+
 ## Release 1.0
 
 Release 1.0 delivers both revisions: rev A (`wdec`) for the first samples,
@@ -73,7 +89,7 @@ same layouts, and from run records R10 (rev A) and R11 (rev B).
 | Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A |
 | Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A |
 | ECO cells changed | 1,500 | | | | 34 |
-| DRC windows drawn (default draw) | no judged marker | 38 of 187 | 36 of 85 | 223 of 1,113 | 223 of 1,113 |
+| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 and 7 | 223 of 1,113, and seeds 6 and 7 |
 
 Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
 and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
@@ -101,7 +117,6 @@ Open:
   1). Assertions bound to the partitions' ports catch each of them in `make
   bench-checks`, which the sign-off's testbench may not use (R09).
 - Rev B's hold at FF is +3.9 ps at its worst, at an ingress register.
-- The top's DRC was drawn on its default windows only.
 
 ## Layout of the repository
 
@@ -114,7 +129,7 @@ Open:
 | `tests/` | Generated test cases with their generator, unit tests, reset and scan simulations |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and rev B's top |
 | `flow/` | Floorplan, scan, taps, power grid, placement, clock tree, routing, finish, views, rev B's ECO, hand-off views, GDS merge and pictures |
-| `scripts/` | Floorplan check, flat timing, scan-enable timing, insertion delay, strip crossings, cell census, interface slack, top IR drop, SLVT share, ECO report, hand-off views and manifest, build helpers |
+| `scripts/` | Floorplan check, flat timing, scan-enable timing, insertion delay, strip crossings, cell census, interface slack, SLVT share, ECO report, DRC windows, hand-off views, port constraints and manifest, build helpers |
 | `signoff/` | Sign-off configurations, the locked limits, the bump feed points, pending items |
 | `tools/` | Synthesis script, make rules for the tools, tool versions and which tool runs each step |
 | `runs/` | Table of runs, a record of each run that decided something, and the sign-off figures |
@@ -152,6 +167,7 @@ passed). Other targets:
     make flat-timing-routed    # flat timing of the routed design, both corners and modes (flat-timing-revb for rev B)
     make scan-enable-routed    # scan_en to every scan multiplexer and clock gate, routed, shift at SS
     make handoff REV=a         # hand-off views of a revision (a or b); handoff-check compares them with the manifest
+    make pictures              # the layout pictures in doc/images
     make early                 # early sign-off of constraints and taps
     signoff run signoff/wdec_stage.toml   # whole sign-off of a level
 
