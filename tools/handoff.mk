@@ -245,3 +245,4 @@ handoff-check-ports-negative:
 handoff-revisions:
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-ports-negative REV=a
 	$(MAKE) --no-print-directory handoff handoff-check REV=b
+	$(MAKE) --no-print-directory handoff handoff-check REV=c
