@@ -49,6 +49,12 @@ bench:
 	signoff run signoff/wdec_stage.toml --only lock,design --out $(SIGNOFF_DIR)/design_wdec_stage -j $(THREADS)
 	signoff run signoff/wdec_scale.toml --only lock,design --out $(SIGNOFF_DIR)/design_wdec_scale -j $(THREADS)
 
+# Rev C's patched testbench on its patched RTL; coverage and mutants run in
+# its whole sign-off
+.PHONY: bench-revc
+bench-revc: revc-sources
+	signoff run signoff/wdec_revc.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench_wdec_revc -j $(BENCH_THREADS)
+
 # ============================================================================
 # Layout through global placement
 # ============================================================================
@@ -71,13 +77,14 @@ early-%: $(PNR_DIR)/%/placed.def
 # ============================================================================
 
 # What every landing runs: the model and the cases, the arithmetic units, the
-# testbench with and without the partitions' assertions, the main partition
-# through global placement with its floorplan check and its equivalence to the
-# RTL, every level routed to GDS with rev B's ECO and the SLVT share, and the
-# early sign-off of each level. Flat timing runs in make signoff.
-CI_STEPS := model cases units bench bench-checks place-wdec_stage floorplan-check-wdec_stage \
-            equivalence-placed-wdec_stage place-wdec route route-wdec_revb bumps-check slvt-share \
-            reset-x scan-shift early
+# testbench with and without the partitions' assertions, rev C's testbench,
+# counter proofs and RTL equivalence, the main partition through global
+# placement with its floorplan check and its equivalence to the RTL, every
+# level routed to GDS with rev B's and rev C's ECOs and the SLVT share, and
+# the early sign-off of each level. Flat timing runs in make signoff.
+CI_STEPS := model cases units bench bench-revc revc-proof revc-proof-frozen revc-equivalence bench-checks \
+            place-wdec_stage floorplan-check-wdec_stage equivalence-placed-wdec_stage place-wdec route \
+            route-wdec_revb route-wdec_revc bumps-check slvt-share reset-x scan-shift early
 
 test ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -100,8 +107,9 @@ slvt-share: route
 	$(PYTHON) scripts/slvt_share.py 25 wdec=$(PNR_DIR)/wdec/final.v \
 	  wdec_stage=$(PNR_DIR)/wdec_stage/final.vx4 wdec_scale=$(PNR_DIR)/wdec_scale/final.v
 
-SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signoff-wdec_revb \
+SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signoff-wdec_revb signoff-wdec_revc \
                  insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed flat-timing-revb \
+                 flat-timing-revc interface-slack-revc revc-proof revc-proof-frozen revc-equivalence \
                  scan-enable-routed bumps-check slvt-share floorplan-check reset-x \
                  reset-x-routed bench-checks-routed scan-shift handoff-revisions
 

@@ -32,6 +32,23 @@ wdec_revb,setup_slack_ns,0.026741
 wdec_revb,synth_cells,7197
 wdec_revb,timed_endpoints,16811
 wdec_revb,wire_length_um,249929
+wdec_revc,bench_latency_cycles,24
+wdec_revc,bench_weights_per_cycle,32
+wdec_revc,cell_area_um2,1810.19
+wdec_revc,core_area_um2,106806
+wdec_revc,die_area_um2,110320
+wdec_revc,die_aspect,2.53261
+wdec_revc,eco_changed_cells,141
+wdec_revc,excepted_endpoints,302
+wdec_revc,exceptions,19
+wdec_revc,hold_slack_ns,0.004019
+wdec_revc,max_delays_ns,10.909
+wdec_revc,period_ns,0.909
+wdec_revc,power_mw,225.154
+wdec_revc,setup_slack_ns,0.027139
+wdec_revc,synth_cells,7232
+wdec_revc,timed_endpoints,16811
+wdec_revc,wire_length_um,250589
 wdec_scale,bench_latency_cycles,24
 wdec_scale,bench_weights_per_cycle,32
 wdec_scale,cell_area_um2,4217.6
