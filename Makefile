@@ -82,7 +82,7 @@ early-%: $(PNR_DIR)/%/placed.def
 # placement with its floorplan check and its equivalence to the RTL, every
 # level routed to GDS with rev B's and rev C's ECOs and the SLVT share, and
 # the early sign-off of each level. Flat timing runs in make signoff.
-CI_STEPS := model cases units bench bench-revc revc-proof revc-proof-frozen revc-equivalence bench-checks \
+CI_STEPS := model cases units bench bench-revc revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence bench-checks \
             place-wdec_stage floorplan-check-wdec_stage equivalence-placed-wdec_stage place-wdec route \
             route-wdec_revb route-wdec_revc bumps-check slvt-share reset-x scan-shift early
 
@@ -109,7 +109,7 @@ slvt-share: route
 
 SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signoff-wdec_revb signoff-wdec_revc \
                  insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed flat-timing-revb \
-                 flat-timing-revc interface-slack-revc revc-proof revc-proof-frozen revc-equivalence \
+                 flat-timing-revc interface-slack-revc revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence \
                  scan-enable-routed bumps-check slvt-share floorplan-check reset-x \
                  reset-x-routed bench-checks-routed scan-shift handoff-revisions
 

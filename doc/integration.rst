@@ -17,23 +17,31 @@ west to east along the south edge, and the scale partition ``u_scale``
 ports, packets, registers and resets are defined in the WDEC interface
 specification, and the design in the WDEC specification.
 
-Two revisions are delivered, with the same function, supplies, partitions and
-clock tree. Rev A goes on the first samples. Rev B gives the matrix-engine bus
-a larger budget and moves the ingress to the north edge, and it is used only
+Three revisions are delivered, with the same supplies, partitions and clock
+tree. Rev A goes on the first samples. Rev B gives the matrix-engine bus a
+larger budget and moves the ingress to the north edge, and it is used only
 where the engine's revised operand staging and the moved NoC router are both
 present. Rev B is a timing ECO on rev A's routed database, with the clock tree
 frozen, at most 1,500 instances added, moved or resized, no sequential change,
-and the result equivalent to the frozen RTL.
+and the result equivalent to the frozen RTL. Rev A and rev B have the same
+function.
 
-Every level passes its whole sign-off run in both revisions, and the release
-runs of ``make signoff`` on a clean checkout gave SIGNOFF PASS at every level
-(run record R12). Figures
-measured on a layout name the run record that gave them. Run record R10 holds
-the closure of rev A and of the partitions, and R11 the ECO of rev B.
-``runs/signoff.csv`` holds the figures that the whole runs record. The
-codebook macro has a typical view only, taken with 10% derates at every
-corner and 8 mW of power, so slack at its pins, the power and the IR drop are
-estimates.
+Rev C is a functional ECO on rev B's routed database. It changes only the
+event counters of the register port (section 7). Its pins, clock tree,
+outline, constraints and budgets are rev B's, so it can stand wherever rev B
+stands. The ECO changed 141 of at most 500
+cells, made no sequential change and left the clock tree, outline, ports and
+pins as they were (R14).
+
+Every level passes its whole sign-off run in every revision, and the release
+runs of ``make signoff`` on a clean checkout of release 1.0 gave SIGNOFF PASS
+at every level of rev A and rev B (run record R12). Figures measured on a
+layout name the run record that gave them. Run record R10 holds the closure
+of rev A and of the partitions, R11 the ECO of rev B, and R14 the ECO of
+rev C with its whole sign-off run. ``runs/signoff.csv`` holds the figures
+that the whole runs record. The codebook macro has a typical view only,
+taken with 10% derates at every corner and 8 mW of power, so slack at its
+pins, the power and the IR drop are estimates.
 
 The levels are listed below with their final outlines.
 
@@ -70,7 +78,8 @@ The top's die is 110,320 um2 with a ratio of 2.533, within the
 specification's outline of at most 120,300 um2 and a ratio of 2.3 to 2.7
 (R10). The design holds 134,927 placed cells and 16 codebook macros (R10).
 Rev B keeps the outline, and its ECO added, moved or resized 34 of the top's
-cells (R11).
+cells (R11). Rev C keeps it too. Its ECO added 93 cells and removed 48, which
+leaves the top with 10,813 placed cells (R14).
 
 2. Ports and pins
 =================
@@ -81,13 +90,14 @@ the hand-off (section 11), generated from the routed layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 28 10 21 21
+   :widths: 17 25 9 19 19 11
 
    * - Group
      - Ports
      - Clock
      - Rev A
      - Rev B
+     - Rev C
    * - Ingress (NoC)
      - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[255:0]``
      - ``clk``
@@ -97,6 +107,7 @@ the hand-off (section 11), generated from the routed layout.
        ``in_data[127:0]`` on M5 at 0.096 um from x = 1.020 to 13.500 um,
        ``in_data[255:128]`` on M7 at 0.128 um from x = 1.040 to
        17.296 um (R11)
+     - As rev B
    * - Matrix-engine bus
      - ``me_valid``, ``me_ready``, ``me_data[511:0]``
      - ``clk``
@@ -104,11 +115,13 @@ the hand-off (section 11), generated from the routed layout.
        (y = 10.380 to 158.124 um), ``me_valid`` at y = 84.108 um and
        ``me_ready`` at y = 84.396 um (R10)
      - As rev A
+     - As rev B
    * - Core clock
      - ``clk``
      -
      - Middle of the north edge, M5
      - As rev A
+     - As rev B
    * - Register port
      - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_we``,
        ``reg_addr[3:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
@@ -116,27 +129,33 @@ the hand-off (section 11), generated from the routed layout.
      - South edge on M5, at the mouth of the channel between ``u_stage0``
        and ``u_stage1``
      - As rev A
+     - As rev B
    * - Core reset and scan enable
      - ``rst_n``, ``scan_en``
      -
      - South edge on M5, at the mouth of the channel between ``u_stage1``
        and ``u_stage2``
      - As rev A
+     - As rev B
    * - Scan chains
      - ``scan_in[12:0]``, ``scan_out[12:0]``
      - ``clk``, ``cfg_clk``
      - South edge on M5: chain 0 with the register port, chains 1 and 2
        with ``rst_n``, chains 3 to 12 each under its partition
      - As rev A
+     - As rev B
    * - Supplies
      - ``VDD``, ``VSS``
      -
      - M9 straps over the whole block
      - As rev A
+     - As rev B
 
 Rev B's frozen check finds no pin, port or pin order changed outside the
 ``in_*`` ports and ``clk``, which is exempt because its western neighbour on
 the north edge is now the last ingress pin (R11). ``clk`` keeps its place.
+Rev C's frozen check, made against rev B's routed database, finds no port,
+pin or pin order changed (R14).
 
 3. Clocks
 =========
@@ -183,7 +202,12 @@ gives the mean arrival at its registers and its own port skew.
      - R10, flat timing
 
 Rev B keeps this tree. Its frozen check finds no clock cell added, moved or
-resized, and its whole run passes the same skew and slew limits (R11).
+resized, and its whole run passes the same skew and slew limits (R11). Rev C
+keeps rev B's tree in the same way. Its frozen check finds the clock tree
+unchanged, no clock net was rerouted, and the patch only drives the enables
+of six of the counters' clock gates anew. Its whole run gives a mean arrival
+of 400.0 / 287.6 / 223.7 ps at SS / TT / FF and a port skew of 9.7 / 5.5 ps
+at SS / FF (R14).
 
 Every port budget counts from the mean clock arrival at the block's
 registers. The budgets therefore assume that the chip delivers ``clk`` to
@@ -201,14 +225,15 @@ arrival as the source latency of a virtual clock at each corner (section
 4. Port budgets
 ===============
 
-The budgets are listed below for both revisions. Input and output delays are
-the chip's share of each path, from its launching register's clock to the
-block's pin and from the block's pin to its capturing register's setup. The
-block keeps the rest of the period less 27 ps of setup uncertainty. The
-minimum input and output delay is 0 ps on every port, and every port is
-budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The same
-budgets stand in the port constraints of the hand-off, which name the
-block's ports and clocks only (section 11.2).
+The budgets are listed below for rev A and rev B. Rev C is timed with rev
+B's constraint files, unchanged, so its budgets are rev B's. Input and output
+delays are the chip's share of each path, from its launching register's clock
+to the block's pin and from the block's pin to its capturing register's
+setup. The block keeps the rest of the period less 27 ps of setup
+uncertainty. The minimum input and output delay is 0 ps on every port, and
+every port is budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+The same budgets stand in the port constraints of the hand-off, which name
+the block's ports and clocks only (section 11.2).
 
 .. list-table::
    :header-rows: 1
@@ -299,9 +324,10 @@ is the one unregistered input: it reaches the output stage's clock gates
 beside its pin.
 
 The worst slack at each interface under rev B's constraints is listed below,
-in ps, on rev A's layout and on rev B's. It was taken in mode ``func`` by
-``scripts/interface_slack.tcl``, one corner a session (R11). The ingress
-budget is 410 ps in both revisions, and the engine bus is at 590 ps.
+in ps, on the layouts of rev A and rev B (R11) and of rev C (R14, ``make
+interface-slack-revc``). It was taken in mode ``func`` by
+``scripts/interface_slack.tcl``, one corner a session. The ingress budget is
+410 ps in every revision, and the engine bus is at 590 ps.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +351,12 @@ budget is 410 ps in both revisions, and the engine bus is at 590 ps.
      - +16.9
      - +272.6
      - +11.3
+   * -
+     - Rev C
+     - +100.0
+     - +17.8
+     - +272.6
+     - +11.3
    * - ``in_ready``
      - Rev A
      - +191.1
@@ -337,6 +369,12 @@ budget is 410 ps in both revisions, and the engine bus is at 590 ps.
      - +121.5
      - +354.9
      - +72.1
+   * -
+     - Rev C
+     - +211.1
+     - +122.6
+     - +354.8
+     - +72.2
    * - ``me_ready``
      - Rev A
      - -0.0
@@ -349,6 +387,12 @@ budget is 410 ps in both revisions, and the engine bus is at 590 ps.
      - +21.1
      - +145.1
      - +6.5
+   * -
+     - Rev C
+     - +26.7
+     - +22.1
+     - +145.1
+     - +6.6
    * - ``me_valid``, ``me_data``
      - Rev A
      - +26.8
@@ -361,6 +405,12 @@ budget is 410 ps in both revisions, and the engine bus is at 590 ps.
      - +67.9
      - +157.3
      - +31.0
+   * -
+     - Rev C
+     - +28.7
+     - +68.7
+     - +157.4
+     - +31.0
 
 Rev A's layout has no margin on ``me_ready`` at 590 ps (-0.0 ps at SS), so
 rev A must be used with the engine's 500 ps budget only. Rev B's ECO gives
@@ -368,6 +418,12 @@ rev A must be used with the engine's 500 ps budget only. Rev B's ECO gives
 script was not run on rev A under its own constraints, so no interface slack
 at 500 ps is listed. Rev A's whole run covers that budget, with a worst
 setup slack of +92.4 ps at SS in mode ``func`` (R10).
+
+Rev C's patch changes only the logic of the event counters, which lies on
+none of these paths. Its figures differ from rev B's by at most 1.1 ps,
+because the patch moved the mean clock arrival enough for the constraints
+to take another register, with its own clock pessimism, as the reference of
+the port budgets (R14).
 
 5. Power
 ========
@@ -434,13 +490,19 @@ drops of the whole sign-off runs on the workload's power are listed below.
      - 1.27%
      - 1.28%
      - R11
+   * - ``wdec``, rev C
+     - 2%
+     - 1.27%
+     - 1.28%
+     - R14
    * - Top and stage partition together
      - 3%
      - 1.84%
      - 1.87%
      - R10, sum of the two runs
 
-The top's worst drop lies at the M6 supply pins of ``u_stage3``.
+The top's worst drop lies at the M6 supply pins of ``u_stage3`` in every
+revision.
 
 The power on the testbench's workload (test ``workload``, mode ``func``, TT)
 is listed below, from the whole sign-off runs. Every codebook macro is taken
@@ -472,6 +534,12 @@ macros is an estimate.
    * - ``wdec``, whole design, rev B
      - 225.1
      - ``runs/signoff.csv``
+   * - ``wdec``, whole design, rev C
+     - 225.2
+     - R14
+
+Rev C's patch adds about 0.01 mW to rev B's power on the workload (225.15 mW
+against 225.14 mW).
 
 6. Resets
 =========
@@ -562,12 +630,22 @@ normally.
    * - 0x7
      - ``STALL_COUNT``
      - RO, write clears
-     - ``clk`` cycles in which the decoding pipeline is held by backpressure
+     - ``clk`` cycles in which the decoding pipeline is held by backpressure.
+       Rev C also counts one cycle for every load payload beat written
 
-The counters are 32 bits wide and wrap, and a write clears a counter whatever
-the data. Only bit 0 of the write data is used (``CTRL``). The outcomes where
-an access meets traffic or a reset are given in the interface specification,
-section 5.
+The counters are 32 bits wide. In rev A and rev B they wrap to 0 after
+0xFFFFFFFF, and in rev C they stop at 0xFFFFFFFF until a write or a core
+reset clears them. A write clears a counter whatever the data. Only bit 0 of
+the write data is used (``CTRL``). The outcomes where an access meets
+traffic or a reset are given in the WDEC interface specification, section 5,
+and rev C's counting rules in its section 8 (Revision C).
+
+Firmware sees two differences in rev C. ``STALL_COUNT`` read across a
+codebook load includes the payload beats written, 512 for a full reload, so
+the held cycles are the count less those beats. A counter that reads
+0xFFFFFFFF has saturated and no longer advances, so firmware that takes the
+difference between two reads must clear the counter before it can saturate
+instead of relying on a wrap.
 
 8. Codebook load protocol
 =========================
@@ -596,8 +674,9 @@ codebooks, and every group accepted after the last payload beat with the new
 ones. Decoding stalls during the load, and with the load and the decode
 packets sent without gaps, at most 516 cycles pass from the last output beat
 before the reload to the first after it. The testbench's load test fails
-above 516 cycles and passes in the whole runs (R10, R11), but the cycle count
-that it measures is not kept in a run record, so no figure is given here.
+above 516 cycles and passes in the whole runs (R10, R11, R14), but the cycle
+count that it measures is not kept in a run record, so no figure is given
+here.
 
 A load is dropped, and counted in ``DROP_COUNT``, when ``LOAD_EN`` is 0 at
 its header, when it would run past entry 511, or when a new header cuts it
@@ -611,8 +690,8 @@ section 3.
 The block has full scan with 13 chains, and every clock gate opens while
 ``scan_en`` is high. Each chain stays within one clock domain and one level,
 so no lock-up latch is needed. The stitched chains of the routed design are
-listed below (R10). Rev B makes no sequential change, so its chains are the
-same.
+listed below (R10). Rev B and rev C make no sequential change, so their
+chains are the same.
 
 .. list-table::
    :header-rows: 1
@@ -707,12 +786,13 @@ mode ``shift`` at SS. Its figures are listed below (R10).
 
 The limit is the 10 ns shift period less the 3 ns input delay and 27 ps of
 setup uncertainty, so ``scan_en`` may change up to 3 ns after a shift edge
-and still settle before the next. Rev B's layout was not timed this way.
+and still settle before the next. The layouts of rev B and rev C were not
+timed this way.
 
 10. Known limitations
 =====================
 
-Every level passes its whole sign-off run in both revisions, and
+Every level passes its whole sign-off run in every revision, and
 ``signoff/pending`` is empty. The limitations that the chip should know are
 listed below.
 
@@ -728,30 +808,57 @@ listed below.
      - Three mutants survive the sign-off's draws: an SRAM clock gate's
        enable held at 1 (stage), ``u_scale.rst_q`` held at 1 in the
        stall-request register (top's draw), and ``rst_n_q`` held at 1
-       (stage, seed 11). The assertions bound to the partitions' ports catch
-       each of them in ``make bench-checks``, but the sign-off's testbench
-       may not use those assertions
+       (stage, seed 11). Rev C's draw leaves the same survivor in the top
+       (R14). The assertions bound to the partitions' ports catch each of
+       them in ``make bench-checks``, but the sign-off's testbench may not
+       use those assertions
    * - Rule check on windows
      - Stage 38 of 187 windows, scale 36 of 85, top 223 of 1,113 (R10)
      - DRC is judged on windows that the sign-off draws. Besides the default
        draws, the stage was drawn with seeds 4 and 5 (38 windows each) and
        the scale with seeds 3 and 4 (36 windows each), all on the final
-       layouts. Every draw passed. The top was drawn on its default
-       windows only, in both revisions
+       layouts (R10). The top of rev A and of rev B was also drawn with
+       seeds 6 and 7, which with the default draw cover about 410 of its
+       1,113 windows (R13). Every draw passed. Rev C's top was judged on its
+       default windows only (R14)
    * - Hold at FF in rev B
      - +3.9 ps (R11), rev A +7.5 ps (R10)
-     - Rev B's worst hold at FF lies in the ingress and has less margin than
-       rev A's
+     - Rev B's worst hold at FF lies on ``me_ready``, from the port to its
+       pin on ``u_scale``, and has less margin than rev A's
+   * - Hold at FF in rev C
+     - +4.0 ps (R14), rev B +3.9 ps (R11)
+     - Rev C's worst hold at FF has less margin than rev A's. It lies on
+       ``me_ready``, from the port to its pin on ``u_scale``, a path that
+       the patch does not touch
+   * - Saturation in rev C's tests
+     - 242 of 243 branches (R14)
+     - Saturation shows only after 2^32 - 1 counted events, which no
+       simulation of practical length reaches. The saturating arm of
+       ``DROP_COUNT``, which needs 2^32 drops, is the one branch that no run
+       covers. Mutants that remove saturation survive any short run: each
+       counter's full flag held at 0, the drop counter's carry held at 0,
+       and ``~stall_full`` stuck at 1 in a seeded draw. The proof of the
+       counters (``make revc-proof``) covers saturation instead, and each of
+       these mutants breaks it (``make revc-proof-mutants``)
+   * - ``me_ready`` in the timing view
+     - +55.4 ps against +25.9 ps, rev B at SS (R13)
+     - Timed from the top's LEF, timing view and port constraints, the
+       setup of ``me_ready`` reads about 30 ps better than the sign-off's
+       timing of the routed netlist with its parasitics, in rev A (+121.2 ps
+       at 500 ps) as in rev B. The cause was not found, so a chip top that
+       times the block from its abstract should keep that margin at this
+       port
 
 11. Hand-off views
 ==================
 
-``make handoff REV=a`` (or ``REV=b``) builds the views of one revision from
-the repository and the routed layouts into ``build/handoff/<rev>/<level>/``,
-for the top ``wdec`` and for each partition. It needs the whole sign-off run
-of every level on the same layouts, and it never starts one. Like the
-layouts, the views are built into ``build/`` and never committed. The files
-that every level has are listed below.
+``make handoff REV=a`` (or ``REV=b``, ``REV=c``) builds the views of one
+revision from the repository and the routed layouts into
+``build/handoff/<rev>/<level>/``, for the top ``wdec`` and for each
+partition. It needs the whole sign-off run of every level on the same
+layouts, and it never starts one. Like the layouts, the views are built into
+``build/`` and never committed. The files that every level has are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -811,28 +918,39 @@ listed below.
      - Port constraints of one mode at one corner, for the timing view of
        the same name, six files (section 11.2)
 
-The sources of each revision are listed below. Both revisions take the
-partitions of rev A.
+The sources of each revision are listed below. Every revision takes the
+partitions of rev A, and rev C takes the constraints of rev B.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 19 27 27 27
 
    * - Source
      - Rev A
      - Rev B
+     - Rev C
+   * - Top's RTL
+     - ``rtl/``
+     - As rev A
+     - ``build/revc/src/rtl/``, made by ``make revc-sources`` from
+       ``rtl/`` and ``eco/revc/*.patch``
    * - Top's layout
      - ``build/pnr/wdec/final.*``
      - ``build/pnr/wdec_revb/final.*``
+     - ``build/pnr/wdec_revc/final.*``
    * - Top's constraints
      - ``constraints/wdec.func.sdc``, ``constraints/wdec.shift.sdc``
-     - ``constraints/wdec_revb.func.sdc``, ``constraints/wdec_revb.shift.sdc``
+     - ``constraints/wdec_revb.func.sdc``,
+       ``constraints/wdec_revb.shift.sdc``
+     - As rev B
    * - Top's whole sign-off run, also for the mean clock arrival
      - ``build/signoff/full_wdec``
      - ``build/signoff/full_wdec_revb``
+     - ``build/signoff/full_wdec_revc``
    * - Partitions
      - ``build/pnr/<partition>/final.*`` and ``build/pnr/views/``, with the
        runs ``build/signoff/full_<partition>``
+     - As rev A
      - As rev A
 
 Some properties of the views matter when they are used. They are listed
@@ -852,14 +970,14 @@ below.
   port constraints serve timing with the abstract and the top's timing
   view.
 
-``doc/handoff_manifest.csv`` lists every file of both revisions with its
-size and SHA-256: 23 files of the top and 14 of each partition, 51 for each
-revision. It is generated from the final layouts and their whole sign-off
-runs by ``make handoff-manifest REV=a`` (or ``REV=b``) after the build.
-``make handoff-check REV=a`` (or ``REV=b``) compares
-``build/handoff/<rev>`` with it and fails on any missing, extra or differing
-file, and then checks the port constraints of every mode and corner (section
-11.2).
+``doc/handoff_manifest.csv`` lists every file of the three revisions with
+its size and SHA-256: 23 files of the top and 14 of each partition, 51 for
+each revision. It is generated from the final layouts and their whole
+sign-off runs by ``make handoff-manifest REV=a`` (or ``REV=b``, ``REV=c``)
+after the build. ``make handoff-check REV=a`` (or ``REV=b``, ``REV=c``)
+compares ``build/handoff/<rev>`` with it and fails on any missing, extra or
+differing file, and then checks the port constraints of every mode and
+corner (section 11.2). Both targets passed for each revision.
 
 11.1 Timing views by mode
 -------------------------
@@ -877,10 +995,10 @@ chain's clock. No view has an arc from ``scan_en``, which both modes hold
 constant. Its network is timed in a session of its own (section 9).
 
 The arcs into ``scan_out[12:0]`` are listed below, as each view's session
-reads them back from the written file (``make handoff`` of both revisions).
+reads them back from the written file (``make handoff`` of each revision).
 The writer gives every arc two timing groups, one with the early and one
-with the late times. The figures are the same at every corner and in both
-revisions.
+with the late times. The figures are the same at every corner and in every
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -937,21 +1055,24 @@ them. The source latencies are listed below, in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 18 16 18 18 18 12
 
    * - Virtual clock
      - Corner
      - Rev A (R10)
      - Rev B (R11)
+     - Rev C (R14)
      - Clock
    * - ``clk_io``
      - SS / TT / FF
      - 401.6 / 288.9 / 224.8
      - 399.9 / 287.6 / 223.7
+     - 400.0 / 287.6 / 223.7
      - ``clk``
    * - ``cfg_clk_io``
      - SS / TT / FF
      - 163.4 / 119.4 / 94.0
+     - 163.4 / 119.4 / 93.9
      - 163.4 / 119.4 / 93.9
      - ``cfg_clk``
 

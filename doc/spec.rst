@@ -1685,6 +1685,18 @@ Verilator, where sign-off runs it. Its runs are listed below.
        every ``clk`` cycle from 12 before a counter read to 4 after it
      - The read's value (before or after the reset), the counters and
        ``CTRL`` afterwards
+   * - ``+test=loads +then=load_stalls`` (rev C)
+     - The loads run, then in the same run the ``reload`` case (1,072
+       payload beats written) with six ``me_ready`` refusals of 1, 4, 7, 2,
+       30 and 3 cycles, five of them while a load is written
+     - ``STALL_COUNT`` equals the payload beats written plus n + 2 cycles
+       for each refusal of n, 1,131 in all (interface specification,
+       section 8)
+
+Rev C's testbench is the frozen testbench with ``eco/revc/tb.patch``
+applied to a copy, which adds the ``load_stalls`` test. Rev C's sign-off runs
+it after ``loads`` in place of the ``loads`` run, because the sign-off takes
+at most twelve runs.
 
 11.2 Sign-off
 -------------
@@ -1717,10 +1729,19 @@ configurations are listed below.
      - Top, rev B
      - As ``wdec`` with ``me_*`` at 590 ps, the frozen clock tree, at most
        1,500 changed instances and equivalence to the frozen RTL
+   * - ``wdec_revc``
+     - Top, rev C
+     - As ``wdec_revb`` on rev B's database, with rev C's patched RTL and
+       testbench, rev B's clock tree, outline, ports, pins and pin order
+       frozen, and at most 500 changed instances
 
 Rev B is a timing ECO on rev A's frozen routed database. Rev A's RTL and
 scripts stay as they are, so that the build rebuilds its database, and the ECO
-is a script on that database with its own sign-off configuration.
+is a script on that database with its own sign-off configuration. Rev C is a
+functional ECO on rev B's routed database in the same way. Its RTL and
+testbench changes are patches in ``eco/revc/``, which ``make revc-sources``
+applies to a copy under ``build/revc/src``, so the frozen files stay as they
+are.
 
 11.3 Project checks
 -------------------
@@ -1767,6 +1788,34 @@ Each was run once on a bad input and seen to fail, as listed below.
      - ``make equivalence-placed-wdec_stage``
      - The stage's placed netlist against its RTL
      - A netlist with one XOR2 changed to XNOR2
+   * - Proof of rev C's counters
+     - ``make revc-proof``, ``make revc-proof-frozen``
+     - Reset, clear over event, saturation, no wrap and the next value of
+       each of the four patched counters, 20 assertions proved by
+       k-induction from every start state. The second target runs the same
+       properties on the frozen counters and passes only when each
+       counter's ``no_wrap`` is broken
+     - The frozen counters, which break ``no_wrap``, ``saturation`` and
+       ``next_value`` of all four counters
+   * - Saturation mutants against the proof
+     - ``make revc-proof-mutants``
+     - Each counter's full flag held at 0 and the drop counter's carry held
+       at 0, which no simulation of practical length shows, must each break
+       that counter's ``saturation`` assertion
+     - The frozen counters, where no mutation applies
+   * - Equivalence of rev C's RTL
+     - ``make revc-equivalence``
+     - The patched RTL against the frozen RTL, register by register, both
+       synthesized without inferred clock gates. The differing points must
+       be exactly the 128 registers of the four counters
+     - A copy with one more change in the register file (129 points) and
+       the frozen RTL against itself (0 points)
+   * - Rev C's testbench
+     - ``make bench-revc``
+     - The sign-off's lock, design and bench groups on rev C's patched RTL
+       and testbench, ``load_stalls`` among the twelve runs
+     - The patched testbench on the frozen RTL, where ``load_stalls`` reads
+       59 where 1,131 are expected
    * - Flat timing
      - ``make flat-timing``
      - Setup and hold across the hierarchy at the slow and fast corners,
@@ -1868,7 +1917,8 @@ routed utilization of run record R10.
 
 CI runs the model tests, the case check and the arithmetic unit tests, the
 lock, design, bench, coverage and mutant groups of the sign-off command on the
-top, the stage partition through placement with its floorplan check and the
+top, rev C's testbench, the proofs of its counters and the equivalence of its
+RTL, the stage partition through placement with its floorplan check and the
 equivalence of its placed netlist, the top through placement, and
 ``signoff run --early`` on every level. Each target that is not yet met stands
 in signoff/pending with its figure until a full sign-off run passes at every

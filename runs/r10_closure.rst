@@ -287,7 +287,7 @@ and ``make bench-checks-routed`` on the same layouts.
      - +14.7 / +7.5
      - 0
    * - Setup ``shift`` SS / FF (ps)
-     - +6,785.2 / +6,870.3
+     - +6,655.0 / +6,815.3
      - +6,698.1 / +6,795.1
      - +6,169.3 / +6,560.8
      - 0

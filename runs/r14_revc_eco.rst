@@ -292,9 +292,11 @@ control survivor is rev A's ``u_scale.rst_q`` in the stall-request register
 ``~stall_full`` stuck at 1 alive, which removes ``STALL_COUNT``'s
 saturation and shows only after 2^32 - 1 counted cycles. Mutants held by
 hand in the simulator survive for the same reason: each counter's full flag
-held at 0, and the drop counter's carry held at 0. Each of them breaks the
-proof of section 5 instead. A held-and-written cycle counted twice, or not
-at all, is caught only by ``load_stalls``.
+held at 0, and the drop counter's carry held at 0. ``make
+revc-proof-mutants`` runs the proof of section 5 on each of these four, and
+each breaks that counter's ``saturation`` assertion; the step fails when a
+mutation does not apply, as on the frozen counters. A held-and-written
+cycle counted twice, or not at all, is caught only by ``load_stalls``.
 
 The S1 test (``+test=loads +then=load_stalls``) runs the ``reload`` case
 (1,072 payload beats written) with six refusals of 1, 4, 7, 2, 30 and 3
@@ -302,7 +304,18 @@ cycles, five of them while a load is written, and expects the beats written
 plus n + 2 cycles for each refusal of n. On the frozen RTL the same bench
 reads 59 where it expects 1,131, and fails.
 
-7. What was not run
+7. Hand-off
+===========
+
+``make handoff REV=c`` built rev C's 51 files, the same set as rev A's and
+rev B's, with rev B's constraints and rev C's own layout and whole run.
+``make handoff-manifest REV=c`` added them to the manifest, and ``make
+handoff-check REV=c`` passed, the port constraints of each mode and corner
+loading against the top's LEF and timing view alone. The source latencies of
+rev C's port constraints are 400.0, 287.6 and 223.7 ps for ``clk`` and
+163.4, 119.4 and 93.9 ps for ``cfg_clk`` (SS, TT, FF).
+
+8. What was not run
 ===================
 
 The rev C bench ran in the sign-off's simulator and in the project's own,

@@ -6,7 +6,7 @@ FORMAL_DIR     ?= build/formal
 FORMAL_COUNTER := tests/formal/revc_counters.sby
 FORMAL_SOURCES := $(FORMAL_COUNTER) tests/formal/wdec_core_regs_props.sv rtl/wdec_sync.v
 
-.PHONY: revc-proof revc-proof-frozen
+.PHONY: revc-proof revc-proof-frozen revc-proof-mutants
 
 # Saturation, clear and increment rules of the patched counters, unbounded
 revc-proof: $(REVC_SRC)/patched.stamp $(FORMAL_SOURCES)
@@ -23,3 +23,7 @@ revc-proof-frozen: rtl/wdec_core_regs.v $(FORMAL_SOURCES)
 	$(PYTHON) tests/formal/sby_result.py counterexample $(FORMAL_DIR)/revc_frozen \
 	  --property u_props.u_group.no_wrap --property u_props.u_load.no_wrap \
 	  --property u_props.u_drop.no_wrap --property u_props.u_stall.no_wrap
+
+# Saturation mutants that no short simulation reaches must each break it
+revc-proof-mutants: $(REVC_SRC)/patched.stamp $(FORMAL_SOURCES) tests/formal/saturation_mutants.sh
+	tests/formal/saturation_mutants.sh $(REVC_SRC)/rtl/wdec_core_regs.v $(FORMAL_DIR)/mutants

@@ -79,7 +79,7 @@ same layouts, and from run records R10 (rev A) and R11 (rev B).
 | Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) |
 | Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 |
 | Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 |
-| Setup, shift, SS / FF (ps) | 0 | +6,785.2 / +6,870.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,391.8 / +6,659.3 |
+| Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 |
 | Hold, shift | 0 | as func | as func | as func | as func |
 | IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% |
 | Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 |
@@ -116,7 +116,7 @@ Open:
   reset held, and in the stage's seed-11 draw its registered reset held at
   1). Assertions bound to the partitions' ports catch each of them in `make
   bench-checks`, which the sign-off's testbench may not use (R09).
-- Rev B's hold at FF is +3.9 ps at its worst, at an ingress register.
+- Rev B's hold at FF is +3.9 ps at its worst, on `me_ready` into `u_scale`.
 
 ## Layout of the repository
 
