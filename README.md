@@ -26,6 +26,44 @@ Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
 [`wdec_scale`](doc/images/wdec_scale_routed.png). Placed:
 [`wdec`](doc/images/wdec_placed.png), [`wdec_stage`](doc/images/wdec_stage_placed.png).
 
+## Release 1.1
+
+Release 1.1 adds rev C (`wdec_revc`) beside rev A and rev B, which stay as
+released: `make` still builds their GDS with 1.0's digests. Rev C is a
+functional ECO on rev B's routed database, for firmware that reads the
+register port's event counters:
+
+- `STALL_COUNT` also counts every `clk` cycle in which a codebook load's
+  payload beat is written, and a cycle that is also held by backpressure
+  counts once.
+- `GROUP_COUNT`, `LOAD_COUNT`, `DROP_COUNT` and `STALL_COUNT` stop at
+  0xFFFFFFFF instead of wrapping. A write still clears a counter, and the
+  clear wins over an event in the same cycle.
+
+The interface specification states both in section 8. The frozen RTL and
+testbench stay as they are; rev C's RTL and test changes are patches in
+`eco/revc/`, which make applies to a copy under `build/`. The ECO copies
+only the new logic of the changed counters' cones into rev B's database,
+reusing 157 of its nets: 93 cells added and 48 dead gates removed (141 of
+the 500 allowed), no register, clock cell, pin or outline changed, and the
+routed netlist proven equal to the patched RTL. Rev C is SIGNOFF PASS (30
+checks), with setup +27.1 / +143.9 ps and hold +15.7 / +4.0 ps (SS / FF),
+and flat timing met in both modes and corners (+28.8 / +7.9 ps at SS). The
+saturating counters are proven by k-induction (`make revc-proof`), and the
+same proof fails on the frozen counters and on four saturation mutants. The
+frozen RTL against the patched RTL differs at exactly the 128 counter
+registers (`make revc-equivalence`). The ECO's record is run record R14.
+
+| Level or revision | Verdict (whole run) | Run record |
+|---|---|---|
+| `wdec_stage` | SIGNOFF PASS | R10 |
+| `wdec_scale` | SIGNOFF PASS | R10 |
+| `wdec`, rev A | SIGNOFF PASS | R10 |
+| `wdec_revb`, rev B | SIGNOFF PASS | R11 |
+| `wdec_revc`, rev C | SIGNOFF PASS | R14 |
+
+The clean-checkout run of release 1.1 is recorded in run record R15.
+
 ## Release 1.0.1
 
 Release 1.0.1 completes the hand-off of rev A and rev B. Their layouts,
@@ -59,12 +97,13 @@ the hand-off views of both revisions equal the manifest (run record R12).
 
 ## Status
 
-Every level passes its whole sign-off run (SIGNOFF PASS) in both revisions:
-`wdec_stage`, `wdec_scale`, the top `wdec` (rev A) and `wdec_revb`, rev B's
-timing ECO of the top. Flat timing across the routed hierarchy and the
+Every level passes its whole sign-off run (SIGNOFF PASS) in all three
+revisions: `wdec_stage`, `wdec_scale`, the top `wdec` (rev A), `wdec_revb`,
+rev B's timing ECO of the top, and `wdec_revc`, rev C's functional ECO of
+rev B's top. Flat timing across the routed hierarchy and the
 project's other checks pass, and `signoff/pending` is empty. The RTL is
 frozen; the outline was reopened after RTL freeze for the die-area and
-aspect goals of the limits (specification, section 11.4). Release 1.0 is
+aspect goals of the limits (specification, section 11.4). The releases are
 described in `doc/release_notes.rst` and the chip top's view of the block in
 `doc/integration.rst`.
 
@@ -72,24 +111,26 @@ The figures below come from the whole sign-off runs `signoff run
 signoff/<level>.toml --record` of the layouts built from commit 2277fe6
 (recorded in `runs/signoff.csv`), from `make flat-timing-routed`, `make
 flat-timing-revb`, `make scan-enable-routed` and `make slvt-share` on the
-same layouts, and from run records R10 (rev A) and R11 (rev B).
+same layouts, and from run records R10 (rev A) and R11 (rev B). Rev C's
+come from its whole run `signoff run signoff/wdec_revc.toml --record` and
+`make flat-timing-revc` on the layout built from commit 449c942 (R14).
 
-| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` |
-|---|---|---|---|---|---|
-| Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) |
-| Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 |
-| Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 |
-| Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 |
-| Hold, shift | 0 | as func | as func | as func | as func |
-| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% |
-| Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 |
-| Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% |
-| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% |
-| Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A |
-| Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A |
-| ECO cells changed | 1,500 | | | | 34 |
-| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 and 7 | 223 of 1,113, and seeds 6 and 7 |
+| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` | `wdec_revc` |
+|---|---|---|---|---|---|---|
+| Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) | PASS (30) |
+| Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 | +27.1 / +143.9 |
+| Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 | +15.7 / +4.0 |
+| Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 | +6,168.7 / +6,560.6 |
+| Hold, shift | 0 | as func | as func | as func | as func | as func |
+| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% | 1.27% / 1.28% |
+| Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 | 225.2 |
+| Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | | |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% | 100% / 95% |
+| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% / 99.6% |
+| Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A |
+| Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A |
+| ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 |
+| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 and 7 | 223 of 1,113, and seeds 6 and 7 | 223 of 1,113 |
 
 Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
 and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
@@ -110,13 +151,26 @@ gives the matrix-engine bus 590 ps: 34 cells changed (22 added, 10 resized,
 2 moved) and 288 nets were rerouted, with `me_ready` at +25.9 ps against
 -0.0 ps on rev A's layout under rev B's constraints (R11).
 
+Rev C changes 141 cells of rev B's top (93 added, 48 removed) and reroutes
+180 nets, none of them a clock net. Every interface keeps rev B's slack
+within 1.1 ps, and across the hierarchy rev C meets setup by +28.8 and
++139.8 ps and hold by +7.9 and +8.8 ps in `func` (SS and FF), and setup by
++6,163.5 and +6,574.4 ps in `shift` (R14).
+
 Open:
 - Three mutants survive the sign-off's draws because no port shows them (an
   SRAM clock gate's enable held at 1 in the stage, the scale's stall-request
   reset held, and in the stage's seed-11 draw its registered reset held at
   1). Assertions bound to the partitions' ports catch each of them in `make
   bench-checks`, which the sign-off's testbench may not use (R09).
-- Rev B's hold at FF is +3.9 ps at its worst, on `me_ready` into `u_scale`.
+- Rev B's hold at FF is +3.9 ps at its worst, on `me_ready` into `u_scale`,
+  and rev C's +4.0 ps on the same path.
+- Rev C's one uncovered branch is `DROP_COUNT`'s saturating arm, and four
+  saturation mutants survive every simulation: each shows only after 2^32
+  events. The counter proof covers them, and each breaks it (R14).
+- Timed from the abstract and the port constraints, `me_ready` reads about
+  30 ps better than in the sign-off's timing of the routed netlist (R13).
+  The cause was not found.
 
 ## Layout of the repository
 
@@ -158,15 +212,18 @@ shift simulation and the early sign-off of every level. `.ci/run` on a
 fresh clone of commit ec992cb with an empty HOME took 14 minutes (16 steps
 passed). Other targets:
 
-    make signoff               # every level and rev B to GDS, each whole sign-off, the project's checks, the hand-off of both revisions
+    make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
     make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
     make synth                 # every level
     make place                 # every level through legal placement, scan stitched
     make route                 # every level through clock tree, routing, fill and GDS
     make route-wdec_revb       # rev B's timing ECO on rev A's routed top
-    make flat-timing-routed    # flat timing of the routed design, both corners and modes (flat-timing-revb for rev B)
+    make route-wdec_revc       # rev C's functional ECO on rev B's routed top, proven equal to the patched RTL
+    make revc-proof            # the saturating counters' proof (revc-proof-frozen, revc-proof-mutants: its bad inputs)
+    make revc-equivalence      # frozen RTL against rev C's RTL, differing at exactly the counters
+    make flat-timing-routed    # flat timing of the routed design, both corners and modes (flat-timing-revb, -revc)
     make scan-enable-routed    # scan_en to every scan multiplexer and clock gate, routed, shift at SS
-    make handoff REV=a         # hand-off views of a revision (a or b); handoff-check compares them with the manifest
+    make handoff REV=a         # hand-off views of a revision (a, b or c); handoff-check compares them with the manifest
     make pictures              # the layout pictures in doc/images
     make early                 # early sign-off of constraints and taps
     signoff run signoff/wdec_stage.toml   # whole sign-off of a level
