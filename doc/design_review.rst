@@ -12,7 +12,9 @@ finding below was shown with a concrete failing case, and the plan was then
 fixed. Rows R1 to R12 come from the review of the plan. Rows R13 onward were
 found while the specification was derived from it, and were checked again
 against the built design. Rows D1 to D7 come from a reading of release 1.0
-as a chip-integration team receives it, and were fixed in release 1.0.1. Sections cited are those of the WDEC specification
+as a chip-integration team receives it, and were fixed in release 1.0.1.
+Rows V1 to V4 come from the review of rev C's change to the event counters
+(interface specification, section 8) before its patch was written. Sections cited are those of the WDEC specification
 unless another document is named.
 
 Severity is serious where a target is missed or data is lost or corrupted,
@@ -326,4 +328,44 @@ is marked as planned.
      - The target is removed. The integration notes take the drop from the
        whole sign-off runs and need no other figure.
      - The whole sign-off runs of every level (``ir``), run record R13
-
+   * - V1
+     - minor
+     - The change does not say in which cycle a payload beat is counted. The
+       counter sees a beat when its write leaves the ingress, up to 16
+       unheld cycles after the beat was accepted, so a read in the middle of
+       a load sees only some of its beats.
+     - The interface specification (section 8.1) counts each beat exactly
+       once and leaves the order free within that window, so firmware reads
+       the counter after the load.
+     - ``+test=loads +then=load_stalls``, which reads ``STALL_COUNT`` after
+       the loads, and the model's tests of revision C
+   * - V2
+     - moderate
+     - A cycle that is both held and writes a beat must count once. A sum or
+       an exclusive OR in place of the OR counts it twice or not at all, and
+       only a run with refusals during a load shows either.
+     - The S1 test refuses the engine six times while loads are written,
+       and expects the beats written plus n + 2 cycles for each refusal of
+       n cycles.
+     - ``load_stalls`` in rev C's whole sign-off; both faults, held by hand,
+       are caught only by it (run record R14)
+   * - V3
+     - moderate
+     - Saturation shows only after 2^32 - 1 events, so no simulation covers
+       the saturating arms, and mutants there survive every draw.
+     - The patched counters are proven by k-induction from every start
+       state, and the proof is run on the frozen counters and on four
+       saturation mutants, each of which must break it.
+     - ``make revc-proof``, ``make revc-proof-frozen`` and ``make
+       revc-proof-mutants`` (run record R14)
+   * - V4
+     - moderate
+     - Copying the changed registers' whole fan-in cones replaces four
+       32-bit incrementers and the drop adder, well over the 500 instances
+       that the change may touch.
+     - The patch copies only the gates whose function has no equal net in
+       rev B's routed netlist, and reuses 157 of its nets. Each reused net
+       is confirmed exactly, and the routed netlist is proven equal to the
+       patched RTL.
+     - ``make route-wdec_revc``, and the ``frozen`` and ``goals`` checks of
+       rev C's whole sign-off: 141 cells changed (run record R14)
