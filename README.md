@@ -203,14 +203,16 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the generated-case check, the arithmetic unit
 tests, the testbench with coverage and mutants through
-`signoff --only lock,design,bench,coverage,mutants`, the testbench with the
+`signoff --only lock,design,bench,coverage,mutants`, rev C's testbench on
+its patched RTL, the proof of rev C's counters with its bad inputs, the
+equivalence of the frozen and patched RTL, the testbench with the
 assertions bound to the partitions' ports, the stage partition and the top
 through placement with the floorplan check, the equivalence of the placed
-stage netlist to its RTL, every level routed to GDS with rev B's ECO, the
-bump check and the SLVT share, the four-state reset simulation, the scan
-shift simulation and the early sign-off of every level. `.ci/run` on a
-fresh clone of commit ec992cb with an empty HOME took 14 minutes (16 steps
-passed). Other targets:
+stage netlist to its RTL, every level routed to GDS with rev B's and rev
+C's ECOs, the bump check and the SLVT share, the four-state reset
+simulation, the scan shift simulation and the early sign-off of every
+level. `.ci/run` on a fresh clone of commit 449c942 with an empty HOME
+passed 21 steps in 17 minutes, beside a release run. Other targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
     make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
