@@ -164,3 +164,23 @@ record that holds its reports and diagnosis.
      - 0
      - n/a
      - r12_release_runs
+   * - R13
+     - all levels, rev A and B
+     - seeded DRC draws of the top; clean checkout, make signoff with --release
+     - as R10, R11
+     - 0
+     - as R10, R11
+     - 0
+     - 0
+     - n/a
+     - r13_release_1_0_1
+   * - R14
+     - wdec_revc
+     - functional ECO, whole sign-off, PASS; flat timing routed
+     - +27.1 (flat +28.8)
+     - 0
+     - +4.0 (FF; flat +7.9)
+     - 0
+     - 0
+     - 1,810
+     - r14_revc_eco
