@@ -137,23 +137,29 @@ endef
 handoff_views_wdec := $(foreach part,$(HANDOFF_PARTS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(part).$(corner).lib))
 handoff_writes_lef  = $(and $(filter func,$(1)),$(filter slow,$(2)))
 
+# The same session measures the early and late arrival at the register
+# nearest the mean, for the port constraints; that file is no view and
+# stays beside the logs.
+handoff_arrivals = $(HANDOFF_LOGS)/wdec.$(1).$(2).arrivals
+
 define handoff_top_view
-$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib $(if $(call handoff_writes_lef,$(1),$(2)),$(HANDOFF_OUT)/wdec/wdec.lef) &: \
+$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib $(call handoff_arrivals,$(1),$(2)) $(if $(call handoff_writes_lef,$(1),$(2)),$(HANDOFF_OUT)/wdec/wdec.lef) &: \
     $(call handoff_constraints,$(1)) $(call handoff_layout,wdec)/final.odb $(call handoff_layout,wdec)/final.spef \
     $(HANDOFF_FLOW) flow/wdec.cfg.tcl $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_VIEWS)/$(part).$(2).lib)
 	$$(call handoff_session,wdec,wdec.$(1).$(2).lib,HANDOFF_VIEW=liberty MODE=$(1) CORNER=$(2) \
-	  HANDOFF_FILE=$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib $(if $(call handoff_writes_lef,$(1),$(2)),HANDOFF_LEF=$(HANDOFF_OUT)/wdec/wdec.lef))
+	  HANDOFF_FILE=$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib HANDOFF_ARRIVALS=$(call handoff_arrivals,$(1),$(2)) \
+	  $(if $(call handoff_writes_lef,$(1),$(2)),HANDOFF_LEF=$(HANDOFF_OUT)/wdec/wdec.lef))
 endef
 
 # Port-only constraints of a mode and corner, from the top's constraints and
-# the mean clock arrival that its whole sign-off run measured. The corner's
-# parasitics are copied only from a run that judged this layout, so they
-# stand for that check here.
+# the arrivals of the view's session. The whole sign-off run must have
+# passed on this layout: the corner's parasitics are copied only from a run
+# that judged it, so they stand for that check here.
 define handoff_top_ports
 $(HANDOFF_OUT)/wdec/wdec.$(1).$(2).ports.sdc: $(call handoff_constraints,$(1)) scripts/handoff_port_sdc.tcl \
-    $(call handoff_run,wdec)/report.json $(HANDOFF_OUT)/wdec/wdec.$(2).spef
+    $(call handoff_run,wdec)/report.json $(HANDOFF_OUT)/wdec/wdec.$(2).spef $(call handoff_arrivals,$(1),$(2))
 	$(HANDOFF_TCLSH) scripts/handoff_port_sdc.tcl --constraints constraints/$(HANDOFF_SDC).$(1).sdc --mode $(1) --corner $(2) \
-	  --run $(call handoff_run,wdec) --out $$@
+	  --run $(call handoff_run,wdec) --arrivals $(call handoff_arrivals,$(1),$(2)) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
