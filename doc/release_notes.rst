@@ -549,4 +549,9 @@ build with it and load the top's port constraints against its abstract, and
 all three passed. Rev C's hand-off is built from rev C's top
 (``build/pnr/wdec_revc``), rev B's constraints and rev C's whole sign-off
 run (``build/signoff/full_wdec_revc``), with rev A's partitions. The rows of
-rev A and rev B are those of release 1.0.1.
+rev A and rev B are those of release 1.0.1 but for the six port-constraint
+files of each. Release 1.1 corrects them: they take the early and late
+arrival at the budgets' reference register as the virtual clocks' source
+latency, and the block's derates, where 1.0.1's took the mean arrival alone
+and no derate and read up to 52 ps too much slack at the outputs (R13; the
+integration notes, section 11.2).

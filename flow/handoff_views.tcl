@@ -63,14 +63,14 @@ if {$view eq "liberty"} {
   # the constraints are read.
   set ::without_port_drivers 1
   set ::clock_tree_built 1
-  set drivers_left_out 0
+  set drivers_left_out {}
   rename set_driving_cell handoff_set_driving_cell
-  proc set_driving_cell {args} { incr ::drivers_left_out }
+  proc set_driving_cell {args} { lappend ::drivers_left_out $args }
   set status [catch {read_checked_sdc $mode_sdc} message]
   rename set_driving_cell {}
   rename handoff_set_driving_cell set_driving_cell
   if {$status} { error $message }
-  puts "left out $drivers_left_out set_driving_cell commands of $mode_sdc"
+  puts "left out [llength $drivers_left_out] set_driving_cell commands of $mode_sdc"
 
   # In func, scan_en is held at 0, which holds every scan output at 0: the
   # case analysis removes the arcs through the top's own scan output gates.
@@ -127,6 +127,33 @@ if {$view eq "liberty"} {
   }
   puts "arcs into the scan outputs: $total timing groups over [dict size $counts] pins"
   puts "wrote $output"
+
+  # Early and late arrival at each budget clock's register nearest the mean,
+  # for the port constraints of this mode and corner. The port drivers are
+  # set again, as the block's own timing has them, and the register is
+  # chosen again now that the parasitics are read.
+  set arrivals_file [env_or HANDOFF_ARRIVALS ""]
+  if {$arrivals_file ne ""} {
+    foreach driver $drivers_left_out { set_driving_cell {*}$driver }
+    set lines [list "# clock early_ps late_ps register, $design mode $mode, $tag, derated"]
+    foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
+      set reference [at_mean_arrival $clock]
+      set index [lsearch -exact $reference -reference_pin]
+      if {$index < 0} continue
+      set pin [lindex $reference $index+1]
+      tee -variable report [list report_arrival -digits 3 $pin]
+      set pattern [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock]
+      if {![regexp $pattern $report -> early late]} { error "no rising arrival of $clock at [get_full_name $pin]: $report" }
+      lappend lines [list $clock $early $late [get_full_name $pin]]
+      puts "arrival of $clock at [get_full_name $pin]: early $early ps, late $late ps"
+    }
+    if {[llength $lines] < 2} { error "no clock of $mode_sdc reaches a register" }
+    file mkdir [file dirname $arrivals_file]
+    set channel [open $arrivals_file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "wrote $arrivals_file"
+  }
 
   # Abstract
   # Neither the mode nor the corner changes it, so one slow session writes

@@ -92,24 +92,50 @@ corner. The manifest was generated again from the main build. Every GDS
 digest in it is 1.0's, and the 66 files that 1.0 also had are unchanged but
 for the top's three timing views, which became six. ``make handoff-check``
 passed for both revisions: the manifest, and the port constraints of each
-mode and corner loaded against the top's LEF and timing view alone. The
-worst port slack that the check prints at SS in ``func`` is listed below, in
-ps.
+mode and corner loaded against the top's LEF and timing view alone.
+
+The first port constraints, at release commit 4a9eabb, gave each virtual
+clock one source latency, the mean arrival of the sign-off run, and left
+out the derates. Timed from the abstract, ``me_ready`` then read +55.4 ps of
+setup at SS in rev B, against +25.9 ps in the routed netlist (rev A +121.2
+ps at its 500 ps budget), and the outputs up to 52 ps more than the netlist.
+A term-by-term comparison of the two paths on rev B found two causes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 44 28 28
 
-   * - Port
-     - Rev A (500 ps budget)
-     - Rev B (590 ps budget)
-   * - ``me_ready``, setup
-     - +121.2
+   * - Term of ``me_ready`` setup, SS
+     - Routed netlist (ps)
+     - Abstract, first constraints (ps)
+   * - Launch reference: the register nearest the mean, late and derated
+     - 428.9
+     - 399.9, the mean
+   * - Port driver, data, setup less capture clock
+     - -155.7
+     - -155.4
+   * - Slack
+     - +25.9
      - +55.4
 
-These are about 30 ps better than the sign-off's slack of the same port on
-the full netlist (rev B +25.9 ps, R11). The cause was not found. The
-integration notes list it as a limitation of the timing view (section 10).
+- The budgets count from the reference register's late arrival for setup
+  and its early arrival for hold (367.8 and 428.9 ps at SS), not from the
+  mean midway between them. One latency at the mean gave 29 ps of setup and
+  32 ps of hold away at that port.
+- The writer of the timing view leaves the derates out of its delay arcs:
+  the late arc from ``clk`` to ``me_data[99]`` is 599.9 ps, where the same
+  session times 629.2 ps. Its timing check arcs carry them.
+
+The session of each timing view now measures the reference register's early
+and late arrival, with the port drivers set, and the port constraints set
+them as the virtual clock's early and late source latency, with the
+block's derates. ``me_ready`` then reads within 0.3 ps of the netlist. The
+remaining differences at SS in ``func`` are listed in the integration
+notes, section 11.2: the outputs read 10 to 30 ps pessimistic (the netlist
+credits the clock tree's common path), and the inputs up to 10.9 ps
+optimistic on hold (the abstract lumps a port's load onto its driver). Only
+the 18 port-constraint files changed in the manifest, in all three
+revisions. ``make handoff-check`` passed again for rev A, rev B and rev C.
 
 ``make handoff-check-ports-negative`` gave the check three bad inputs, and
 the check refused each:

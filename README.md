@@ -62,6 +62,15 @@ registers (`make revc-equivalence`). The ECO's record is run record R14.
 | `wdec_revb`, rev B | SIGNOFF PASS | R11 |
 | `wdec_revc`, rev C | SIGNOFF PASS | R14 |
 
+Release 1.1 also corrects the port constraints of every revision's
+hand-off. Those of 1.0.1 set the mean clock arrival as one source latency
+and left out the derates, which the timing view's delay arcs lack, so a
+chip top timing the block from its abstract read up to 52 ps too much slack
+at the outputs and 29 ps at `me_ready`. They now take the early and late
+arrival at the budgets' reference register, with the derates, and
+`me_ready` reads within 0.3 ps of the routed netlist (R13). No other
+hand-off file changed.
+
 The clean-checkout run of release 1.1 is recorded in run record R15.
 
 ## Release 1.0.1
@@ -168,9 +177,10 @@ Open:
 - Rev C's one uncovered branch is `DROP_COUNT`'s saturating arm, and four
   saturation mutants survive every simulation: each shows only after 2^32
   events. The counter proof covers them, and each breaks it (R14).
-- Timed from the abstract and the port constraints, `me_ready` reads about
-  30 ps better than in the sign-off's timing of the routed netlist (R13).
-  The cause was not found.
+- Timed from the abstract and the port constraints, an input's hold reads
+  up to 10.9 ps better than in the routed netlist, because the abstract
+  lumps a port's load onto its driver. A chip top must keep 11 ps of hold
+  margin at the inputs (integration notes, section 11.2; R13).
 
 ## Layout of the repository
 
