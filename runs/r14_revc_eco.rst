@@ -320,5 +320,8 @@ rev C's port constraints are 400.0, 287.6 and 223.7 ps for ``clk`` and
 
 The rev C bench ran in the sign-off's simulator and in the project's own,
 with the partitions' assertions bound. The hand-made mutants of section 6
-were run in the project's simulator only, outside the sign-off's draw. The
-top's DRC of rev C was judged on its default windows.
+were run in the project's simulator only, outside the sign-off's draw.
+Besides its default windows, the top's DRC of rev C was drawn with seeds 6
+and 7 (``signoff run signoff/wdec_revc.toml --only drc --seed N``, 223 of
+1,113 windows each), the same windows as rev A's and rev B's draws. Both
+passed, with 0 judged markers (205,224 and 198,353 stock markers).
