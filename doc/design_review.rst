@@ -13,6 +13,8 @@ fixed. Rows R1 to R12 come from the review of the plan. Rows R13 onward were
 found while the specification was derived from it, and were checked again
 against the built design. Rows D1 to D7 come from a reading of release 1.0
 as a chip-integration team receives it, and were fixed in release 1.0.1.
+Row D8 was found in that work after the release of 1.0.1, and was fixed in
+release 1.1.
 Rows V1 to V4 come from the review of rev C's change to the event counters
 (interface specification, section 8) before its patch was written. Sections cited are those of the WDEC specification
 unless another document is named.
@@ -275,10 +277,10 @@ is marked as planned.
        register inside the block, so a chip top that times the block from
        its LEF and Liberty cannot read them.
      - Port constraints of each mode and corner name only the block's ports
-       and clocks: the clocks, the mean insertion delay as the source
-       latency of a virtual clock, the crossing bounds, ``scan_en`` held in
-       ``func``, every budget and every exception with its reason
-       (integration notes, section 11.2).
+       and clocks: the clocks, the insertion delay at the budgets'
+       reference register as the source latency of a virtual clock, the
+       crossing bounds, ``scan_en`` held in ``func``, every budget and every
+       exception with its reason (integration notes, section 11.2).
      - ``make handoff-check`` loads each file against the top's LEF and
        timing view alone and fails on an unmatched object or an
        unconstrained port. ``make handoff-check-ports-negative`` shows it
@@ -328,6 +330,22 @@ is marked as planned.
      - The target is removed. The integration notes take the drop from the
        whole sign-off runs and need no other figure.
      - The whole sign-off runs of every level (``ir``), run record R13
+   * - D8
+     - serious
+     - The first port constraints gave each virtual clock the mean arrival
+       as its one source latency and left out the derates. Timed from the
+       abstract, ``me_ready`` read 29 ps and the outputs up to 52 ps more
+       slack than the routed netlist, because the budgets count from the
+       reference register's late arrival for setup and its early arrival
+       for hold, and the timing view's delay arcs carry no derate.
+     - The session of each timing view measures the reference register's
+       early and late arrival, and the port constraints set both as source
+       latencies, with the block's derates. The outputs now read 10 to 30 ps
+       pessimistic, and the inputs up to 10.9 ps optimistic on hold, which
+       the integration notes (section 11.2) give as a margin to keep.
+     - Port slack from the abstract against the routed netlist of rev B,
+       port by port, and ``make handoff-check`` of every revision (run
+       record R13)
    * - V1
      - minor
      - The change does not say in which cycle a payload beat is counted. The
