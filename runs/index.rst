@@ -184,3 +184,13 @@ record that holds its reports and diagnosis.
      - 0
      - 1,810
      - r14_revc_eco
+   * - R15
+     - all levels, rev A, B and C
+     - clean checkout, make signoff with --release, all PASS
+     - as R10, R11, R14
+     - 0
+     - as R10, R11, R14
+     - 0
+     - 0
+     - n/a
+     - r15_release_1_1
