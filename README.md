@@ -54,13 +54,13 @@ same proof fails on the frozen counters and on four saturation mutants. The
 frozen RTL against the patched RTL differs at exactly the 128 counter
 registers (`make revc-equivalence`). The ECO's record is run record R14.
 
-| Level or revision | Verdict (whole run) | Run record |
+| Level or revision | Verdict, `signoff run --release` on the release commit | Closure record |
 |---|---|---|
-| `wdec_stage` | SIGNOFF PASS | R10 |
-| `wdec_scale` | SIGNOFF PASS | R10 |
-| `wdec`, rev A | SIGNOFF PASS | R10 |
-| `wdec_revb`, rev B | SIGNOFF PASS | R11 |
-| `wdec_revc`, rev C | SIGNOFF PASS | R14 |
+| `wdec_stage` | SIGNOFF PASS, 28 checks | R10 |
+| `wdec_scale` | SIGNOFF PASS, 27 checks | R10 |
+| `wdec`, rev A | SIGNOFF PASS, 30 checks | R10 |
+| `wdec_revb`, rev B | SIGNOFF PASS, 31 checks | R11 |
+| `wdec_revc`, rev C | SIGNOFF PASS, 31 checks | R14 |
 
 Release 1.1 also corrects the port constraints of every revision's
 hand-off. Those of 1.0.1 set the mean clock arrival as one source latency
@@ -71,13 +71,21 @@ arrival at the budgets' reference register, with the derates, and
 `me_ready` reads within 0.3 ps of the routed netlist (R13). No other
 hand-off file changed.
 
-The clean-checkout run of release 1.1 is recorded in run record R15.
+Release 1.1 is commit 91d0d50. `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of it passed all 25 steps in 84 minutes (run record R15).
+Every whole run above reproduced the figures that `runs/signoff.csv`
+records, flat timing of the three revisions gave R10's, R11's and R14's
+figures, rev C's proofs and equivalence passed, the GDS of rev A and rev B
+kept 1.0's digests, and the hand-off of all three revisions equalled the
+manifest.
 
 ## Release 1.0.1
 
-Release 1.0.1 completes the hand-off of rev A and rev B. Their layouts,
-constraints and RTL are those of 1.0, and their GDS keep 1.0's digests. The
-changes from 1.0 are listed below.
+Release 1.0.1 (commit 4a9eabb) completes the hand-off of rev A and rev B.
+Their layouts, constraints and RTL are those of 1.0, and their GDS keep
+1.0's digests. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+it passed all 18 steps in 59 minutes (run record R13). The changes from 1.0
+are listed below.
 
 | Change | Where |
 |---|---|
@@ -221,8 +229,8 @@ through placement with the floorplan check, the equivalence of the placed
 stage netlist to its RTL, every level routed to GDS with rev B's and rev
 C's ECOs, the bump check and the SLVT share, the four-state reset
 simulation, the scan shift simulation and the early sign-off of every
-level. `.ci/run` on a fresh clone of commit 449c942 with an empty HOME
-passed 21 steps in 17 minutes, beside a release run. Other targets:
+level. `.ci/run` on a fresh clone of commit 0f7e5af with an empty HOME
+passed 22 steps in 20 minutes, beside a release run. Other targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
     make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
