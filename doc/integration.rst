@@ -819,7 +819,9 @@ listed below.
        the scale with seeds 3 and 4 (36 windows each), all on the final
        layouts (R10). The top of rev A and of rev B was also drawn with
        seeds 6 and 7, which with the default draw cover about 410 of its
-       1,113 windows (R13), and so was rev C's (R14). Every draw passed
+       1,113 windows (R13), and so was rev C's (R14). Rev A's was drawn
+       with seeds 8 and 9 as well, about 544 windows in all (R13). Every
+       draw passed
    * - Hold at FF in rev B
      - +3.9 ps (R11), rev A +7.5 ps (R10)
      - Rev B's worst hold at FF lies on ``me_ready``, from the port to its

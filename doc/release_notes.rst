@@ -523,7 +523,8 @@ give the limitations with their reasons.
    * - Rule check
      - Judged on drawn windows. The top of rev A and rev B was drawn on its
        default 223 of 1,113 windows (R10, R11) and with seeds 6 and 7,
-       about 410 windows together (R13), and rev C's likewise (R14). The
+       about 410 windows together (R13), and rev C's likewise (R14). Rev
+       A's was also drawn with seeds 8 and 9, about 544 windows (R13). The
        stage and the scale partitions were
        also drawn twice more each (R10)
    * - Hold at FF in rev B

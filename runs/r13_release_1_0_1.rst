@@ -77,7 +77,18 @@ holds:
    windows covered 410 of 1113
 
 The default draw and seeds 6 and 7 together cover about 410 of the 1,113
-windows in each revision. The figure is an estimate: a few windows of one
+windows in each revision. After the release, rev A was drawn with seeds 8
+and 9 as well (``-j 3``, 1,892 and 2,297 s), and both passed with 0 judged
+markers (201,641 and 206,648 stock markers):
+
+.. code-block:: text
+
+   build/signoff/drc_wdec_s8                           223     221    78    488
+   build/signoff/drc_wdec_s9                           223     222    56    544
+   windows covered 544 of 1113
+
+Rev A's top is thus covered on about 544 of its 1,113 windows, and rev B's
+and rev C's on about 410. The figure is an estimate: a few windows of one
 draw fall on the same grid place (221 and 218 places for 223 windows), so
 the union may be a few windows low. The grid is taken from the count of
 1,113 windows over the die of 528.582 by 208.710 um.

@@ -147,7 +147,7 @@ come from its whole run `signoff run signoff/wdec_revc.toml --record` and
 | Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A |
 | Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A |
 | ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 |
-| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 and 7 | 223 of 1,113, and seeds 6 and 7 | 223 of 1,113, and seeds 6 and 7 |
+| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) |
 
 Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
 and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
