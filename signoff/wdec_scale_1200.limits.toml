@@ -1,0 +1,26 @@
+# wdec_scale_1200: scale partition and matrix-engine output, 1.2 GHz grade
+
+kind  = "block"
+kit   = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# Clocks by mode
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.833
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]

@@ -1,0 +1,29 @@
+# wdec_stage_1200: residual stage partition, four instances, 1.2 GHz grade
+
+kind  = "block"
+kit   = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 8.8
+
+# Clocks by mode
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.833
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
