@@ -8,7 +8,7 @@ read_physical_libraries
 read_timing_libraries
 if {![file exists $netlist]} { error "netlist $netlist is missing" }
 read_verilog $netlist
-link_design $level
+link_design $module
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]

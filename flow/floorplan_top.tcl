@@ -9,7 +9,7 @@ read_physical_libraries
 read_timing_libraries
 if {![file exists $netlist]} { error "netlist $netlist is missing" }
 read_verilog $netlist
-link_design $level
+link_design $module
 
 set db     [ord::get_db]
 set tech   [$db getTech]
@@ -107,6 +107,48 @@ if {$tap eq "NULL"} { error "tap cell $tap_master not found" }
 set tap_area [master_area $tap]
 
 # ============================================================================
+# Frozen die
+# ============================================================================
+# A level whose settings name a frozen DEF keeps that layout's die and every
+# signal pin's layer and shape, which the chip floorplan holds. The
+# partitions and channels are then fitted inside the die, and the strip takes
+# the height that is left.
+if {![info exists frozen_def]} { set frozen_def "" }
+set frozen_pins {}
+if {$frozen_def ne ""} {
+  if {![file exists $frozen_def]} { error "frozen DEF $frozen_def is missing" }
+  set def_file [open $frozen_def]
+  set def_text [read $def_file]
+  close $def_file
+  if {![regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $def_text -> def_units]} { error "$frozen_def has no UNITS" }
+  if {![regexp {\nDIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;} $def_text -> die_x die_y]} {
+    error "$frozen_def has no rectangular DIEAREA at the origin"
+  }
+  set frozen_die [list [expr {double($die_x) / $def_units}] [expr {double($die_y) / $def_units}]]
+  if {![regexp {\nPINS ([0-9]+) ;\n(.*?)\nEND PINS} $def_text -> pin_count pins_text]} { error "$frozen_def has no PINS" }
+  set seen 0
+  # Each entry starts on a line of its own with a dash
+  regsub -all {\n +- } "\n$pins_text" "\x01" pins_text
+  foreach entry [lrange [split $pins_text \x01] 1 end] {
+    if {![regexp {^(\S+) \+ NET} $entry -> name]} { error "frozen DEF: unparsed pin entry: [string range $entry 0 60]" }
+    incr seen
+    if {[string match "* + SPECIAL *" $entry]} continue
+    set layers [regexp -all -inline {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $entry]
+    if {[llength $layers] != 6} { error "frozen DEF: pin $name does not have exactly one shape" }
+    if {![regexp {\+ (?:FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} $entry -> px py]} {
+      error "frozen DEF: pin $name is not placed in orientation N"
+    }
+    lassign $layers -> layer x1 y1 x2 y2
+    set name [string map {\\ ""} $name]
+    dict set frozen_pins $name [list $layer \
+      [expr {double($px + $x1) / $def_units}] [expr {double($py + $y1) / $def_units}] \
+      [expr {double($px + $x2) / $def_units}] [expr {double($py + $y2) / $def_units}]]
+  }
+  if {$seen != $pin_count} { error "frozen DEF: $seen pin entries read, PINS gives $pin_count" }
+  puts "frozen DEF $frozen_def: die [lindex $frozen_die 0] x [lindex $frozen_die 1], [dict size $frozen_pins] signal pins"
+}
+
+# ============================================================================
 # Outline
 # ============================================================================
 lassign $core_margin margin_bottom margin_top margin_left margin_right
@@ -123,12 +165,23 @@ foreach {name value} [list west $core_lx south $core_ly] {
 # those partitions' outer pins: the ties of the first partial sum, and hold
 # buffers on the engine bus.
 lassign $edge_columns west_column east_column
+# In a frozen die the channels share what the die leaves between the edge
+# columns, each cut down to the block grid.
+if {$frozen_def ne ""} {
+  set widths 0.0
+  foreach inst $chain { set widths [expr {$widths + [microns [[$inst getMaster] getWidth]]}] }
+  set frozen_core_ux [round_um [expr {[lindex $frozen_die 0] - $margin_right}]]
+  set spare [expr {$frozen_core_ux - $east_column - [snap_up [expr {$core_lx + $west_column}] $block_grid] - $widths}]
+  set channel_width [expr {floor($spare / ([llength $chain] - 1) / $block_grid + 1e-9) * $block_grid}]
+  if {$channel_width < 2 * $block_halo} { error "the frozen die leaves channels of $channel_width um" }
+  puts "frozen die: partitions [format %.3f $widths] um wide, channels [format %.3f $channel_width] um"
+}
 set placements {}
 set channels   {}
 set x [round_um [snap_up [expr {$core_lx + $west_column}] $block_grid]]
 foreach inst $chain {
   if {[llength $placements]} {
-    set x [round_um [snap_up [expr {$previous_ux + $channel_width}] $block_grid]]
+    set x [round_um [snap_up [expr {$previous_ux + $channel_width - 1e-9}] $block_grid]]
     if {$x - $previous_ux > $channel_limit} {
       error "channel after [[lindex $placements end 0] getName] is [expr {$x - $previous_ux}] um, over $channel_limit"
     }
@@ -139,6 +192,10 @@ foreach inst $chain {
 }
 set block_top  [round_um [expr {$core_ly + $block_height}]]
 set core_ux    [round_um [expr {$core_lx + [snap_up [expr {$previous_ux + $east_column - $core_lx}] $site_width]}]]
+if {$frozen_def ne ""} {
+  if {$core_ux > $frozen_core_ux + 1e-6} { error "the partitions need a core to $core_ux um, the frozen die gives $frozen_core_ux" }
+  set core_ux $frozen_core_ux
+}
 set core_width [expr {$core_ux - $core_lx}]
 set die_width  [round_um [expr {$core_ux + $margin_right}]]
 
@@ -183,8 +240,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 set strip_height [round_um [snap_up [expr {max($route_height, $cell_height + $block_halo)}] $row_height]]
+if {$frozen_def ne ""} {
+  # The frozen die fixes the strip; it must still take the cells
+  set needed_height $strip_height
+  set strip_height [round_um [expr {[lindex $frozen_die 1] - $margin_top - $block_top}]]
+  if {abs([snap_up $strip_height $row_height] - $strip_height) > 1e-6} { error "the frozen die's strip of $strip_height um is no whole number of rows" }
+  if {$strip_height < $cell_height + $block_halo} { error "the frozen die's strip of $strip_height um cannot take the top's cells" }
+  puts "frozen die: strip [format %.3f $strip_height] um, [format %.3f $needed_height] um by the sizing"
+}
 set core_uy      [round_um [expr {$block_top + $strip_height}]]
 set die_height   [round_um [expr {$core_uy + $margin_top}]]
+if {$frozen_def ne "" && (abs($die_width - [lindex $frozen_die 0]) > 1e-6 || abs($die_height - [lindex $frozen_die 1]) > 1e-6)} {
+  error "die $die_width x $die_height differs from the frozen $frozen_die"
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -492,6 +560,38 @@ proc edge_span {edge} {
 
 set pin_corner_space 1.0
 set placed_pins {}
+# A frozen die takes every signal pin as it stands in the frozen DEF, and no
+# plan row
+if {$frozen_def ne ""} { set pin_plan {} }
+dict for {name shape} $frozen_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "frozen pin $name is no port of $module" }
+  lassign $shape layer_name x1 y1 x2 y2
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} { error "frozen pin $name: no layer $layer_name" }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  $bpin setPlacementStatus FIRM
+  # A die pin under a partition has no way in: every frozen pin must face a
+  # channel, an edge column or the strip, or stand on the partition pin of
+  # its own net. The halo keeps cells out, not wires, so a pin may face it.
+  set cx [expr {($x1 + $x2) / 2}]
+  set cy [expr {($y1 + $y2) / 2}]
+  if {$cy < $block_top} {
+    foreach entry $placements {
+      set inst [lindex $entry 0]
+      set box [$inst getBBox]
+      if {$cx > [microns [$box xMin]] && $cx < [microns [$box xMax]]} {
+        set own 0
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm getInst] eq $inst} { set own 1 }
+        }
+        if {!$own} { error "frozen pin $name at [format %.3f $cx] lies under [$inst getName], whose pins do not take its net" }
+      }
+    }
+  }
+  dict set placed_pins $name frozen
+}
 foreach row $pin_plan {
   lassign $row edge anchor layer pitch specs
   set names {}

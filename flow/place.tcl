@@ -360,6 +360,27 @@ foreach bterm [switching_ports] {
 foreach bterm [switching_ports] {
   set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
+# With hold_partition_outputs set, an output that a partition drives keeps
+# the net from the partition pin to the repeater at its port as well, so that no
+# repair pads it. The partition's register stands at its pin, and its
+# clock-to-output at FF holds the die pin on its own; padding estimated
+# before the wires are extracted cost the engine bus outputs two buffers
+# (82 ps at SS) of a 264 ps window in the 1.2 GHz grade's first layout.
+if {[info exists hold_partition_outputs] && $hold_partition_outputs} {
+  set held 0
+  foreach bterm [switching_ports] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+    set inner [[[$driver getInst] findITerm A] getNet]
+    if {$inner eq "NULL"} continue
+    set source [$inner getFirstOutput]
+    if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} continue
+    set_dont_touch [get_nets [$inner getName]]
+    incr held
+  }
+  puts "partition outputs held from the partition pin to the port buffer: $held"
+}
 puts "ports that meet partition pins, buffered: $partition_port_nets"
 puts "port buffers: [llength $port_buffers] ([lrange $port_buffers 0 9])"
 

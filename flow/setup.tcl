@@ -94,6 +94,9 @@ proc read_timing_libraries {} {
 set level_kind        partition
 set supply_pin_layer  M6
 set flat_setup_margin 0
+# The level's top module. A grade of a level implements the same module under
+# a level name of its own, and its settings name the module.
+set module            $level
 source [file join $flow_dir $level.cfg.tcl]
 
 # ----------------------------------------------------------------------------

@@ -27,13 +27,13 @@ file mkdir $views_dir
 # parasitics are estimated before the constraints are read, so that clock
 # nets and nets held by case analysis get theirs too.
 if {$corner eq "slow"} {
-  write_verilog [file join $views_dir $level.v]
+  write_verilog [file join $views_dir $module.v]
   if {$routed} {
-    file copy -force $routed_spef [file join $views_dir $level.spef]
+    file copy -force $routed_spef [file join $views_dir $module.spef]
   } else {
-    estimate_parasitics -placement -spef_file [file join $views_dir $level.spef]
+    estimate_parasitics -placement -spef_file [file join $views_dir $module.spef]
   }
-  puts "wrote [file join $views_dir $level.v] and $level.spef from the $view_stage database"
+  puts "wrote [file join $views_dir $module.v] and $module.spef from the $view_stage database"
 }
 
 # ============================================================================
@@ -71,8 +71,8 @@ set partition [expr {$level_kind eq "partition"}]
 set tag       [dict get $corner_tags $corner]
 
 if {$partition} {
-  set lib_file [file join $views_dir $level.$corner.lib]
-  write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file.tmp
+  set lib_file [file join $views_dir $module.$corner.lib]
+  write_timing_model -library_name ${level}_$corner -cell_name $module $lib_file.tmp
 
   # Header naming where the view comes from
   set source [open $lib_file.tmp]
@@ -101,7 +101,7 @@ if {$partition} {
 # layer of the partition must be closed to the top's wires, and the supply
 # pins must stand on the partition's top layer.
 if {$corner eq "slow" && $partition} {
-  set lef_file [file join $views_dir $level.lef]
+  set lef_file [file join $views_dir $module.lef]
   write_abstract_lef -bloat_occupied_layers $lef_file
 
   set lef [open $lef_file]

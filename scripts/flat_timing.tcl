@@ -40,17 +40,20 @@ file mkdir $flat_dir
 # writes them. Routed: the top's final netlist and extracted parasitics, and
 # the partitions' as flow/views.tcl copies them from their routed layouts.
 if {$routed} {
-  set inputs [list $level [file join $build_dir final.v] [file join $build_dir final.spef]]
+  set inputs [list $module [file join $build_dir final.v] [file join $build_dir final.spef]]
   set source_database final.odb
 } else {
-  set inputs [list $level [file join $views_dir $level.v] [file join $views_dir $level.spef]]
+  set inputs [list $module [file join $views_dir $module.v] [file join $views_dir $module.spef]]
   set source_database placed.odb
 }
 foreach partition $partitions {
   lappend inputs $partition [file join $views_dir $partition.v] [file join $views_dir $partition.spef]
 }
 foreach {name netlist_file spef_file} $inputs {
-  set source [file join [file dirname $build_dir] $name $source_database]
+  # A grade's settings map each module to the level folder that built it
+  set folder $name
+  if {[info exists level_of_module] && [dict exists $level_of_module $name]} { set folder [dict get $level_of_module $name] }
+  set source [file join [file dirname $build_dir] $folder $source_database]
   foreach file [list $netlist_file $spef_file] {
     if {![file exists $file] || [file size $file] == 0} { error "$name: $file is missing or empty" }
     if {[file exists $source] && [file mtime $source] > [file mtime $file] + 1} { error "$name: $file is older than $source" }
@@ -64,7 +67,7 @@ read_timing_libraries
 foreach {name netlist_file spef_file} $inputs {
   read_verilog $netlist_file
 }
-if {![link_design -hier $level]} { error "$level does not link" }
+if {![link_design -hier $module]} { error "$level does not link" }
 
 # Partition instances, each linked to its own netlist
 set instances {}
@@ -83,9 +86,9 @@ puts "partitions: [dict size $instances] instances, [llength [get_cells -hierarc
 # Nets that cross a partition edge take the top's wire and each side's own.
 # Several partition ports tied to one constant net are summed, which the
 # reader reports as it goes.
-set spef_of [dict create $level [lindex $inputs 2]]
+set spef_of [dict create $module [lindex $inputs 2]]
 foreach {name netlist_file spef_file} [lrange $inputs 3 end] { dict set spef_of $name $spef_file }
-tee -variable spef_text [list read_spef [dict get $spef_of $level]]
+tee -variable spef_text [list read_spef [dict get $spef_of $module]]
 dict for {instance partition} $instances {
   tee -variable text [list read_spef -path $instance [dict get $spef_of $partition]]
   append spef_text $text
@@ -168,7 +171,7 @@ proc owner {pin} {
   foreach instance [dict keys $::instances] {
     if {[string match "$instance/*" $cell]} { return $instance }
   }
-  return $::level
+  return $::module
 }
 
 set sections {}

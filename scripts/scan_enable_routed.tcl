@@ -28,12 +28,15 @@ file mkdir [file dirname $report_file]
 # ============================================================================
 # The top's final netlist and extracted parasitics, and the partitions' as
 # flow/views.tcl copies them from their routed layouts
-set inputs [list $level [file join $build_dir final.v] [file join $build_dir final.spef]]
+set inputs [list $module [file join $build_dir final.v] [file join $build_dir final.spef]]
 foreach partition $partitions {
   lappend inputs $partition [file join $views_dir $partition.v] [file join $views_dir $partition.spef]
 }
 foreach {name netlist_file spef_file} $inputs {
-  set source [file join [file dirname $build_dir] $name final.odb]
+  # A grade's settings map each module to the level folder that built it
+  set folder $name
+  if {[info exists level_of_module] && [dict exists $level_of_module $name]} { set folder [dict get $level_of_module $name] }
+  set source [file join [file dirname $build_dir] $folder final.odb]
   foreach file [list $netlist_file $spef_file] {
     if {![file exists $file] || [file size $file] == 0} { error "$name: $file is missing or empty" }
     if {[file exists $source] && [file mtime $source] > [file mtime $file] + 1} { error "$name: $file is older than $source" }
@@ -47,7 +50,7 @@ read_timing_libraries
 foreach {name netlist_file spef_file} $inputs {
   read_verilog $netlist_file
 }
-if {![link_design -hier $level]} { error "$level does not link" }
+if {![link_design -hier $module]} { error "$level does not link" }
 
 set instances {}
 foreach partition $partitions {
@@ -63,9 +66,9 @@ if {![dict size $instances]} { error "no partition instance in $level" }
 # ============================================================================
 # Summed port nets (STA-3280) and a net's coupling to itself (STA-3493) are
 # expected, as in flat timing
-set spef_of [dict create $level [lindex $inputs 2]]
+set spef_of [dict create $module [lindex $inputs 2]]
 foreach {name netlist_file spef_file} [lrange $inputs 3 end] { dict set spef_of $name $spef_file }
-tee -variable spef_text -quiet [list read_spef [dict get $spef_of $level]]
+tee -variable spef_text -quiet [list read_spef [dict get $spef_of $module]]
 dict for {instance partition} $instances {
   tee -variable text -quiet [list read_spef -path $instance [dict get $spef_of $partition]]
   append spef_text $text
@@ -120,7 +123,7 @@ proc owner {name} {
   foreach instance [dict keys $::instances] {
     if {[string match "$instance/*" $name]} { return $instance }
   }
-  return $::level
+  return $::module
 }
 
 set tree_pins {}
@@ -177,7 +180,7 @@ set fall [get_property $port arrival_max_fall]
 if {![finite $rise] || ![finite $fall]} { error "no arrival at port $scan_enable_port" }
 set launch [expr {max($rise, $fall)}]
 
-set levels [concat [list $level] [dict keys $instances]]
+set levels [concat [list $module] [dict keys $instances]]
 foreach name $levels {
   dict set by_level $name [dict create pins 0 flops 0 gates 0 timed 0 low inf high -inf sum 0.0 slew 0.0 slack inf worst ""]
 }
