@@ -11,6 +11,8 @@ if [ $# -lt 1 ]; then
 fi
 
 level=$1
+# The level's top module; a grade of a level names its module here
+top=${EQCHECK_TOP:-$level}
 synth_dir=${SYNTH_DIR:-build/synth}/$level
 netlist=${2:-$synth_dir/netlist.v}
 clocks=${EQCHECK_CLOCKS:-clk}
@@ -48,7 +50,7 @@ cp -r "$synth_dir/hints"          "$work/in/hints"
 # leave the SRAM clock gates without a partner under the control rule.
 for port in $removed_ports; do
   for copy in "$work/in/reference.v" "$work/in/netlist.v"; do
-    python3 - "$copy" "$level" "$port" <<'END'
+    python3 - "$copy" "$top" "$port" <<'END'
 import re
 import sys
 
@@ -99,8 +101,8 @@ done
   echo "input_paths:"
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"
   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$libraries]"
   echo "mode: replace"
   echo "golden_x: free"

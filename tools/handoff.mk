@@ -14,19 +14,23 @@ HANDOFF_TCLSH    ?= tclsh
 
 # A revision's top keeps one name for its layout folder and its whole
 # sign-off run. Rev C takes rev B's constraints, and every revision takes
-# rev A's partitions.
+# rev A's partitions. REV=1200 is the 1.2 GHz grade, whose three levels
+# are its own, with their own constraints and partition views.
 HANDOFF_TOP_a    := wdec
 HANDOFF_TOP_b    := wdec_revb
 HANDOFF_TOP_c    := wdec_revc
+HANDOFF_TOP_1200 := wdec_1200
 HANDOFF_SDC_a    := wdec
 HANDOFF_SDC_b    := wdec_revb
 HANDOFF_SDC_c    := wdec_revb
-HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b or c, not '$(REV)'))
+HANDOFF_SDC_1200 := wdec_1200
+HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b, c or 1200, not '$(REV)'))
 HANDOFF_SDC      := $(HANDOFF_SDC_$(REV))
+HANDOFF_GRADE    := $(if $(filter 1200,$(REV)),_1200)
 
 HANDOFF_OUT      := $(HANDOFF_DIR)/$(REV)
 HANDOFF_LOGS     := $(HANDOFF_DIR)/logs/$(REV)
-HANDOFF_VIEWS    := $(HANDOFF_PNR)/views
+HANDOFF_VIEWS    := $(HANDOFF_PNR)/views$(HANDOFF_GRADE)
 HANDOFF_PARTS    := wdec_stage wdec_scale
 HANDOFF_LEVELS   := wdec $(HANDOFF_PARTS)
 HANDOFF_CORNERS  := slow typical fast
@@ -34,12 +38,12 @@ HANDOFF_MODES    := func shift
 HANDOFF_FLOW     := flow/handoff_views.tcl flow/setup.tcl flow/corners.tcl
 
 handoff_name_wdec       := $(HANDOFF_TOP)
-handoff_name_wdec_stage := wdec_stage
-handoff_name_wdec_scale := wdec_scale
+handoff_name_wdec_stage := wdec_stage$(HANDOFF_GRADE)
+handoff_name_wdec_scale := wdec_scale$(HANDOFF_GRADE)
 
 handoff_sdc_wdec        := $(HANDOFF_SDC)
-handoff_sdc_wdec_stage  := wdec_stage
-handoff_sdc_wdec_scale  := wdec_scale
+handoff_sdc_wdec_stage  := wdec_stage$(HANDOFF_GRADE)
+handoff_sdc_wdec_scale  := wdec_scale$(HANDOFF_GRADE)
 
 handoff_layout = $(HANDOFF_PNR)/$(handoff_name_$(1))
 handoff_run    = $(HANDOFF_SIGNOFF)/full_$(handoff_name_$(1))
@@ -169,7 +173,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 
 # The finish step writes each level's netlist with its DEF, and each view
 # session its corner's timing view with its stamp
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(or $(LAYOUT_DIR),build/pnr)/$(level)/final.v: $(or $(LAYOUT_DIR),build/pnr)/$(level)/finish.stamp))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(or $(LAYOUT_DIR),build/pnr)/$(handoff_name_$(level))/final.v: $(or $(LAYOUT_DIR),build/pnr)/$(handoff_name_$(level))/finish.stamp))
 $(foreach part,$(HANDOFF_PARTS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(or $(VIEW_DIR),build/pnr/views)/$(part).$(corner).lib: $(or $(VIEW_DIR),build/pnr/views)/$(part).$(corner).stamp)))
 
@@ -246,9 +250,10 @@ handoff-check-ports-negative:
 	done
 	@echo "PORT CONSTRAINTS NEGATIVE PASS: the check refused every bad input"
 
-# Both revisions, each checked against the committed manifest
+# Every revision and the grade, each checked against the committed manifest
 .PHONY: handoff-revisions
 handoff-revisions:
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-ports-negative REV=a
 	$(MAKE) --no-print-directory handoff handoff-check REV=b
 	$(MAKE) --no-print-directory handoff handoff-check REV=c
+	$(MAKE) --no-print-directory handoff handoff-check REV=1200
