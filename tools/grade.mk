@@ -163,7 +163,8 @@ bumps-check-1200: $(GRADE_TOP)/pdn.stamp
 # Scan enable across the routed hierarchy, in shift at both corners
 scan-enable-1200: $(GRADE_TOP)/finish.stamp $(GRADE_VIEWS)
 	@for corner in slow fast; do \
-	  env LEVEL=wdec_1200 CORNER=$$corner $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/scan_enable_routed.tcl || exit 1; done
+	  env LEVEL=wdec_1200 CORNER=$$corner REPORT=$(GRADE_TOP)/reports/scan_enable.$$corner.rpt \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/scan_enable_routed.tcl || exit 1; done
 
 # The specification's bar on SLVT cells over the grade's routed netlists,
 # each stage partition counted four times
@@ -194,3 +195,43 @@ $(GRADE_PICTURE): $(GRADE_TOP)/final.def $(foreach level,$(GRADE_PARTITIONS),$(L
 .PHONY: picture-1200
 picture-1200: $(GRADE_PICTURE)
 pictures: $(GRADE_PICTURE)
+
+# Worst slack at each interface of the routed top, rev C's and the grade's,
+# both modes and corners, one corner a session
+GRADE_INTERFACE_DIR  := $(GRADE_TOP)/reports/interfaces
+GRADE_INTERFACE_RUNS := $(foreach revision,revc 1200,$(foreach mode,func shift,$(foreach corner,slow fast,$(revision).$(mode).$(corner))))
+
+.PHONY: interface-slack-1200
+interface-slack-1200: $(GRADE_TOP)/finish.stamp $(LAYOUT_DIR)/wdec_revc/finish.stamp
+	@mkdir -p $(GRADE_INTERFACE_DIR)
+	@for run in $(GRADE_INTERFACE_RUNS); do \
+	  set -- $$(echo $$run | tr . ' '); \
+	  if [ $$1 = revc ]; then level="LEVEL=wdec BUILD_DIR=$(LAYOUT_DIR)/wdec_revc SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT)"; \
+	  else level="LEVEL=wdec_1200"; fi; \
+	  env $$level MODE=$$2 CORNER=$$3 REPORT=$(GRADE_INTERFACE_DIR)/$$run.rpt \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/interface_slack.tcl \
+	    > $(GRADE_INTERFACE_DIR)/$$run.log 2>&1 || { tail -n 30 $(GRADE_INTERFACE_DIR)/$$run.log; exit 1; }; \
+	  cat $(GRADE_INTERFACE_DIR)/$$run.rpt; done
+
+# The grade's testbench at 833 ps on rev C's patched RTL, through the
+# sign-off's function checks; coverage and mutants run in its whole sign-off
+.PHONY: bench-1200
+bench-1200: revc-sources
+	signoff run signoff/wdec_1200.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench_wdec_1200 -j $(BENCH_THREADS)
+
+# No figure of the 909 ps period may stand in the grade's constraints or in
+# the files that they source (comments aside). The negative run feeds the
+# check a copy of the top's constraints with the 1.1 GHz crossing bound, and
+# passes only if the check refuses it.
+GRADE_SDC := $(foreach level,$(GRADE_LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+.PHONY: constraints-check-1200 constraints-check-1200-negative
+constraints-check-1200:
+	$(PYTHON) scripts/period_literals.py 909 $(GRADE_SDC)
+
+constraints-check-1200-negative:
+	@mkdir -p build/negative
+	@sed 's/^set crossing_bound 833$$/set crossing_bound 909/' constraints/wdec_1200.func.sdc > build/negative/wdec_1200.func.sdc
+	@grep -q '^set crossing_bound 909$$' build/negative/wdec_1200.func.sdc || { echo "the bad input was not made"; exit 1; }
+	@if $(PYTHON) scripts/period_literals.py 909 build/negative/wdec_1200.func.sdc; then \
+	  echo "the check did not refuse a crossing bound of 909 ps"; exit 1; fi
+	@echo "the check refused a crossing bound of 909 ps"
