@@ -78,14 +78,20 @@ early-%: $(PNR_DIR)/%/placed.def
 # ============================================================================
 
 # What every landing runs: the model and the cases, the arithmetic units, the
-# testbench with and without the partitions' assertions, rev C's testbench,
-# counter proofs and RTL equivalence, the main partition through global
-# placement with its floorplan check and its equivalence to the RTL, every
-# level routed to GDS with rev B's and rev C's ECOs and the SLVT share, and
-# the early sign-off of each level. Flat timing runs in make signoff.
-CI_STEPS := model cases units bench bench-revc revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence bench-checks \
-            place-wdec_stage floorplan-check-wdec_stage equivalence-placed-wdec_stage place-wdec route \
-            route-wdec_revb route-wdec_revc bumps-check slvt-share reset-x scan-shift early
+# testbench with and without the partitions' assertions, rev C's testbench
+# and the 1.2 GHz grade's at 833 ps, the grade's constraints searched for a
+# figure of the 909 ps period (with a bad copy that the search must refuse),
+# counter proofs and RTL equivalence, the
+# main partition through global placement with its floorplan check and its
+# equivalence to the RTL, every level routed to GDS with rev B's and rev C's
+# ECOs and the SLVT share, the grade's stage partition through global
+# placement with its floorplan check, and the early sign-off of each level.
+# Flat timing runs in make signoff.
+CI_STEPS := model cases units bench bench-revc bench-1200 constraints-check-1200 \
+            constraints-check-1200-negative revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence \
+            bench-checks place-wdec_stage floorplan-check-wdec_stage equivalence-placed-wdec_stage \
+            place-wdec route route-wdec_revb route-wdec_revc place-wdec_stage_1200 \
+            floorplan-check-wdec_stage_1200 bumps-check slvt-share reset-x scan-shift early
 
 test ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -94,8 +100,9 @@ test ci:
 # Sign-off
 # ============================================================================
 # Every level from a clean checkout to GDS, the whole sign-off of each level
-# (partitions first, since the top reads their runs), and the project's own
-# checks on the routed design. Whole runs go one at a time.
+# (partitions first, since the top reads their runs), the 1.2 GHz grade's
+# three levels likewise, and the project's own checks on the routed designs.
+# Whole runs go one at a time.
 
 SIGNOFF_THREADS ?= 6
 # --release for the release bars, under which nothing may be open
@@ -109,10 +116,13 @@ slvt-share: route
 	  wdec_stage=$(PNR_DIR)/wdec_stage/final.vx4 wdec_scale=$(PNR_DIR)/wdec_scale/final.v
 
 SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signoff-wdec_revb signoff-wdec_revc \
+                 route-1200 signoff-wdec_stage_1200 signoff-wdec_scale_1200 signoff-wdec_1200 \
                  insertion-delay-wdec_stage insertion-delay-wdec_scale flat-timing-routed flat-timing-revb \
                  flat-timing-revc interface-slack-revc revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence \
                  scan-enable-routed bumps-check slvt-share floorplan-check reset-x \
-                 reset-x-routed bench-checks-routed scan-shift handoff-revisions
+                 reset-x-routed bench-checks-routed scan-shift \
+                 constraints-check-1200 insertion-delay-1200 flat-timing-1200 interface-slack-1200 scan-enable-1200 bumps-check-1200 \
+                 slvt-share-1200 floorplan-check-1200 equivalence-routed-1200 handoff-revisions
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
