@@ -1923,3 +1923,183 @@ equivalence of its placed netlist, the top through placement, and
 ``signoff run --early`` on every level. Each target that is not yet met stands
 in signoff/pending with its figure until a full sign-off run passes at every
 level.
+
+12. The 1.2 GHz grade
+=====================
+
+12.1 Levels and targets
+-----------------------
+
+A chip variant pairs the accelerator with 9.6 Gb/s HBM3E, so its core clock
+is one eighth of that pin rate: 1.2 GHz, a period of 833 ps. The NoC and the
+matrix engines run on the same clock and keep their share of the cycle. The
+grade implements rev C's function (section 8 of the interface specification)
+with rev B's interface, closed at 833 ps, as three levels of its own:
+
+- ``wdec_stage_1200``, four instances of the module ``wdec_stage``;
+- ``wdec_scale_1200``, the module ``wdec_scale``;
+- ``wdec_1200``, the top, the module ``wdec``.
+
+The RTL is rev C's, unchanged: no register rank is added, so the latency of
+section 3.3 stands (the worst weight 26 cycles after its group's second code
+beat, against the limit of 28), as does the throughput of section 3.4. The
+chip floorplan takes the grade in place of rev C, so its die outline, ports,
+pins and pin order are rev C's. Rev A, rev B and rev C stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Target of the grade
+   * - ``clk``, mode ``func``
+     - 833 ps; uncertainty 27 ps setup, 8 ps hold; SS 0.63 V 100 C and FF;
+       5% OCV
+   * - ``cfg_clk``; mode ``shift``
+     - 4 ns; every clock 10 ns in ``shift``
+   * - ``in_*``
+     - 376 ps input and output delay, 45.1% of the period as at 1.1 GHz
+   * - ``me_*``
+     - 542 ps input and output delay, 65% of the period as in rev B
+   * - ``reg_*``; ``shift`` ports
+     - 1.6 ns; 3 ns
+   * - Throughput, latency
+     - at least 32 weights per cycle, at most 28 cycles
+   * - Cells
+     - the 1.1 GHz levels' ceilings
+   * - IR drop
+     - 2% at the top, 1% in each partition; each codebook macro taken as
+       8.8 mW, 8.0 mW scaled by 1.2 / 1.1
+   * - Die
+     - rev C's outline, ports, pins and pin order; area at most
+       120,300 um2, ratio 2.3 to 2.7
+   * - Insertion delay
+     - at most 595 ps at SS; port registers within 30 ps of the mean
+       arrival
+   * - SLVT share
+     - at most 25% of the design's cells
+   * - Partitions
+     - utilization 53% (stage) and 58% (scale); channels 12 um or less
+
+12.2 Partition port budgets
+---------------------------
+
+The budgets follow section 8.2, with two changes. A register-to-register hop
+between partitions, or between a partition and the top, has
+833 - 27 = 806 ps.
+
+**The unshared clock derate is reserved on every hop.** A partition's timing
+view carries its clock latency without the late derate on the clock paths
+that the two boundary registers do not share, about 36 ps for two partition
+trees (section 8.2). At 909 ps that came out of the slack; at 833 ps each hop
+reserves it:
+
+- a partial-sum hop keeps 30 ps for the channel and 36 ps for the derate, so
+  each side has (806 - 30 - 36) / 2 = 370 ps inside its partition and the
+  pins see 806 - 370 = 436 ps outside;
+- a partition keeps 250 ps for the register beside a code, write, scale,
+  stall, stall-request, reset or scan pin, the derate takes 36 ps and the
+  top's side is 806 - 250 - 36 = 520 ps, so the pins see 556 ps outside.
+
+**The engine bus is derived from the top's measured terms.** In place of the
+fixed 20 ps (outputs) and 40 ps (``me_ready``) of section 8.2, the scale
+partition's ``me_*`` pins take the die's 542 ps plus the two terms between
+the die pin and the partition pin that rev B's routed top shows: the port
+buffer and wire, about 24 ps at best (an SLVT ``BUFx6f`` and under 1 ps of
+wire), and the late arrival of the top's reference register behind the
+partition's mean, about 29 ps. That gives 542 + 24 + 29 = 595 ps at the
+partition's pins in both directions, and leaves 833 - 27 - 595 = 211 ps for
+``me_ready``'s paths inside the partition.
+
+**The register crossing is bounded by one core period**, 833 ps, in both
+directions (section 7.3), and the reset inputs' wires are bounded by the same
+figure. No figure of the 909 ps period remains in the grade's constraints.
+
+The minimum delays are those of section 8.2: 20 ps on every partition input
+that a register launches, 0 ps on ``scan_in`` and ``me_ready`` and on every
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 14 14
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+     - Inside
+   * - ``wdec_stage_1200``
+     - ``code``, ``code_valid``, ``wr_*``, ``stall``, ``rst_n``, ``scan_*``
+     - 556 ps
+     - 556 ps
+     - 250 ps
+   * - ``wdec_stage_1200``
+     - ``sum_in``; ``sum_out``, ``sum_valid``
+     - 436 ps
+     - 436 ps
+     - 370 ps
+   * - ``wdec_scale_1200``
+     - ``sum_in``, ``sum_valid``
+     - 436 ps
+     - 
+     - 370 ps
+   * - ``wdec_scale_1200``
+     - ``scale``, ``stall``, ``rst_n``, ``scan_*``; ``stall_req``
+     - 556 ps
+     - 556 ps
+     - 250 ps
+   * - ``wdec_scale_1200``
+     - ``me_ready``; ``me_valid``, ``me_data``
+     - 595 ps
+     - 595 ps
+     - 211 ps
+
+12.3 Outline
+------------
+
+Each partition's outline is sized again from the grade's own synthesis at
+833 ps, by the rules of section 9 (53% and 58%, the same allowances for scan,
+tree and repair), and the partitions are then fitted into rev C's die. Rows
+and height stay at 592 rows (159.84 um of core), so the partial sums and the
+engine bus keep their heights. The die width is fixed, so the four channels
+share what the die leaves between the two edge columns of 4.32 um. The strip
+keeps rev C's height of 40.23 um, which the strip's sizing of section 9.4
+asks for (40.20 um).
+
+The die pins keep rev C's places. The south pins of the register port and
+of the core reset and scan enable stand at the mouths of the first two
+channels; the floorplan stops if any die pin lies under a partition whose
+pins do not take its net. The sizes that result, with the synthesized
+figures, are in run record R16.
+
+12.4 The engine bus
+-------------------
+
+``me_ready`` stays unregistered, because a valid/ready sender must decide at
+the edge whether its beat was taken (section 5.4). At 909 ps, rev C kept
++26.7 ps of its 292 ps on this path, so at 264 ps it would land near -1.3 ps
+if nothing else changed. The output stage is rev C's: the fastest port buffer,
+the endpoints at the pins and the upsized output clock gates. The grade
+closes it without an RTL change (run record R17):
+
+- the scale partition closes ``me_ready`` against 595 ps at its pin, and the
+  top's measured terms of section 12.2 are what the top adds;
+- the engine bus outputs leave the scale partition's registers, whose
+  clock-to-output at FF holds the die pins without padding. The top's hold
+  repair works on estimated clock wires before extraction, and put two
+  buffers (82 ps at SS) on some outputs of a 264 ps window; the grade's top
+  keeps repairs off the nets between the partition's outputs and their port
+  repeaters, and hold at FF is then checked on the extracted layout.
+
+12.5 Verification
+-----------------
+
+The grade's design files give ``clk`` 0.833 ns, so the testbench runs at the
+grade's period. Each level's sign-off runs the bench, coverage and mutants on
+rev C's patched RTL, and each routed netlist of the grade is proven equal to
+that RTL (``make equivalence-routed-1200``). The grade's own checks are flat
+timing across the hierarchy in both modes and corners (``make
+flat-timing-1200``), with the engine bus and the issue path into
+``u_stage0`` as sections of their own; scan-enable timing; insertion delay
+and port-register skew; the SLVT share; the partitions' floorplan checks; and
+the bump feed points (``make bumps-check-1200``).
