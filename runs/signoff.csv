@@ -15,6 +15,22 @@ wdec,setup_slack_ns,0.09244
 wdec,synth_cells,7197
 wdec,timed_endpoints,16811
 wdec,wire_length_um,247822
+wdec_1200,bench_latency_cycles,24
+wdec_1200,bench_weights_per_cycle,32
+wdec_1200,cell_area_um2,1911.88
+wdec_1200,core_area_um2,106806
+wdec_1200,die_area_um2,110320
+wdec_1200,die_aspect,2.53261
+wdec_1200,excepted_endpoints,302
+wdec_1200,exceptions,19
+wdec_1200,hold_slack_ns,0.004772
+wdec_1200,max_delays_ns,10.833
+wdec_1200,period_ns,0.833
+wdec_1200,power_mw,247.025
+wdec_1200,setup_slack_ns,0.01783
+wdec_1200,synth_cells,7277
+wdec_1200,timed_endpoints,16811
+wdec_1200,wire_length_um,247705
 wdec_revb,bench_latency_cycles,24
 wdec_revb,bench_weights_per_cycle,32
 wdec_revb,cell_area_um2,1805.78
@@ -63,6 +79,20 @@ wdec_scale,setup_slack_ns,0.032253
 wdec_scale,synth_cells,22296
 wdec_scale,timed_endpoints,27258
 wdec_scale,wire_length_um,127635
+wdec_scale_1200,bench_latency_cycles,24
+wdec_scale_1200,bench_weights_per_cycle,32
+wdec_scale_1200,cell_area_um2,4242.09
+wdec_scale_1200,core_area_um2,7500.65
+wdec_scale_1200,die_area_um2,8057.96
+wdec_scale_1200,excepted_endpoints,0
+wdec_scale_1200,exceptions,2
+wdec_scale_1200,hold_slack_ns,0.008876
+wdec_scale_1200,period_ns,0.833
+wdec_scale_1200,power_mw,12.6736
+wdec_scale_1200,setup_slack_ns,0.013734
+wdec_scale_1200,synth_cells,22290
+wdec_scale_1200,timed_endpoints,27258
+wdec_scale_1200,wire_length_um,126353
 wdec_stage,bench_latency_cycles,24
 wdec_stage,bench_weights_per_cycle,32
 wdec_stage,cell_area_um2,3116.18
@@ -77,3 +107,17 @@ wdec_stage,setup_slack_ns,0.057474
 wdec_stage,synth_cells,23433
 wdec_stage,timed_endpoints,11974
 wdec_stage,wire_length_um,216341
+wdec_stage_1200,bench_latency_cycles,24
+wdec_stage_1200,bench_weights_per_cycle,32
+wdec_stage_1200,cell_area_um2,3178.16
+wdec_stage_1200,core_area_um2,16727.6
+wdec_stage_1200,die_area_um2,17534.3
+wdec_stage_1200,excepted_endpoints,0
+wdec_stage_1200,exceptions,2
+wdec_stage_1200,hold_slack_ns,0.008833
+wdec_stage_1200,period_ns,0.833
+wdec_stage_1200,power_mw,56.781
+wdec_stage_1200,setup_slack_ns,0.051089
+wdec_stage_1200,synth_cells,23969
+wdec_stage_1200,timed_endpoints,11974
+wdec_stage_1200,wire_length_um,218501
