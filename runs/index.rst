@@ -194,3 +194,43 @@ record that holds its reports and diagnosis.
      - 0
      - n/a
      - r15_release_1_1
+   * - R16
+     - 1.2 GHz grade, all levels
+     - synthesis at 833 ps; outlines sized again
+     - +4.8 / -11.1 / +0.3 (est.)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 15,956
+     - r16_grade_synthesis
+   * - R17
+     - wdec_scale_1200, wdec_1200
+     - engine-bus trial, routed, flat timing
+     - -35.3 then +18.1 (engine bus, flat)
+     - 0 after
+     - +18.1 (FF, me_ready)
+     - 0
+     - 0
+     - n/a
+     - r17_grade_engine_bus
+   * - R18
+     - 1.2 GHz grade, all levels
+     - routed, GDS; flat timing met
+     - +13.1 (flat)
+     - 0
+     - +8.8 (flat SS), +10.1 (flat FF)
+     - 0
+     - 0
+     - 18,867
+     - r18_grade_closure
+   * - R19
+     - 1.2 GHz grade, all levels
+     - whole sign-off, all PASS; grade's checks; hand-off
+     - +51.1 / +13.7 / +17.8
+     - 0
+     - +8.8 / +8.9 / +4.8 (FF)
+     - 0
+     - 0
+     - 18,867
+     - r19_grade_signoff
