@@ -16,7 +16,9 @@ as a chip-integration team receives it, and were fixed in release 1.0.1.
 Row D8 was found in that work after the release of 1.0.1, and was fixed in
 release 1.1.
 Rows V1 to V4 come from the review of rev C's change to the event counters
-(interface specification, section 8) before its patch was written. Sections cited are those of the WDEC specification
+(interface specification, section 8) before its patch was written. Rows G1
+to G6 come from the plan of the 1.2 GHz grade (section 12) and were covered
+in release 1.2. Sections cited are those of the WDEC specification
 unless another document is named.
 
 Severity is serious where a target is missed or data is lost or corrupted,
@@ -387,3 +389,73 @@ is marked as planned.
        patched RTL.
      - ``make route-wdec_revc``, and the ``frozen`` and ``goals`` checks of
        rev C's whole sign-off: 141 cells changed (run record R14)
+   * - G1
+     - moderate
+     - The 1.1 GHz outlines leave the stage partition about 316 um2 and the
+       scale partition about 209 um2 of room above their targets, and
+       repair at 833 ps takes more: laid out in them, the grade would start
+       above its utilization targets with no outline record of its own.
+     - Each partition's outline is sized again from its synthesis at
+       833 ps, at 53% and 58% with the 1.1 GHz allowances, and the top fits
+       the wider partitions into rev C's die, sharing the spare width among
+       the channels (section 12.3).
+     - Run record R16: cores of 16,727.6 and 7,500.7 um2, channels
+       9.396 um; routed at 53.2% and 57.3%; ``make floorplan-check-1200``
+   * - G2
+     - serious
+     - A partition's timing view leaves out the late derate on the clock
+       paths that two boundary registers do not share, about 36 ps. Budgets
+       that share the whole 806 ps hop pass each level alone and can miss
+       by up to 36 ps in flat timing.
+     - Every hop reserves the 36 ps: each side of a partial-sum hop has
+       370 ps inside (436 ps at the pins) and a pin facing the top 556 ps
+       outside, 520 ps for the top (section 12.2).
+     - Flat timing of the grade, every boundary section in both modes and
+       corners, worst +164.2 ps on writes into the stages (run record R18)
+   * - G3
+     - serious
+     - At 909 ps ``me_ready`` kept +26.7 ps of its 292 ps, so at 264 ps it
+       lands near -1.3 ps, and the same path held the worst FF hold,
+       +4.0 ps. Every lever used so far was already built.
+     - A trial of the scale partition and the top at the grade's budgets
+       before the rest of closure. ``me_ready`` met with rev C's output
+       stage. The outputs missed by 35.3 ps behind two hold buffers that
+       the top's repair put on estimated clock wires; the grade's top keeps
+       repairs off the nets from the partition's outputs to their port
+       repeaters. ``me_ready`` stays unregistered.
+     - Run record R17: flat ``me_ready`` +18.2 ps at SS, FF hold +18.1 ps;
+       outputs +18.1 ps, FF hold +18.5 ps
+   * - G4
+     - moderate
+     - The scale partition's ``me_*`` budgets added a fixed 20 ps (outputs)
+       or 40 ps (``me_ready``) to the die's budget, not the top's own
+       terms, so at 264 ps the partition could be held to a window that the
+       top does not leave it, or to one tighter than it needs.
+     - The partition's pins take 542 + 24 + 29 = 595 ps: the die's budget,
+       the port buffer and wire at best, and the reference register's late
+       arrival behind the partition's mean, both measured on rev B's routed
+       top (section 12.2).
+     - The scale partition alone met 595 ps with +12.6 ps on ``me_ready``;
+       the routed top's port buffer and pin took 19.3 ps of the 24 ps
+       (run record R17)
+   * - G5
+     - moderate
+     - A register crossing bounded by 909 ps at 833 ps lets held data
+       settle 76 ps after the next receiving edge, so the bound no longer
+       keeps it ahead of the synchronized level (section 7.3).
+     - The grade's constraints bound the crossing and the reset inputs by
+       one 833 ps period, and hold no figure of 909 ps.
+     - ``make constraints-check-1200``, which searches the grade's nine
+       constraint files and refuses a copy with a crossing bound of 909 ps
+       (``constraints-check-1200-negative``)
+   * - G6
+     - moderate
+     - The bench's own default period is 909 ps, and the sign-off gives it
+       the design file's period. A grade design file that kept 0.909 ns
+       would run and pass the whole bench at the 1.1 GHz period, and the
+       sign-off's check that a run applies each clock's period would judge
+       that period.
+     - The grade's design files give ``clk`` 0.833 ns, and the sign-off
+       runs the bench with that period (section 12.5).
+     - The bench check of each grade level's whole sign-off; the bench
+       prints its period, 833 ps (``make bench-1200``)

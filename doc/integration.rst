@@ -1161,3 +1161,116 @@ unconstrained path, on a missing file, and on a session that ends without
 its pass line. ``make handoff-check-ports-negative`` runs it on a renamed
 port, an output without its delays and a missing file, and passes only if
 the check refuses each of them with the expected reason.
+
+12. The 1.2 GHz grade
+=====================
+
+The 1.2 GHz grade is rev C's function with rev B's interface, closed at
+833 ps, for a chip variant whose core clock is one eighth of a 9.6 Gb/s
+HBM3E pin rate (WDEC specification, section 12). A chip floorplan takes it
+in place of rev C: its die, ports, pins and pin order are rev C's, so every
+section of these notes on ports, pins, power, resets, the register port,
+the load protocol and scan applies unchanged. The differences are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Rev C
+     - 1.2 GHz grade
+   * - ``clk``, mode ``func``
+     - 909 ps
+     - 833 ps; ``cfg_clk`` stays 4 ns, every clock 10 ns in ``shift``
+   * - ``in_*`` budget
+     - 410 ps
+     - 376 ps, 45.1% of the period
+   * - ``me_*`` budget
+     - 590 ps
+     - 542 ps, 65% of the period
+   * - ``reg_*``; ``shift`` ports
+     - 1.6 ns; 3 ns
+     - unchanged
+   * - Left in the block, ``in_*``; ``me_*``
+     - 472 ps; 292 ps
+     - 430 ps; 264 ps
+   * - Register crossing bound
+     - one 909 ps period
+     - one 833 ps period
+   * - Function, register map, latency, throughput
+     - rev C's
+     - unchanged: the grade's RTL is rev C's, and latency is 24 cycles on
+       the workload (26 at worst, limit 28) at 32 weights a cycle
+   * - Layout
+     - rev B's database with rev C's ECO
+     - laid out anew: its own partitions (stage 106.812 um and scale
+       49.086 um wide), channels of 9.396 um, its own clock tree and cells
+   * - Power, TT, workload
+     - 225.2 mW
+     - 247.0 mW
+   * - Hand-off
+     - ``make handoff REV=c``
+     - ``make handoff REV=1200``, 51 files in ``build/handoff/1200``
+
+**Clock.** The chip top must balance the engine's and the NoC's clock to
+the grade's insertion delay, as section 3 says for rev A. Flat timing of
+the grade (run record R18) gives a largest insertion delay of 455.9 ps at
+SS (limit 595 ps), a mean late arrival of 442.6 ps over the 18,335 ``clk``
+registers, and the port registers within 8.5 ps of that mean (limit 30 ps).
+The top's whole sign-off gives a mean arrival at the top's own registers of
+416.1 / 300.3 / 235.1 ps at SS / TT / FF and a port skew of 6.6 / 6.1 /
+6.2 ps (R19).
+
+**Port constraints.** The grade's ``wdec.<mode>.<corner>.ports.sdc`` are
+built as section 11.2 says, from ``constraints/wdec_1200.func.sdc`` and
+``constraints/wdec_1200.shift.sdc`` and the arrivals of the grade's timing
+view sessions. The source latencies of ``func`` are listed below, in ps,
+as early / late; ``shift`` has the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Virtual clock
+     - Corner
+     - Rev C
+     - 1.2 GHz grade
+   * - ``clk_io``
+     - SS
+     - 368.7 / 428.1
+     - 379.7 / 444.0
+   * - ``clk_io``
+     - TT
+     - 264.5 / 307.0
+     - 272.7 / 319.3
+   * - ``clk_io``
+     - FF
+     - 206.3 / 237.6
+     - 215.0 / 247.2
+   * - ``cfg_clk_io``
+     - SS
+     - 150.7 / 177.8
+     - 147.5 / 174.6
+   * - ``cfg_clk_io``
+     - TT
+     - 110.0 / 129.8
+     - 108.0 / 127.9
+   * - ``cfg_clk_io``
+     - FF
+     - 86.5 / 101.9
+     - 86.6 / 100.1
+
+Timed from the grade's abstract and timing view with these constraints,
+the worst setup slack at SS is +1.0 ps, on ``me_data[413]``, where flat
+timing of the routed netlists reads +18.1 ps on the engine bus outputs: as
+section 11.2 says, the outputs read pessimistic because a virtual clock is
+not credited the common clock path. ``me_ready`` reads +19.6 ps. The
+port-by-port comparison of section 11.2 against the routed netlist was run
+on rev B only, not on the grade, so the 11 ps of input hold margin given
+there is to be kept for the grade too.
+
+**Engine bus.** ``me_ready`` stays unregistered and drives the output
+register's clock gates through the scale partition's logic, as in rev C.
+At 264 ps flat timing keeps +18.2 ps of setup at SS and +18.1 ps of hold at
+FF on it, and +18.1 ps and +18.5 ps on the outputs (R18).

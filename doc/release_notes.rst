@@ -27,7 +27,11 @@ hand-off with the routed databases, the top's timing views for each mode and
 the port constraints, added the layout pictures and two seeded DRC draws of
 the top in each revision, and kept 1.0's layouts and GDS (run record R13).
 Release 1.1 delivers rev C beside rev A and rev B, whose files are those of
-release 1.0.1.
+release 1.0.1. Release 1.2 adds the 1.2 GHz grade, rev C's function with
+rev B's interface closed at 833 ps as three levels of its own
+(``wdec_stage_1200``, ``wdec_scale_1200``, ``wdec_1200``) in rev C's die,
+built by ``make handoff REV=1200`` (section 8). Rev A's, rev B's and rev C's
+files are those of release 1.1.
 
 Every measured figure names its run record. R10 is the closure of rev A and
 of the partitions, R11 the ECO of rev B and R14 the ECO of rev C.
@@ -78,6 +82,21 @@ listed below.
      - SIGNOFF PASS
      - 30
      - R14
+   * - ``wdec_stage_1200``
+     - 1.2 GHz grade
+     - SIGNOFF PASS
+     - 27
+     - R19
+   * - ``wdec_scale_1200``
+     - 1.2 GHz grade
+     - SIGNOFF PASS
+     - 26
+     - R19
+   * - ``wdec_1200``
+     - 1.2 GHz grade
+     - SIGNOFF PASS
+     - 30
+     - R19
    * - Every level, release run of 1.0 (``--release``, clean checkout of
        commit ec992cb)
      - A and B
@@ -132,6 +151,21 @@ in mode ``shift`` equals hold in mode ``func`` at every level.
      - +15.7 / +4.0
      - +6,168.7 / +6,560.6
      - R14
+   * - ``wdec_stage_1200``
+     - +51.1 / +146.8
+     - +15.2 / +8.8
+     - +6,719.1 / +6,842.5
+     - R19
+   * - ``wdec_scale_1200``
+     - +13.7 / +96.0
+     - +12.1 / +8.9
+     - +6,683.7 / +6,808.0
+     - R19
+   * - ``wdec_1200``
+     - +17.8 / +120.9
+     - +11.6 / +4.8
+     - +6,418.8 / +6,673.3
+     - R19
 
 The ``shift`` setup of every level is the worst over every path of its
 whole run. Release 1.0 gave +6,785.2 / +6,870.3 ps for the stage and
@@ -166,6 +200,11 @@ gives the worst slacks listed below, in ps, at SS and FF.
      - +7.9 / +8.8
      - +6,163.5 / +6,574.4
      - R14
+   * - 1.2 GHz grade (``make flat-timing-1200``)
+     - +13.1 / +120.4
+     - +8.8 / +10.1
+     - +6,393.7 / +6,674.6
+     - R18
 
 3. Targets
 ==========
@@ -531,6 +570,17 @@ give the limitations with their reasons.
      - +3.9 ps at its worst, on ``me_ready`` into ``u_scale`` (R11)
    * - Hold at FF in rev C
      - +4.0 ps at its worst, on ``me_ready`` (R14)
+   * - Hold at FF in the 1.2 GHz grade
+     - +4.8 ps at its worst in the top's sign-off, on ``in_data[51]`` into
+       the ingress; +10.1 ps in flat timing (R19)
+   * - Rule check of the 1.2 GHz grade
+     - Judged on the default windows only: 223 of 1,113 at the top, 38 of
+       187 and 36 of 85 in the partitions. No seeded draw was run (R19)
+   * - Port-by-port comparison of the 1.2 GHz grade
+     - The comparison of the abstract's port slack with the routed
+       netlist's was run on rev B (R13), not on the grade; the grade's
+       abstract reads +1.0 ps of setup at SS on ``me_data[413]`` against
+       +18.1 ps flat (R19)
    * - Figures not taken
      - The SLVT share and scan-enable timing of rev B and rev C were not
        measured. The cycle count of a full codebook reload is not kept in a
@@ -541,7 +591,8 @@ give the limitations with their reasons.
 =================
 
 The views of each revision are listed in the WDEC integration notes, section
-11. ``doc/handoff_manifest.csv`` lists every file of the three revisions
+11, and the 1.2 GHz grade's in section 12. ``doc/handoff_manifest.csv``
+lists every file of the three revisions and of the grade
 with its size and SHA-256 digest, 51 files for each revision: 23 of the top
 and 14 of each partition. It is generated from the final layouts and their
 whole sign-off runs (``make handoff-manifest REV=a``, ``REV=b`` and
@@ -556,3 +607,97 @@ arrival at the budgets' reference register as the virtual clocks' source
 latency, and the block's derates, where 1.0.1's took the mean arrival alone
 and no derate and read up to 52 ps too much slack at the outputs (R13; the
 integration notes, section 11.2).
+The grade's rows come from ``make handoff-manifest REV=1200``, and ``make
+handoff-check REV=1200`` passed on them (R19).
+
+8. The 1.2 GHz grade
+====================
+
+The grade implements rev C's function with rev B's interface at 833 ps
+(WDEC specification, section 12). Its targets against the measured figures
+are listed below, with rev C's beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 26 24
+
+   * - Target
+     - Limit
+     - 1.2 GHz grade
+     - Rev C
+   * - Verdicts of the whole runs
+     - SIGNOFF PASS
+     - PASS at all three levels (27, 26, 30 checks; R19)
+     - PASS (R14)
+   * - Flat timing, ``func``, setup SS / FF
+     - 0
+     - +13.1 / +120.4 ps (R18)
+     - +28.8 / +139.8 ps at 909 ps
+   * - Flat timing, ``func``, hold SS / FF
+     - 0
+     - +8.8 / +10.1 ps
+     - +7.9 / +8.8 ps
+   * - ``me_ready`` setup SS / hold FF, flat
+     - 0
+     - +18.2 / +18.1 ps at 264 ps
+     - +28.8 / +8.8 ps at 292 ps
+   * - ``me_*`` outputs setup SS / hold FF, flat
+     - 0
+     - +18.1 / +18.5 ps
+     - +47.8 / +25.8 ps
+   * - Issue path into ``u_stage0``, flat, SS
+     - 0
+     - +129.5 ps
+     - +178.7 ps
+   * - Throughput; latency on the workload
+     - 32 weights a cycle; 28 cycles
+     - 32; 24 cycles (RTL unchanged)
+     - 32; 24 cycles
+   * - Placed cells, whole design
+     - 
+     - 139,298
+     - 134,927
+   * - SLVT share
+     - 25%
+     - 16.3%
+     - 18.5%
+   * - Utilization, stage / scale
+     - 53% / 58%
+     - 53.2% / 57.3%
+     - 53.1% / 57.2%
+   * - Channels
+     - 12 um
+     - 9.396 um
+     - 10.038 um
+   * - Insertion delay, SS, across the hierarchy
+     - 595 ps
+     - 455.9 ps
+     - 440.4 ps
+   * - Port registers from the mean arrival, SS
+     - 30 ps
+     - 8.5 ps
+     - 17.7 ps
+   * - IR drop, top / stage / scale
+     - 2% / 1% / 1%
+     - 1.42% / 0.57% / 0.32%
+     - 1.28% / 0.59% / 0.33%
+   * - Power, TT, workload
+     - 
+     - 247.0 mW
+     - 225.2 mW
+   * - Die, ports, pins, pin order
+     - rev C's
+     - 0 changes (``frozen``)
+     - 
+   * - Die area, ratio
+     - 120,300 um2; 2.3 to 2.7
+     - 110,320 um2; 2.533
+     - the same
+
+What differs from rev C: the clock, the ``in_*`` and ``me_*`` budgets and
+the crossing bound of the constraints; the partitions' outlines (stage
+106.812 um, scale 49.086 um wide), the channels and the whole layout, which
+was done anew; and the top's repairs, which keep off the nets between the
+scale partition's outputs and their port repeaters (R17). The RTL, the
+register map, the testbench and the latency are rev C's.
+

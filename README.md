@@ -26,6 +26,59 @@ Routed partitions: [`wdec_stage`](doc/images/wdec_stage_routed.png),
 [`wdec_scale`](doc/images/wdec_scale_routed.png). Placed:
 [`wdec`](doc/images/wdec_placed.png), [`wdec_stage`](doc/images/wdec_stage_placed.png).
 
+![Routed top level of the 1.2 GHz grade, wdec_1200, drawn as the picture above: the same die and pins as rev C, with the grade's wider partitions and narrower channels](doc/images/wdec_1200_routed.png)
+
+The 1.2 GHz grade's routed top (`wdec_1200`), drawn by `make pictures` in
+the same colours. Its die and pins are rev C's; the ingress pins stand on
+the western third of the north edge, as in rev B and rev C.
+
+## Release 1.2
+
+Release 1.2 adds the 1.2 GHz grade: rev C's function with rev B's
+interface, closed at 833 ps for a chip variant whose core clock is one
+eighth of a 9.6 Gb/s HBM3E pin rate. The grade is three levels of its own,
+`wdec_stage_1200` (four instances), `wdec_scale_1200` and `wdec_1200`, laid
+out anew from rev C's patched RTL, unchanged, in rev C's die with its ports,
+pins and pin order, which the top's sign-off keeps under `[frozen]`. Rev A,
+rev B and rev C stay as released, and `make` still builds their GDS with the
+manifest's digests. The specification derives the grade's budgets in
+section 12: each 806 ps hop keeps 36 ps for the clock derate that the
+partitions' timing views do not show, the scale partition's engine bus takes
+595 ps from the top's measured terms, and one 833 ps period bounds the
+register crossing.
+
+| Level | Verdict, `signoff run --record` | Setup SS / FF (ps) | Hold SS / FF (ps) |
+|---|---|---|---|
+| `wdec_stage_1200` | SIGNOFF PASS, 27 checks | +51.1 / +146.8 | +15.2 / +8.8 |
+| `wdec_scale_1200` | SIGNOFF PASS, 26 checks | +13.7 / +96.0 | +12.1 / +8.9 |
+| `wdec_1200` | SIGNOFF PASS, 30 checks | +17.8 / +120.9 | +11.6 / +4.8 |
+
+- **Flat timing** across the routed hierarchy (`make flat-timing-1200`) is
+  met in both modes and corners: in `func` setup +13.1 / +120.4 ps and hold
+  +8.8 / +10.1 ps (SS / FF), in `shift` setup above +6,393 ps. The engine
+  bus keeps +18.2 ps on `me_ready` and +18.1 ps on the outputs at SS, and
+  +18.1 / +18.5 ps of hold at FF; the issue path into `u_stage0` keeps
+  +129.5 ps (run record R18).
+- **Engine-bus trial** (R17): `me_ready` met 264 ps with rev C's output
+  stage. The outputs first missed by 35.3 ps behind two hold buffers that
+  the top's repair put on estimated clock wires; the grade's top keeps
+  repairs off the nets from the partition's outputs to their port
+  repeaters. No RTL change and no register rank: latency stays 24 cycles on
+  the workload (26 at worst, limit 28) and throughput 32 weights a cycle.
+- **Room** (R16): synthesis at 833 ps grew cell area by 0.5 to 1.8%. The
+  partitions were sized again at 53% and 58% (cores 104.652 and 46.926 um
+  wide) and fitted into rev C's die with channels of 9.396 um.
+- **Against rev C**: 139,298 placed cells (rev C 134,927), SLVT share 16.3%
+  (18.5%), insertion delay at most 455.9 ps at SS (440.4 ps) with the port
+  registers within 8.5 ps of the mean, and 247.0 mW at TT on the workload
+  (225.2 mW).
+- **Hand-off**: `make handoff REV=1200` builds the grade's 51 files, which
+  `doc/handoff_manifest.csv` lists, and `make handoff-check REV=1200` passes.
+
+The figures come from the layouts built from commit fba0856, whose layout
+inputs are unchanged since, from the whole runs `signoff run --record` on
+them (recorded in `runs/signoff.csv`), and from run records R16 to R19.
+
 ## Release 1.1
 
 Release 1.1 adds rev C (`wdec_revc`) beside rev A and rev B, which stay as
@@ -115,10 +168,12 @@ the hand-off views of both revisions equal the manifest (run record R12).
 ## Status
 
 Every level passes its whole sign-off run (SIGNOFF PASS) in all three
-revisions: `wdec_stage`, `wdec_scale`, the top `wdec` (rev A), `wdec_revb`,
-rev B's timing ECO of the top, and `wdec_revc`, rev C's functional ECO of
-rev B's top. Flat timing across the routed hierarchy and the
-project's other checks pass, and `signoff/pending` is empty. The RTL is
+revisions and in the 1.2 GHz grade: `wdec_stage`, `wdec_scale`, the top
+`wdec` (rev A), `wdec_revb`, rev B's timing ECO of the top, `wdec_revc`,
+rev C's functional ECO of rev B's top, and the grade's `wdec_stage_1200`,
+`wdec_scale_1200` and `wdec_1200`. Flat timing across the routed hierarchy
+and the project's other checks pass for every revision and the grade, and
+`signoff/pending` is empty. The RTL is
 frozen; the outline was reopened after RTL freeze for the die-area and
 aspect goals of the limits (specification, section 11.4). The releases are
 described in `doc/release_notes.rst` and the chip top's view of the block in
@@ -130,24 +185,26 @@ signoff/<level>.toml --record` of the layouts built from commit 2277fe6
 flat-timing-revb`, `make scan-enable-routed` and `make slvt-share` on the
 same layouts, and from run records R10 (rev A) and R11 (rev B). Rev C's
 come from its whole run `signoff run signoff/wdec_revc.toml --record` and
-`make flat-timing-revc` on the layout built from commit 449c942 (R14).
+`make flat-timing-revc` on the layout built from commit 449c942 (R14). The
+grade's come from its whole runs `signoff run signoff/<level>.toml --record`
+on the layouts built from commit fba0856 (R19).
 
-| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` | `wdec_revc` |
-|---|---|---|---|---|---|---|
-| Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) | PASS (30) |
-| Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 | +27.1 / +143.9 |
-| Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 | +15.7 / +4.0 |
-| Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 | +6,168.7 / +6,560.6 |
-| Hold, shift | 0 | as func | as func | as func | as func | as func |
-| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% | 1.27% / 1.28% |
-| Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 | 225.2 |
-| Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | | |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% | 100% / 95% |
-| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% / 99.6% |
-| Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A |
-| Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A |
-| ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 |
-| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) |
+| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` | `wdec_revc` | `wdec_stage_1200` | `wdec_scale_1200` | `wdec_1200` |
+|---|---|---|---|---|---|---|---|---|---|
+| Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) | PASS (30) | PASS (27) | PASS (26) | PASS (30) |
+| Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 | +27.1 / +143.9 | +51.1 / +146.8 | +13.7 / +96.0 | +17.8 / +120.9 |
+| Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 | +15.7 / +4.0 | +15.2 / +8.8 | +12.1 / +8.9 | +11.6 / +4.8 |
+| Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 | +6,168.7 / +6,560.6 | +6,719.1 / +6,842.5 | +6,683.7 / +6,808.0 | +6,418.8 / +6,673.3 |
+| Hold, shift | 0 | as func | as func | as func | as func | as func | as func | as func | as func |
+| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% | 1.27% / 1.28% | 0.54% / 0.57% | 0.32% / 0.27% | 1.40% / 1.42% |
+| Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 | 225.2 | 56.8 | 12.7 | 247.0 (whole design) |
+| Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | | | 53.2% | 57.3% | 75.3% (partitions as macros) |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% | 100% / 95% | 96.7% / 100% | 100% / 100% | 100% / 95% |
+| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% / 99.6% | 100% | 100% | 100% / 99.6% |
+| Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A | 106.812 x 164.160 | 49.086 x 164.160 | as rev C (frozen) |
+| Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A | | | 110,320 um2, 2.533 |
+| ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 | | | |
+| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) | 38 of 187 | 36 of 85 | 223 of 1,113 |
 
 Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
 and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
@@ -174,6 +231,16 @@ within 1.1 ps, and across the hierarchy rev C meets setup by +28.8 and
 +139.8 ps and hold by +7.9 and +8.8 ps in `func` (SS and FF), and setup by
 +6,163.5 and +6,574.4 ps in `shift` (R14).
 
+The grade meets flat timing across its routed hierarchy by +13.1 and
++120.4 ps of setup and +8.8 and +10.1 ps of hold in `func` (SS and FF), and
++6,393.7 and +6,674.6 ps of setup in `shift`. Its insertion delay is at
+most 455.9 ps at SS, its port registers lie within 8.5 ps of the mean, and
+`scan_en` reaches every scan multiplexer and clock gate within 1,866.0 ps
+in `shift` at SS. It holds 139,298 placed cells with an SLVT share of
+16.3%. Each routed netlist of the grade is proven equal to rev C's patched
+RTL (`make equivalence-routed-1200`), and its constraints hold no figure of
+the 909 ps period (`make constraints-check-1200`) (R18, R19).
+
 Open:
 - Three mutants survive the sign-off's draws because no port shows them (an
   SRAM clock gate's enable held at 1 in the stage, the scale's stall-request
@@ -181,7 +248,13 @@ Open:
   1). Assertions bound to the partitions' ports catch each of them in `make
   bench-checks`, which the sign-off's testbench may not use (R09).
 - Rev B's hold at FF is +3.9 ps at its worst, on `me_ready` into `u_scale`,
-  and rev C's +4.0 ps on the same path.
+  and rev C's +4.0 ps on the same path. The grade's top reads +4.8 ps in its
+  own sign-off, on `in_data[51]` into the ingress; flat timing, whose
+  budgets count from the mean over every register of the hierarchy, reads
+  +10.1 ps at FF (R19).
+- The grade's top was drawn for DRC on its default 223 of 1,113 windows
+  only, and its partitions on their default windows; no seeded draw was run
+  on the grade (R19).
 - Rev C's one uncovered branch is `DROP_COUNT`'s saturating arm, and four
   saturation mutants survive every simulation: each shows only after 2^32
   events. The counter proof covers them, and each breaks it (R14).
@@ -199,7 +272,7 @@ Open:
 | `rtl/`, `sim/` | RTL, one module per file; behavioural model of the SRAM macro for simulation |
 | `tb/` | Self-checking top-level testbench, and the assertions bound to the partitions' and macros' ports |
 | `tests/` | Generated test cases with their generator, unit tests, reset and scan simulations |
-| `constraints/` | SDC by level and mode (`func`, `shift`), and rev B's top |
+| `constraints/` | SDC by level and mode (`func`, `shift`), rev B's top and the 1.2 GHz grade's levels |
 | `flow/` | Floorplan, scan, taps, power grid, placement, clock tree, routing, finish, views, rev B's ECO, hand-off views, GDS merge and pictures |
 | `scripts/` | Floorplan check, flat timing, scan-enable timing, insertion delay, strip crossings, cell census, interface slack, SLVT share, ECO report, DRC windows, hand-off views, port constraints and manifest, build helpers |
 | `signoff/` | Sign-off configurations, the locked limits, the bump feed points, pending items |
@@ -222,12 +295,15 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, the generated-case check, the arithmetic unit
 tests, the testbench with coverage and mutants through
 `signoff --only lock,design,bench,coverage,mutants`, rev C's testbench on
-its patched RTL, the proof of rev C's counters with its bad inputs, the
+its patched RTL, the 1.2 GHz grade's testbench at 833 ps, the search of
+the grade's constraints for the 909 ps period with its bad input, the
+proof of rev C's counters with its bad inputs, the
 equivalence of the frozen and patched RTL, the testbench with the
 assertions bound to the partitions' ports, the stage partition and the top
 through placement with the floorplan check, the equivalence of the placed
 stage netlist to its RTL, every level routed to GDS with rev B's and rev
-C's ECOs, the bump check and the SLVT share, the four-state reset
+C's ECOs, the grade's stage partition through placement with its
+floorplan check, the bump check and the SLVT share, the four-state reset
 simulation, the scan shift simulation and the early sign-off of every
 level. `.ci/run` on a fresh clone of commit d0ebe64 with an empty HOME
 passed 22 steps in 15 minutes. Other targets:
@@ -243,7 +319,10 @@ passed 22 steps in 15 minutes. Other targets:
     make revc-equivalence      # frozen RTL against rev C's RTL, differing at exactly the counters
     make flat-timing-routed    # flat timing of the routed design, both corners and modes (flat-timing-revb, -revc)
     make scan-enable-routed    # scan_en to every scan multiplexer and clock gate, routed, shift at SS
-    make handoff REV=a         # hand-off views of a revision (a, b or c); handoff-check compares them with the manifest
+    make route-1200            # the 1.2 GHz grade's three levels to GDS, the top in rev C's die
+    make flat-timing-1200      # flat timing of the grade, both corners and modes (interface-slack-1200 beside rev C's)
+    make equivalence-routed-1200   # each routed netlist of the grade against rev C's patched RTL
+    make handoff REV=a         # hand-off views of a revision (a, b, c, or 1200 for the grade); handoff-check compares them with the manifest
     make pictures              # the layout pictures in doc/images
     make early                 # early sign-off of constraints and taps
     signoff run signoff/wdec_stage.toml   # whole sign-off of a level
