@@ -305,8 +305,8 @@ stage netlist to its RTL, every level routed to GDS with rev B's and rev
 C's ECOs, the grade's stage partition through placement with its
 floorplan check, the bump check and the SLVT share, the four-state reset
 simulation, the scan shift simulation and the early sign-off of every
-level. `.ci/run` on a fresh clone of commit d0ebe64 with an empty HOME
-passed 22 steps in 15 minutes. Other targets:
+level. `.ci/run` on a fresh clone of commit 0fd84c0 with an empty HOME
+passed 27 steps in 16 minutes. Other targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
     make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
