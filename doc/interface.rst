@@ -607,3 +607,14 @@ listed in the table below.
 
 ``STALL_COUNT`` grows by at most one in each ``clk`` cycle, so it takes at
 least 2^32 - 1 cycles, about 3.9 s at 1.1 GHz, to saturate from 0.
+
+9. The 1.2 GHz grade
+====================
+
+The 1.2 GHz grade implements revision C unchanged, with rev B's ports, pins
+and budgets scaled to an 833 ps ``clk`` (WDEC specification, section 12).
+Every section above applies to it. The latency and throughput of section
+4.3 are counted in ``clk`` cycles and stay as stated: the first beat of a
+group 19 cycles after its second code beat, no weight later than 26 cycles
+(limit 28), and 32 weights per cycle. In time, 26 cycles are 21.7 ns at
+833 ps. ``STALL_COUNT`` then takes at least about 3.6 s to saturate from 0.
