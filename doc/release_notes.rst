@@ -39,7 +39,9 @@ of the partitions, R11 the ECO of rev B and R14 the ECO of rev C.
 The release runs of 1.0 (``signoff run --release``), which ``make signoff``
 starts on a clean checkout of the release commit, gave SIGNOFF PASS at every
 level of rev A and rev B (run record R12). The clean-checkout run
-of release 1.1 is recorded in run record R15.
+of release 1.1 is recorded in run record R15, and that of release 1.2
+(commit 2f6fe14, every level of the three revisions and of the 1.2 GHz
+grade SIGNOFF PASS under ``--release``) in run record R20.
 
 2. Sign-off
 ===========
@@ -545,7 +547,8 @@ give the limitations with their reasons.
      - Release 1.0: none open. Every level passed under ``--release`` on a
        clean checkout of commit ec992cb, and the hand-off views equal the
        manifest (R12). The clean-checkout run of release 1.1 is recorded in
-       run record R15
+       run record R15, and that of release 1.2, which also passed at every
+       level and equalled the manifest, in R20
    * - Surviving mutants
      - Three mutants survive the sign-off's draws (two in the stage, one in
        the top's draw), and the assertions bound to the partitions' ports

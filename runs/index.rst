@@ -234,3 +234,13 @@ record that holds its reports and diagnosis.
      - 0
      - 18,867
      - r19_grade_signoff
+   * - R20
+     - all levels, rev A, B and C, 1.2 GHz grade
+     - clean checkout, make signoff with --release, all PASS
+     - as R10, R11, R14, R19
+     - 0
+     - as R10, R11, R14, R19
+     - 0
+     - 0
+     - n/a
+     - r20_release_1_2

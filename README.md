@@ -79,6 +79,23 @@ The figures come from the layouts built from commit fba0856, whose layout
 inputs are unchanged since, from the whole runs `signoff run --record` on
 them (recorded in `runs/signoff.csv`), and from run records R16 to R19.
 
+Release 1.2 is commit 2f6fe14; later commits change documents only. `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of it passed all 38
+steps in 150 minutes (run record R20):
+
+| Level or revision | Verdict, `signoff run --release` on the release commit |
+|---|---|
+| `wdec_stage`, `wdec_scale` | SIGNOFF PASS, 28 and 27 checks |
+| `wdec` rev A, `wdec_revb`, `wdec_revc` | SIGNOFF PASS, 30, 31 and 31 checks |
+| `wdec_stage_1200`, `wdec_scale_1200` | SIGNOFF PASS, 28 and 27 checks |
+| `wdec_1200` | SIGNOFF PASS, 31 checks |
+
+Every whole run reproduced the figures that `runs/signoff.csv` records,
+flat timing of the three revisions and the grade gave R10's, R11's, R14's
+and R18's figures, the GDS of rev A, rev B and rev C kept their digests
+(8405e8a8, d5ab328b, aa867d67; partitions 3b23915d, cb7857a2), and the
+hand-off of all three revisions and of the grade equalled the manifest.
+
 ## Release 1.1
 
 Release 1.1 adds rev C (`wdec_revc`) beside rev A and rev B, which stay as
