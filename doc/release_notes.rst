@@ -577,8 +577,10 @@ give the limitations with their reasons.
      - +4.8 ps at its worst in the top's sign-off, on ``in_data[51]`` into
        the ingress; +10.1 ps in flat timing (R19)
    * - Rule check of the 1.2 GHz grade
-     - Judged on the default windows only: 223 of 1,113 at the top, 38 of
-       187 and 36 of 85 in the partitions. No seeded draw was run (R19)
+     - Judged on drawn windows. The top was drawn on its default 223 of
+       1,113 windows and with seeds 6 and 7, about 410 windows together;
+       the partitions on their default 38 of 187 and 36 of 85 windows only
+       (R19)
    * - Port-by-port comparison of the 1.2 GHz grade
      - The comparison of the abstract's port slack with the routed
        netlist's was run on rev B (R13), not on the grade; the grade's

@@ -120,8 +120,15 @@ top's control survivor ``u_scale.rst_q`` held at 1, both as at 1.1 GHz
 (R10, R14). The top's one uncovered branch is ``DROP_COUNT``'s saturating
 arm, as in rev C; rev C's counter proof covers it (R14). The power check
 reports that the workload runs ``clk`` at 0.833 ns, the period that the
-mode signs off, and every bench run prints ``clk period 833 ps``. No seeded
-DRC draw was run on the grade.
+mode signs off, and every bench run prints ``clk period 833 ps``.
+
+The top was also drawn with seeds 6 and 7, each in a run of its own
+(``signoff run signoff/wdec_1200.toml --only drc --seed N --out
+build/signoff/drc_wdec_1200_seedN -j 4``). Each passed on 223 windows with
+0 judged markers. A seed draws the same windows on every layout of this
+die, so with the default draw they cover about 410 of 1,113 windows, as for
+rev C (estimate of ``scripts/drc_windows.py``; the sign-off reports only the
+count). The partitions were drawn on their default windows only.
 
 4. The grade's own checks
 =========================

@@ -221,7 +221,7 @@ on the layouts built from commit fba0856 (R19).
 | Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A | 106.812 x 164.160 | 49.086 x 164.160 | as rev C (frozen) |
 | Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A | | | 110,320 um2, 2.533 |
 | ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 | | | |
-| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) | 38 of 187 | 36 of 85 | 223 of 1,113 |
+| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) | 38 of 187 | 36 of 85 | 223 of 1,113, and seeds 6 and 7 (about 410) |
 
 Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
 and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
@@ -269,9 +269,10 @@ Open:
   own sign-off, on `in_data[51]` into the ingress; flat timing, whose
   budgets count from the mean over every register of the hierarchy, reads
   +10.1 ps at FF (R19).
-- The grade's top was drawn for DRC on its default 223 of 1,113 windows
-  only, and its partitions on their default windows; no seeded draw was run
-  on the grade (R19).
+- The grade's partitions were drawn for DRC on their default windows only
+  (38 of 187 and 36 of 85); its top on its default 223 of 1,113 windows and
+  with seeds 6 and 7, about 410 windows together, every draw with 0 judged
+  markers (R19).
 - Rev C's one uncovered branch is `DROP_COUNT`'s saturating arm, and four
   saturation mutants survive every simulation: each shows only after 2^32
   events. The counter proof covers them, and each breaks it (R14).
