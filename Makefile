@@ -20,6 +20,7 @@ include tools/scan.mk
 include tools/scan_routed.mk
 include tools/handoff.mk
 include eco/revc.mk
+include eco/fold.mk
 include tools/revc_equiv.mk
 include tools/grade.mk
 include tests/formal/formal.mk
