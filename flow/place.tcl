@@ -483,17 +483,24 @@ report_cell_usage -verbose > [file join $reports placed_cells.rpt]
 # ----------------------------------------------------------------------------
 # Top regions
 # ----------------------------------------------------------------------------
-# The strip is every row above the partitions. Units are located by their
+# The strip is every row beside no partition in y: above the partitions,
+# or between the rows of a folded top. Units are located by their
 # registers, the only cells that keep their module's name.
 if {$level_kind eq "top"} {
-  set block_top 0
+  set block_spans {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { set block_top [expr {max($block_top, [[$inst getBBox] yMax])}] }
+    if {[[$inst getMaster] isBlock]} { lappend block_spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] }
+  }
+  proc beside_partition {low high} {
+    foreach span $::block_spans {
+      if {$low < [lindex $span 1] && $high > [lindex $span 0]} { return 1 }
+    }
+    return 0
   }
   set strip_rows 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $block_top} { set strip_rows [expr {$strip_rows + [microns [$box dx]] * [microns [$box dy]]}] }
+    if {![beside_partition [$box yMin] [$box yMax]]} { set strip_rows [expr {$strip_rows + [microns [$box dx]] * [microns [$box dy]]}] }
   }
   set strip_cells   0.0
   set lower_cells 0.0
@@ -501,7 +508,8 @@ if {$level_kind eq "top"} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
     set box [$inst getBBox]
-    if {([$box yMin] + [$box yMax]) / 2 >= $block_top} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![beside_partition $centre $centre]} {
       set strip_cells [expr {$strip_cells + [master_area $master]}]
     } else {
       set lower_cells [expr {$lower_cells + [master_area $master]}]
@@ -512,7 +520,7 @@ if {$level_kind eq "top"} {
   puts $regions [format "%-34s %.1f" "strip rows (um2)" $strip_rows]
   puts $regions [format "%-34s %.1f" "cells in the strip (um2)" $strip_cells]
   puts $regions [format "%-34s %.4f" "strip utilization" [expr {$strip_cells / $strip_rows}]]
-  puts $regions [format "%-34s %.1f" "cells below the strip (um2)" $lower_cells]
+  puts $regions [format "%-34s %.1f" "cells beside partitions (um2)" $lower_cells]
 
   # Fenced cells must lie in their fences. Placement adds its repeaters to
   # the fence of the cell that they serve.

@@ -43,7 +43,10 @@ if {$routed} {
   set inputs [list $module [file join $build_dir final.v] [file join $build_dir final.spef]]
   set source_database final.odb
 } else {
-  set inputs [list $module [file join $views_dir $module.v] [file join $views_dir $module.spef]]
+  # A top whose placement views stand apart from its partitions' names
+  # their folder in TOP_VIEWS_DIR
+  set top_views [env_or TOP_VIEWS_DIR $views_dir]
+  set inputs [list $module [file join $top_views $module.v] [file join $top_views $module.spef]]
   set source_database placed.odb
 }
 foreach partition $partitions {
