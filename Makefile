@@ -23,6 +23,7 @@ include eco/revc.mk
 include eco/fold.mk
 include tools/revc_equiv.mk
 include tools/grade.mk
+include tools/fold.mk
 include tests/formal/formal.mk
 include tests/units/units.mk
 

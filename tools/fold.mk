@@ -1,0 +1,150 @@
+# ============================================================================
+# fold.mk  The folded derivative's top (synthesis by gatesyn, layout by laypnr)
+# ============================================================================
+
+# The fold implements the top module of rev C's RTL with the turn's rank
+# patch, as the level wdec_fold. It takes the released 1.1 GHz partitions
+# as they are: their layouts, their views and their sign-off runs.
+FOLD_TOP     := $(LAYOUT_DIR)/wdec_fold
+FOLD_TOP_SDC := constraints/wdec_fold.func.sdc constraints/wdec_fold.shift.sdc \
+                constraints/wdec_revb.func.sdc constraints/wdec_revb.shift.sdc \
+                constraints/wdec.func.sdc constraints/wdec.shift.sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_RTL_wdec_fold = $(call synth_files,designs/wdec_fold.json)
+
+$(SYNTH_DIR)/wdec_fold/synth.stamp: tools/synth.tcl $(FOLD_TOP_SDC) designs/wdec_fold.json $(FOLD_SRC)/patched.stamp
+	@mkdir -p $(@D)
+	@$(IF_CHANGED) $@ tools/synth.tcl $(FOLD_TOP_SDC) $(SYNTH_RTL_wdec_fold) -- sh -c '$(GATESYN) tools/synth.tcl \
+	  -top        wdec \
+	  -sdc        constraints/wdec_fold.func.sdc \
+	  -out        $(@D) \
+	  -rtl        "$(SYNTH_RTL_wdec_fold)" \
+	  -blackboxes "$(SYNTH_BLACKBOXES_wdec)" \
+	  -parameters "$(SYNTH_PARAMETERS)" \
+	  -resets     "$(SYNTH_RESETS_wdec)" \
+	  -vts        "$(SYNTH_VTS)" \
+	  -effort     $(SYNTH_EFFORT) \
+	  -threads    $(SYNTH_THREADS) \
+	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }; \
+	  grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/summary.rpt'
+
+$(SYNTH_DIR)/wdec_fold/netlist.v: $(SYNTH_DIR)/wdec_fold/synth.stamp ;
+
+.PHONY: synth-wdec_fold equivalence-wdec_fold
+synth-wdec_fold: $(SYNTH_DIR)/wdec_fold/netlist.v
+
+equivalence-wdec_fold: $(SYNTH_DIR)/wdec_fold/netlist.v
+	SYNTH_DIR=$(SYNTH_DIR) EQCHECK_TOP=wdec EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_wdec)" tools/eqcheck.sh wdec_fold
+
+# ============================================================================
+# Layout: floorplan to GDS
+# ============================================================================
+FOLD_FLOORPLAN := flow/floorplan_fold.tcl flow/fences.tcl flow/wdec_fold.cfg.tcl
+
+$(FOLD_TOP)/floorplan.stamp: $(SYNTH_DIR)/wdec_fold/netlist.v $(FOLD_FLOORPLAN) $(FOLD_TOP_SDC) $(LAYOUT_COMMON) $(PARTITION_VIEWS)
+	@mkdir -p $(FOLD_TOP)
+	@$(call layout_step,wdec_fold,$^,,floorplan_fold)
+
+$(FOLD_TOP)/scan_swap.stamp: $(FOLD_TOP)/floorplan.stamp flow/scan_swap.tcl $(LAYOUT_COMMON)
+	@$(call layout_step,wdec_fold,$^ $(FOLD_TOP)/1_floorplan.odb,,scan_swap)
+
+$(FOLD_TOP)/taps.stamp: $(FOLD_TOP)/scan_swap.stamp flow/taps.tcl $(LAYOUT_COMMON)
+	@$(call layout_step,wdec_fold,$^ $(FOLD_TOP)/2_scan.odb,,taps)
+
+$(FOLD_TOP)/pdn.stamp: $(FOLD_TOP)/taps.stamp flow/pdn.tcl $(LAYOUT_COMMON)
+	@$(call layout_step,wdec_fold,$^ $(FOLD_TOP)/3_taps.odb,,pdn)
+
+$(FOLD_TOP)/place.stamp: $(FOLD_TOP)/pdn.stamp flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) $(FOLD_TOP_SDC)
+	@$(call layout_step,wdec_fold,$^ $(FOLD_TOP)/4_pdn.odb,STRICT=1,place)
+
+$(FOLD_TOP)/placed.def: $(FOLD_TOP)/place.stamp
+
+$(eval $(call level_route,wdec_fold,$(addprefix --block ,$(foreach level,$(ROUTE_LEVELS),$(VIEW_DIR)/$(level).lef=$(LAYOUT_DIR)/$(level)/final.gds)),$(TOP_BLOCKS)))
+$(foreach step,cts global_route route finish,$(eval $(FOLD_TOP)/$(step).stamp: $(FOLD_TOP_SDC)))
+
+# The top's congestion map, over the partitions' abstracts
+$(FOLD_TOP)/congestion.stamp: $(FOLD_TOP)/global_route.stamp flow/congestion_map.py
+	@$(call python_step,wdec_fold,$^ $(FOLD_TOP)/6_grt.def $(FOLD_TOP)/6_grt.segments,\
+	  flow/congestion_map.py $(FOLD_TOP)/6_grt.def $(FOLD_TOP)/6_grt.segments \
+	  $(VIEW_DIR)/wdec_stage.lef$(COMMA)$(VIEW_DIR)/wdec_scale.lef $(FOLD_TOP)/wdec_fold.congestion.png \
+	  $(FOLD_TOP)/reports/grt_channels.rpt,congestion_map)
+
+.PHONY: place-wdec_fold route-fold
+place-wdec_fold: $(FOLD_TOP)/place.stamp
+route-wdec_fold: $(FOLD_TOP)/congestion.stamp
+route-fold: route-wdec_fold
+
+# ============================================================================
+# Flat timing across the fold's hierarchy
+# ============================================================================
+# At placement: the top's placement parasitics and ideal clocks, with the
+# released partitions' routed netlists and parasitics
+$(FOLD_TOP)/views.stamp: $(FOLD_TOP)/place.stamp flow/views.tcl $(LAYOUT_COMMON) $(FOLD_TOP_SDC)
+	@$(IF_CHANGED) $@ $^ $(FOLD_TOP)/placed.odb -- \
+	  env LEVEL=wdec_fold CORNER=slow VIEW_STAGE=placed VIEWS_DIR=$(FOLD_TOP)/views \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl > $(FOLD_TOP)/views.log 2>&1 \
+	  || { tail -n 30 $(FOLD_TOP)/views.log; exit 1; }
+
+FLAT_FOLD := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-fold-$(mode)-$(corner)))
+.PHONY: flat-timing-fold flat-timing-fold-placed $(FLAT_FOLD)
+flat-timing-fold-placed: $(FOLD_TOP)/views.stamp $(PARTITION_VIEWS)
+	env LEVEL=wdec_fold CORNER=slow MODE=func FLAT_STAGE=placed FLAT_DIR=$(FOLD_TOP)/flat/placed.func.slow \
+	  TOP_VIEWS_DIR=$(FOLD_TOP)/views \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+
+flat-timing-fold: $(FOLD_TOP)/finish.stamp $(PARTITION_VIEWS)
+	@failed=""; for run in $(FLAT_FOLD); do $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; done; \
+	  if [ -n "$$failed" ]; then echo "fold flat timing missed in:$$failed"; exit 1; fi
+$(FLAT_FOLD): flat-timing-fold-%: $(FOLD_TOP)/finish.stamp $(PARTITION_VIEWS)
+	env LEVEL=wdec_fold CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
+	  FLAT_DIR=$(FOLD_TOP)/flat/$(firstword $(subst -, ,$*)).$(lastword $(subst -, ,$*)) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+
+# ============================================================================
+# Sign-off and the project's own checks on the fold
+# ============================================================================
+.PHONY: signoff-wdec_fold bench-fold bumps-check-fold scan-enable-fold slvt-share-fold equivalence-routed-fold
+signoff-wdec_fold: route-wdec_fold $(PARTITION_VIEWS)
+	signoff run signoff/wdec_fold.toml --out $(SIGNOFF_DIR)/full_wdec_fold -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# The fold's testbench on its patched RTL, through the sign-off's function
+# checks; coverage and mutants run in its whole sign-off
+bench-fold: fold-sources
+	signoff run signoff/wdec_fold.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench_wdec_fold -j $(BENCH_THREADS)
+
+# The committed bump feed points must be those of the fold's grid
+bumps-check-fold: $(FOLD_TOP)/pdn.stamp
+	@diff -u signoff/wdec_fold.bumps.toml $(FOLD_TOP)/bumps.toml \
+	  && echo "signoff/wdec_fold.bumps.toml equals the grid's feed points" \
+	  || { echo "signoff/wdec_fold.bumps.toml differs from $(FOLD_TOP)/bumps.toml: copy it over"; exit 1; }
+
+# Scan enable across the routed hierarchy, in shift at both corners
+scan-enable-fold: $(FOLD_TOP)/finish.stamp $(PARTITION_VIEWS)
+	@for corner in slow fast; do \
+	  env LEVEL=wdec_fold CORNER=$$corner REPORT=$(FOLD_TOP)/reports/scan_enable.$$corner.rpt \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/scan_enable_routed.tcl || exit 1; done
+
+# The specification's bar on SLVT cells over the fold's routed netlists,
+# each stage partition counted four times
+slvt-share-fold: route-wdec_fold
+	$(PYTHON) scripts/slvt_share.py 25 wdec=$(FOLD_TOP)/final.v \
+	  wdec_stage=$(LAYOUT_DIR)/wdec_stage/final.vx4 wdec_scale=$(LAYOUT_DIR)/wdec_scale/final.v
+
+# The fold's routed netlist against its patched RTL
+equivalence-routed-fold: route-wdec_fold
+	SYNTH_DIR=$(SYNTH_DIR) EQCHECK_TOP=wdec EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_wdec)" EQCHECK_DIR=build/eqcheck/routed \
+	  tools/eqcheck.sh wdec_fold $(FOLD_TOP)/final.v
+
+# ============================================================================
+# Picture of the fold's routed top
+# ============================================================================
+FOLD_PICTURE := $(PICTURE_DIR)/wdec_fold_routed.png
+$(FOLD_PICTURE): $(FOLD_TOP)/final.def $(PICTURE_BLOCKS) flow/picture.py
+	$(LAYOUT_PYTHON) flow/picture.py $@ $(filter %.def,$^)
+
+.PHONY: picture-fold
+picture-fold: $(FOLD_PICTURE)
+pictures: $(FOLD_PICTURE)
