@@ -59,7 +59,7 @@
       "+test=refusals",
       "+test=gaps +seed=2",
       "+test=loads +then=load_stalls",
-      "+test=malformed",
+      "+test=malformed +then=upper_load",
       "+test=special",
       "+test=sweep",
       "+test=registers +seed=3",
