@@ -21,6 +21,7 @@ include tools/scan_routed.mk
 include tools/handoff.mk
 include eco/revc.mk
 include eco/fold.mk
+include tests/fold/fold.mk
 include tools/revc_equiv.mk
 include tools/grade.mk
 include tools/fold.mk
