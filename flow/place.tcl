@@ -427,6 +427,9 @@ if {$level_kind eq "top"} {
 } else {
   repair_design
 }
+
+# Spare gates, on the levels that ask for them
+if {[info exists spare_sites]} { source [file join $flow_dir spares.tcl] }
 detailed_placement
 
 # The pin channels' density caps guide global placement only. They go once
@@ -442,6 +445,11 @@ if {[catch {check_placement -verbose} error]} {
 }
 
 check_supplies after_placement 1
+
+if {[info exists spare_sites]} {
+  set far [report_spares [file join $reports placed_spares.rpt] 15.0]
+  if {[llength $far]} { miss "[llength $far] spare cells more than 15 um from their sites, such as [lrange $far 0 4]" }
+}
 
 # ============================================================================
 # Reports

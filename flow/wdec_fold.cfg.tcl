@@ -63,13 +63,16 @@ set turn_unit              u_turn
 
 # Spine between the rows. Its height is the larger of what the top's cells
 # need and what the nets that cross its worst vertical line need at the
-# track fill of rev C's strip (specification, folded derivative).
+# track fill of rev C's strip (specification, folded derivative). The
+# count is scripts/strip_crossings.tcl's on the placed top: 470 at the
+# west edge of u_stage0, where the ingress's lines to every stage and to
+# the register port leave the free region (the plan's estimate was 410).
 set strip_utilization      0.50
 set tree_repair_allowance  0.10
 set strip_track_fill       0.40
 set router_adjustment      0.25
 set strip_layers           {M2 0.5 M4 0.0 M6 0.07}
-set strip_crossing_nets    410
+set strip_crossing_nets    470
 
 # Rows kept from global placement at each foot of the spine, beside the
 # partitions' pins, as in rev C's strip
@@ -149,3 +152,27 @@ set place_density          0.50
 set place_options          {-routability_driven}
 set placed_units           {u_ingress u_code_skew u_regfile u_core_regs u_turn}
 set hold_partition_outputs 1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# About 1% of the top's cells, in clusters of nine gates with one tie cell
+# each, over the spine, the free region and both columns (flow/spares.tcl).
+# The library has no multiplexer cell, so AO22 serves as one, its select
+# and the select's complement from a spare inverter.
+set spare_mix {
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R   1
+  BUFx2_ASAP7_75t_R   1
+  AO22x1_ASAP7_75t_R  1
+}
+set spare_sites {
+  {spine 0.10} {spine 0.20} {spine 0.30} {spine 0.40} {spine 0.50}
+  {spine 0.60} {spine 0.70} {spine 0.80} {spine 0.90}
+  {free 0.30} {free 0.70}
+  {east north} {east south}
+  {west south}
+}

@@ -16,22 +16,31 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Partitions and the strip's foot
 # ----------------------------------------------------------------------------
+# The strip starts at the partitions' lowest north edge. In a folded top it
+# ends at the north row's south edge, and is the spine between the rows.
 set spans {}
-set block_top 0
+set strip_low ""
+set strip_high ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend spans [list [$inst getName] [$box xMin] [$box xMax]]
-  set block_top [expr {max($block_top, [$box yMax])}]
+  if {$strip_low eq "" || [$box yMax] < $strip_low} { set strip_low [$box yMax] }
+  if {$strip_high eq "" || [$box yMin] > $strip_high} { set strip_high [$box yMin] }
 }
 if {![llength $spans]} { error "$design holds no partition" }
+if {$strip_high <= $strip_low} { set strip_high [$core yMax] }
 set spans [lsort -integer -index 1 $spans]
+
+proc in_strip {box} {
+  return [expr {[$box yMax] >= $::strip_low && [$box yMin] <= $::strip_high}]
+}
 
 # ----------------------------------------------------------------------------
 # Horizontal extent of each net that reaches the strip
 # ----------------------------------------------------------------------------
-# A net counts when one of its pins lies on a partition's north edge or
-# above it. Nets between partitions only (the partial sums) cross the
+# A net counts when one of its pins lies in the strip or on a partition
+# edge that faces it. Nets between partitions only (the partial sums) cross the
 # channels below the strip and are left out. Supply and clock nets are
 # left out too.
 set extents {}
@@ -44,12 +53,12 @@ foreach net [$block getNets] {
     if {[$iterm isClocked] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
     set box [$iterm getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMax] >= $block_top} { set in_strip 1 }
+    if {[in_strip $box]} { set in_strip 1 }
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMax] >= $block_top} { set in_strip 1 }
+    if {[in_strip $box]} { set in_strip 1 }
   }
   if {!$in_strip || [llength $xs] < 2} continue
   if {[$net isSpecial] || $clock} continue
