@@ -148,3 +148,25 @@ $(FOLD_PICTURE): $(FOLD_TOP)/final.def $(PICTURE_BLOCKS) flow/picture.py
 .PHONY: picture-fold
 picture-fold: $(FOLD_PICTURE)
 pictures: $(FOLD_PICTURE)
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+# The placed and the routed top against the fold's floorplan table. The
+# negative run feeds the check a copy of the placed layout with u_stage0
+# turned back to R0, and passes only if the check refuses it.
+.PHONY: floorplan-check-fold floorplan-check-fold-routed floorplan-check-fold-negative
+floorplan-check-fold: $(FOLD_TOP)/place.stamp
+	env LEVEL=wdec_fold DESIGN=$(FOLD_TOP)/placed.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl
+
+floorplan-check-fold-routed: $(FOLD_TOP)/finish.stamp
+	env LEVEL=wdec_fold DESIGN=$(FOLD_TOP)/final.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl
+
+floorplan-check-fold-negative: $(FOLD_TOP)/place.stamp
+	@mkdir -p build/negative
+	@sed -E 's/^( +- u_stage0 wdec_stage \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;/\1 N ;/' $(FOLD_TOP)/placed.def > build/negative/wdec_fold_r0.def
+	@grep -Eq '^ +- u_stage0 wdec_stage \+ FIXED \( [0-9]+ [0-9]+ \) N ;' build/negative/wdec_fold_r0.def || { echo "the bad input was not made"; exit 1; }
+	@if env LEVEL=wdec_fold DESIGN=build/negative/wdec_fold_r0.def $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl \
+	    > build/negative/wdec_fold_r0.log 2>&1; then echo "the check passed u_stage0 in R0"; exit 1; fi
+	@grep -E '^MISS' build/negative/wdec_fold_r0.log
+	@echo "the check refused u_stage0 in R0"
