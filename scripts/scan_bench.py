@@ -111,7 +111,13 @@ def write_models(out, flavours):
     table_file = out / "primitives.v"
     table_file.write_text("`timescale 1ns/10ps\n" + "\n\n".join(primitives.values()) + "\n")
     files.insert(0, table_file)
-    files.append(stdcell / "empty.v")
+    # Taps, fill and decap cells have no logic; routed netlists hold them in
+    # every flavour
+    empty = (stdcell / "empty.v").read_text()
+    for flavour in sorted(set(flavours) | {"R"}):
+        copy = out / f"empty_{flavour}.v"
+        copy.write_text(empty.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
+        files.append(copy)
     return files
 
 
