@@ -170,3 +170,35 @@ floorplan-check-fold-negative: $(FOLD_TOP)/place.stamp
 	    > build/negative/wdec_fold_r0.log 2>&1; then echo "the check passed u_stage0 in R0"; exit 1; fi
 	@grep -E '^MISS' build/negative/wdec_fold_r0.log
 	@echo "the check refused u_stage0 in R0"
+
+# ============================================================================
+# Scan shift and the four-state reset on the routed fold
+# ============================================================================
+# The top's own chains with the partitions as shells, then every chain
+# through the assembled hierarchy of routed netlists. The partitions' chains
+# are those of their released layouts.
+FOLD_NETLISTS    := $(LAYOUT_DIR)/wdec_stage/final.v $(LAYOUT_DIR)/wdec_scale/final.v $(FOLD_TOP)/final.v
+FOLD_SCAN_CHAINS := --chains $(FOLD_TOP)/reports/scan_chains.tsv \
+  --chains $(call scan_record,wdec_stage)=3,4 \
+  --chains $(call scan_record,wdec_stage)=5,6 \
+  --chains $(call scan_record,wdec_stage)=7,8 \
+  --chains $(call scan_record,wdec_stage)=9,10 \
+  --chains $(call scan_record,wdec_scale)=11,12
+
+.PHONY: scan-shift-fold scan-shift-fold-top scan-shift-fold-assembled reset-x-fold
+scan-shift-fold: scan-shift-fold-top scan-shift-fold-assembled
+
+scan-shift-fold-top: $(FOLD_TOP)/finish.stamp
+	$(call scan_shift,fold,--top wdec --netlist $(FOLD_TOP)/final.v \
+	  $(foreach part,$(SCAN_PARTS),--shell $(LAYOUT_DIR)/$(part)/final.v) --chains $(FOLD_TOP)/reports/scan_chains.tsv)
+
+scan-shift-fold-assembled: $(FOLD_TOP)/finish.stamp
+	$(call scan_shift,fold_assembled,--top wdec \
+	  $(foreach netlist,$(FOLD_NETLISTS),--netlist $(netlist)) $(FOLD_SCAN_CHAINS))
+
+reset-x-fold: $(SIM_DIR)/cells/.done tests/reset_x/reset_x_tb.sv $(FOLD_TOP)/finish.stamp
+	$(POPPY) sim -nospecify --timescale 1ns/1ps --top reset_x_tb --threads $(SIM_THREADS) \
+	  $(SIM_DIR)/cells/*.v sim/fakeram_256x128.v $(FOLD_NETLISTS) tests/reset_x/reset_x_tb.sv \
+	  > $(SIM_DIR)/reset_x_fold.log 2>&1 || { tail -n 30 $(SIM_DIR)/reset_x_fold.log; exit 1; }
+	grep -q "RESET X PASS" $(SIM_DIR)/reset_x_fold.log
+	tail -n 2 $(SIM_DIR)/reset_x_fold.log

@@ -15,16 +15,20 @@ HANDOFF_TCLSH    ?= tclsh
 # A revision's top keeps one name for its layout folder and its whole
 # sign-off run. Rev C takes rev B's constraints, and every revision takes
 # rev A's partitions. REV=1200 is the 1.2 GHz grade, whose three levels
-# are its own, with their own constraints and partition views.
+# are its own, with their own constraints and partition views. REV=fold is
+# the folded derivative, a top of its own over rev A's partitions, whose
+# constraints read rev B's.
 HANDOFF_TOP_a    := wdec
 HANDOFF_TOP_b    := wdec_revb
 HANDOFF_TOP_c    := wdec_revc
 HANDOFF_TOP_1200 := wdec_1200
+HANDOFF_TOP_fold := wdec_fold
 HANDOFF_SDC_a    := wdec
 HANDOFF_SDC_b    := wdec_revb
 HANDOFF_SDC_c    := wdec_revb
 HANDOFF_SDC_1200 := wdec_1200
-HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b, c or 1200, not '$(REV)'))
+HANDOFF_SDC_fold := wdec_fold
+HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b, c, 1200 or fold, not '$(REV)'))
 HANDOFF_SDC      := $(HANDOFF_SDC_$(REV))
 HANDOFF_GRADE    := $(if $(filter 1200,$(REV)),_1200)
 
@@ -60,8 +64,10 @@ handoff_judged_wdec       := $(call handoff_layout,wdec)/final.def $(call handof
 # A run's report names each input by its path in the checkout
 handoff_input = $(patsubst $(HANDOFF_PNR)/%,build/pnr/%,$(1))=$(1)
 
-# Rev B's constraints read rev A's, so both files count for rev B and rev C
-handoff_constraints = $(sort constraints/$(HANDOFF_SDC).$(1).sdc constraints/wdec.$(1).sdc)
+# Rev B's constraints read rev A's, so both files count for rev B and rev C,
+# and the fold's read rev B's
+handoff_constraints = $(sort constraints/$(HANDOFF_SDC).$(1).sdc constraints/wdec.$(1).sdc \
+  $(if $(filter fold,$(REV)),constraints/wdec_revb.$(1).sdc))
 
 # Every level: layout, abstract, netlist, pins, parasitics and constraints.
 # The partitions keep one timing view a corner, the one that the top was
@@ -250,10 +256,11 @@ handoff-check-ports-negative:
 	done
 	@echo "PORT CONSTRAINTS NEGATIVE PASS: the check refused every bad input"
 
-# Every revision and the grade, each checked against the committed manifest
+# Every revision, the grade and the fold, each checked against the committed manifest
 .PHONY: handoff-revisions
 handoff-revisions:
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-ports-negative REV=a
 	$(MAKE) --no-print-directory handoff handoff-check REV=b
 	$(MAKE) --no-print-directory handoff handoff-check REV=c
 	$(MAKE) --no-print-directory handoff handoff-check REV=1200
+	$(MAKE) --no-print-directory handoff handoff-check REV=fold
