@@ -50,10 +50,14 @@ for path in lef_files + cell_gds + [gds for _, gds in blocks]:
         stop(path + " is missing")
 
 with open(def_file) as handle:
-    design = re.search(r"^DESIGN (\S+) ;", handle.read(), re.M)
+    def_text = handle.read()
+design = re.search(r"^DESIGN (\S+) ;", def_text, re.M)
 if not design:
     stop(def_file + " names no design")
 top_name = design.group(1)
+def_units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M)
+if not def_units:
+    stop(def_file + " gives no UNITS")
 
 # ----------------------------------------------------------------------------
 # Routed design
@@ -69,6 +73,7 @@ options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
 layout.read(def_file, options)
+def_scale = 1.0 / (int(def_units.group(1)) * layout.dbu)
 top = layout.cell(top_name)
 if top is None:
     stop("the DEF gives no cell " + top_name)
@@ -136,6 +141,32 @@ for lef_file, block_gds in blocks:
         target.insert(array)
     print("block %s: %d shapes layers, %d child cells, %d instances from %s" % (
         name, len(source_layout.layer_indexes()), len(children), source.child_instances(), block_gds))
+
+    # A mirrored block comes out of the DEF reader at its DEF point without
+    # the offset that mirroring needs, so each instance is moved until its
+    # outline's lower left corner stands on its DEF point again
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", open(lef_file).read(), re.M)
+    if not size:
+        stop(lef_file + " gives no SIZE")
+    outline = db.Box(0, 0, round(float(size.group(1)) / layout.dbu), round(float(size.group(2)) / layout.dbu))
+    points = set((round(int(x) * def_scale), round(int(y) * def_scale))
+                 for x, y in re.findall(r"^\s*- \S+ " + re.escape(name) + r" \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)",
+                                        def_text, re.M))
+    moved = 0
+    for instance in top.each_inst():
+        if instance.cell.cell_index() != target.cell_index():
+            continue
+        placed = outline.transformed(instance.trans)
+        corner = (placed.left, placed.bottom)
+        if corner in points:
+            continue
+        if (instance.trans.disp.x, instance.trans.disp.y) not in points:
+            stop("an instance of %s stands at neither its DEF point nor off it by its mirroring" % name)
+        shift = db.Vector(instance.trans.disp.x - placed.left, instance.trans.disp.y - placed.bottom)
+        instance.transform(db.Trans(shift))
+        moved += 1
+    if moved:
+        print("block %s: %d mirrored instances moved onto their DEF points" % (name, moved))
 
 # ----------------------------------------------------------------------------
 # Pins
