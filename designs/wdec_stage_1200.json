@@ -54,7 +54,7 @@
       "+test=reg_reset +seed=5",
       "+test=reset_sweep +seed=6"
     ],
-    "instance": "dut.u_stage0"
+    "instance": "dut.u_stage3"
   },
   "spec": "doc/spec.rst",
   "model": "model/wdec_model.py",
