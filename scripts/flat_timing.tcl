@@ -189,6 +189,8 @@ dict for {instance partition} $instances {
     stall_req               output "stall request"
     me_ready                input  "engine ready"
     {me_data me_valid}      output "engine bus"
+    sum_out                 output "partial sum"
+    scan_in                 input  "scan"
   } {
     set patterns {}
     foreach port $ports { lappend patterns $instance/$port $instance/$port\[*\] }
@@ -197,6 +199,15 @@ dict for {instance partition} $instances {
     # stage 0's partial sum is a constant
     set driver [lindex [get_fanin -to [lindex $pins 0] -levels 1 -pin_levels 1] 0]
     if {[lindex $ports 0] eq "sum_in" && $driver ne "" && [constant_driver $driver]} continue
+    # A partial sum that runs straight into the next partition is that
+    # partition's input section; one that meets the top's registers, as the
+    # folded top's turn does, is a section of its own
+    if {$ports eq "sum_out"} {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [lindex $pins 0]] -filter "direction == input"]
+      if {![llength $loads]} continue
+      set load_cell [get_full_name [get_cells -of_objects [lindex $loads 0]]]
+      if {[dict exists $instances $load_cell] || [owner [lindex $loads 0]] ne $module} continue
+    }
     lappend sections [list $title $instance $pins]
   }
 }
