@@ -88,13 +88,17 @@ early-%: $(PNR_DIR)/%/placed.def
 # main partition through global placement with its floorplan check and its
 # equivalence to the RTL, every level routed to GDS with rev B's and rev C's
 # ECOs and the SLVT share, the grade's stage partition through global
-# placement with its floorplan check, and the early sign-off of each level.
-# Flat timing runs in make signoff.
+# placement with its floorplan check, the folded derivative's testbench, its
+# directed load test with the spacing left at 9 cycles (which must fail), its
+# top through placement with the floorplan check and that check's negative
+# run, and the early sign-off of each level. Flat timing runs in make signoff.
 CI_STEPS := model cases units bench bench-revc bench-1200 constraints-check-1200 \
             constraints-check-1200-negative revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence \
             bench-checks place-wdec_stage floorplan-check-wdec_stage equivalence-placed-wdec_stage \
             place-wdec route route-wdec_revb route-wdec_revc place-wdec_stage_1200 \
-            floorplan-check-wdec_stage_1200 bumps-check slvt-share reset-x scan-shift early
+            floorplan-check-wdec_stage_1200 bench-fold bench-fold-negative place-wdec_fold \
+            floorplan-check-fold floorplan-check-fold-negative bumps-check-fold \
+            bumps-check slvt-share reset-x scan-shift early
 
 test ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -104,7 +108,8 @@ test ci:
 # ============================================================================
 # Every level from a clean checkout to GDS, the whole sign-off of each level
 # (partitions first, since the top reads their runs), the 1.2 GHz grade's
-# three levels likewise, and the project's own checks on the routed designs.
+# three levels likewise, the folded derivative's top over the released
+# partitions, and the project's own checks on the routed designs.
 # Whole runs go one at a time.
 
 SIGNOFF_THREADS ?= 6
@@ -125,7 +130,10 @@ SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signof
                  scan-enable-routed bumps-check slvt-share floorplan-check reset-x \
                  reset-x-routed bench-checks-routed scan-shift \
                  constraints-check-1200 insertion-delay-1200 flat-timing-1200 interface-slack-1200 scan-enable-1200 bumps-check-1200 \
-                 slvt-share-1200 floorplan-check-1200 equivalence-routed-1200 handoff-revisions
+                 slvt-share-1200 floorplan-check-1200 equivalence-routed-1200 \
+                 route-fold signoff-wdec_fold flat-timing-fold floorplan-check-fold-routed scan-shift-fold \
+                 reset-x-fold scan-enable-fold bumps-check-fold slvt-share-fold equivalence-routed-fold \
+                 handoff-revisions
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
