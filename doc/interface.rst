@@ -618,3 +618,52 @@ Every section above applies to it. The latency and throughput of section
 group 19 cycles after its second code beat, no weight later than 26 cycles
 (limit 28), and 32 weights per cycle. In time, 26 cycles are 21.7 ns at
 833 ps. ``STALL_COUNT`` then takes at least about 3.6 s to saturate from 0.
+
+10. The folded derivative
+=========================
+
+The folded derivative ``wdec_fold`` implements revision C with rev B's
+ports and budgets at 909 ps, in a die for a slot that is taller than it is
+wide (WDEC specification, section 13). Every section above applies to it,
+with the latency and load spacing below. One register rank on the partial
+sum between stages 1 and 2 adds one cycle to the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, in ``clk`` cycles
+     - Rev C
+     - Fold
+     - Limit
+   * - First beat of a group after its second code beat
+     - 19
+     - 20
+     - 
+   * - Latest weight after its group's second code beat
+     - 26
+     - 27
+     - 28
+   * - Least spacing from the last issue of a decode group to a load's
+       first write to stages 0 and 1
+     - 3
+     - 3
+     - 
+   * - Least spacing from the last issue of a decode group to a load's
+       first write to stages 2 and 3
+     - 9
+     - 10
+     - 
+   * - Issue gap of a full reload, from the last group before it to the
+       first group after it
+     - 516
+     - 516
+     - 
+
+Throughput stays 32 weights per cycle. The spacing of a load's first write is
+kept by the design itself: a load that follows a decode packet at once, with
+``in_valid`` held high, is accepted at the ingress rate and waits inside the
+design until the spacing has passed, so no sender needs to know it. A full
+reload still starts with stages 0 and 1, whose spacing is unchanged, so its
+issue gap stays 516 cycles. The core reset, the register port and its
+crossing are as in revision C.

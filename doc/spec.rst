@@ -2103,3 +2103,349 @@ flat-timing-1200``), with the engine bus and the issue path into
 ``u_stage0`` as sections of their own; scan-enable timing; insertion delay
 and port-register skew; the SLVT share; the partitions' floorplan checks; and
 the bump feed points (``make bumps-check-1200``).
+
+13. The folded derivative
+=========================
+
+13.1 Levels and targets
+-----------------------
+
+A smaller accelerator of the same family places each decoder in a slot
+beside its matrix engine that is taller than it is wide, with the engine on
+the west side and the NoC router on the north side. The folded derivative
+``wdec_fold`` implements rev C's function with rev B's port budgets at
+909 ps. It reuses the released partitions ``wdec_stage`` and ``wdec_scale``
+unchanged, with their layouts, views and sign-off runs, so only the top is
+new. Rev A, rev B, rev C and the 1.2 GHz grade stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Target of the fold
+   * - ``clk``, mode ``func``
+     - 909 ps; uncertainty 27 ps setup, 8 ps hold; SS 0.63 V 100 C and FF;
+       5% OCV
+   * - ``cfg_clk``; mode ``shift``
+     - 4 ns; every clock 10 ns in ``shift``
+   * - ``in_*``, ``me_*``, ``reg_*``; ``shift`` ports
+     - 410 ps, 590 ps (rev B), 1.6 ns; 3 ns
+   * - Throughput, latency
+     - at least 32 weights per cycle, at most 28 cycles
+   * - Die
+     - at most 120,300 um2, width over height from 0.75 to 1.0
+   * - Cells, IR drop
+     - at most 22,000 cells and 2% at the top; the partitions as released
+   * - Insertion delay
+     - at most 595 ps at SS to every register and macro clock pin; port
+       registers within 30 ps of the mean arrival
+   * - SLVT share
+     - at most 25% of the design's cells
+   * - Channels
+     - plain channels of 12 um or less between partitions in a row
+
+13.2 Floorplan
+--------------
+
+The chain of partitions is folded into two rows with the top's spine
+between them. A mirrored partition keeps its pins, its supply straps and its
+sign-off. Rows stay horizontal, so the partitions' M6 supply straps stay
+horizontal under the top's M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 28
+
+   * - Region
+     - Contents, west to east
+     - Orientation
+     - Faces the spine
+   * - North row
+     - free region for the ingress, ``u_stage0``, ``u_stage1``
+     - MX
+     - codes, writes, stall, reset and clock pins
+   * - Spine
+     - code lines, stall register, clock trunk, full width
+     - 
+     - 
+   * - South row
+     - ``u_scale``, ``u_stage3``, ``u_stage2``
+     - MY
+     - the same pins, on their north edges
+   * - East column
+     - the turn of the partial sum from ``u_stage1`` to ``u_stage2``, with
+       its register rank
+     - 
+     - 
+   * - West column
+     - the engine bus's port buffers, beside ``u_scale``'s output pins
+     - 
+     - 
+
+MX mirrors the north row about the x axis, so its macros stand north and its
+logic band south, next to the spine. MY mirrors the south row about the y
+axis, so the partial sum enters each partition on its east edge and leaves on
+its west edge, and the chain runs east to west: ``u_stage2``, ``u_stage3``,
+``u_scale``. ``u_scale``'s engine bus then faces the west edge. The north
+row's east edge stands over the south row's, so that the turn runs straight
+down the east column.
+
+**Width.** The south row is 48.87 + 2 x 106.218 um of partitions and two
+channels of 10.038 um, the planned 10 um widened to the block grid. With the
+west column of 4.338 um, the east column of 22.026 um and the margins of
+3.024 um and 3.0 um the die is 313.770 um wide. The east column carries the
+turn's 512 wires, each of which crosses it at most twice: its vertical
+layers (M3, M5 and M7) offer about 64 tracks per um, about 48 after the
+router's adjustment of 0.25, so 22 um gives about 1,060 usable tracks, and
+the turn's rank with its clock gates takes 197 um2 of its rows. The free region west of
+``u_stage0`` is 63.216 um wide, over the whole height of the north row.
+
+**Spine.** The spine's height is derived as the strip's in section 9.4:
+every net that has pins on both sides of a vertical line through the spine
+must cross that line in the spine, because the partitions close M1 to M6.
+The nets were counted on the placed top with the spine at the plan's 27.8 um
+(410 nets). The worst line carried 470 nets, at x = 66.5 um, the west edge
+of ``u_stage0``, where the ingress's lines to every stage and to the register
+port leave the free region. At the fill of 40% they need
+470 / (0.40 x 36.94) = 31.8 um. The north row's origin then moves up to the
+next y of 0.024 um modulo 0.048 um (section 13.3), which gives a spine of
+31.848 um. On the spine of that height the placer drew more of the ingress's
+lines through it and the worst line read 515 nets; global routing overflowed
+on no gcell edge at either height (run record R22). The top's cells with their
+reserves take 1,820 um2, under a fifth of the spine's rows.
+
+**Height and die.** Two partitions of 164.16 um, the spine of 31.848 um and
+the margins of 2.16 um give a core of 360.180 um (a whole number of rows) and
+a die of 364.500 um. The die is 313.770 x 364.500 um, 114,369 um2, with a
+ratio of 0.861, against at most 120,300 um2 and a ratio from 0.75 to 1.0.
+
+13.3 Partition origins
+----------------------
+
+Every partition pin must lie on the top's routing tracks, the M4 rows and M5
+columns at 0.012 um plus a multiple of 0.048 um. An R0 partition keeps them
+there with its origin on the 0.048 um grid. A mirrored one does not: MX puts
+a pin at y0 + 164.16 - y, and 164.16 um is a whole number of 0.048 um steps,
+so the origin moves to 0.024 um modulo 0.048 um; MY puts a pin at
+x0 + W - x, and the widths 106.218 um and 48.87 um leave 0.042 um and 0.006 um
+over whole steps, so a mirrored stage's origin moves to 0.030 um and the
+mirrored scale partition's to 0.018 um. The channels change by at most
+0.03 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Partition
+     - Orientation
+     - x (um)
+     - y (um)
+     - Channel to the next (um)
+   * - ``u_stage0``
+     - MX
+     - 66.240
+     - 198.168
+     - 10.038
+   * - ``u_stage1``
+     - MX
+     - 182.496
+     - 198.168
+     - 
+   * - ``u_scale``
+     - MY
+     - 7.362
+     - 2.160
+     - 10.038
+   * - ``u_stage3``
+     - MY
+     - 66.270
+     - 2.160
+     - 10.038
+   * - ``u_stage2``
+     - MY
+     - 182.526
+     - 2.160
+     - 
+
+The floorplan stops if any partition pin lies off the top's tracks, if two
+pins of a hop within a row stand at different heights, or if a bit of the
+turn stands at a different distance from the spine in the two rows. All
+5,851 signal pins of the five partitions lie on the top's tracks.
+
+13.4 The turn and its register rank
+-----------------------------------
+
+The partial sum from ``u_stage1`` to ``u_stage2`` leaves ``u_stage1``'s east
+edge in the north row's logic band and enters ``u_stage2``'s east edge in the
+south row's band. A bit's pins stand as far from the spine in one row as in
+the other, from 2.820 um to 76.404 um, so a bit runs from about 38 um to
+about 185 um down the column, with up to 22 um across it. The partitions'
+budgets leave such a hop 30 ps of channel (section 8.2), far less than that
+wire takes. The top therefore holds one register rank, ``u_turn``, in the
+east column across the spine, about halfway along every bit, so each half
+is at most about 108 um, well within the 456 ps that the partitions' budgets
+leave at their pins. The rank is 512 flip-flops without reset behind 32 clock
+gates of 16, loaded when ``u_stage1``'s ``sum_valid`` is high and the stall
+is low. It registers the stall on entry, as the partitions do, so it freezes
+on the same edge as their registers.
+
+The rank adds one cycle before ``u_stage2``. The code skew therefore gives
+stages 2 and 3 one cycle more (7 and 10 registers for their codes), and the
+scale partition's group scale one more (15 registers). The latency and the
+load ordering that follow are in section 10 of the interface specification:
+the first vector of a group 20 cycles after its completing beat, the worst
+weight 27 cycles, and throughput 32 weights per cycle.
+
+**Load ordering (review finding F1).** With the rank, stage 3's code
+register takes the last earlier group's codes at L + 11 for a last issue at
+L, the edge at which the first write of a load to stages 2 and 3 would reach
+the write register if it left 9 cycles after the issue, as in rev C. The
+macros would then see a read and a write at L + 12, the address multiplexer
+would take the write, and the earlier group's last 32 weights would lose
+their stage-3 centroid without any error. The first rule of section 6.2
+becomes W + 2 > G + 3(2p + 1) + 1 + p for pair p behind the rank, so
+W >= G + 7p + 3: 3 cycles for pair 0, as before, and 10 for pair 1. Pair 0
+still sets a full reload's issue gap, 516 cycles.
+
+13.5 Pins
+---------
+
+The die pins follow the slot: the NoC on the north edge, the matrix engine on
+the west edge, and the register port, resets and configuration clock on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``in_valid``, ``in_ready``, ``in_first``, ``in_data``
+     - north
+     - over the free region, M5 every 0.192 um
+   * - ``scan_in[1:2]``, ``scan_out[1:2]`` (top's core chains)
+     - north
+     - beside the ingress pins, where most of their registers stand
+   * - ``scan_in[3:6]``, ``scan_out[3:6]``
+     - north
+     - over the scan pins of ``u_stage0`` and ``u_stage1`` (review finding F2)
+   * - ``me_valid``, ``me_ready``, ``me_data``
+     - west
+     - in line with ``u_scale``'s pins, across the west column
+   * - ``clk``
+     - west
+     - at the spine's middle height, M4
+   * - ``cfg_clk``, ``cfg_rst_n``, ``reg_*``, ``scan_in[0]``, ``scan_out[0]``
+     - south
+     - at the mouth of the channel between ``u_scale`` and ``u_stage3``
+   * - ``rst_n``, ``scan_en``
+     - south
+     - at the mouth of the channel between ``u_stage3`` and ``u_stage2``
+   * - ``scan_in[7:12]``, ``scan_out[7:12]``
+     - south
+     - under the scan pins of ``u_stage3``, ``u_stage2`` and ``u_scale``
+
+MX turns the north row's scan pins to the die's north edge. In ``func`` the
+scan inputs keep the ingress budget of 410 ps, which leaves 222 ps from the
+die pin to the partition pin, too little for a run around the partitions.
+The north row's chains therefore have their ports on the north edge right
+over their partition pins, and the south row's on the south edge right under
+theirs. The top's own core chains start and end beside the ingress, since a
+first placement with their ports on the south edge left 170 ps and 183 ps
+misses at placement on the wires up to the ingress's first registers (run
+record R22).
+
+13.6 Clock and power
+--------------------
+
+``clk`` enters on the west edge at the spine's middle height, and the top's
+tree runs along the spine. Every partition's clock pin faces the spine:
+``u_scale``'s at x = 31.8 um, ``u_stage0``'s and ``u_stage3``'s at about
+119.4 um and ``u_stage1``'s and ``u_stage2``'s at about 235.6 um, each within
+a few micrometres of the spine's edge. The farthest pin is about 240 um from
+the die pin. The tree and its repair follow section 8.3, with the partitions'
+own trees taken from their timing views.
+
+The power grid is rev C's scheme of section 10 on the new outline: M1 and M2
+rails, M5 sets every 5.4 um, narrow M6 straps, M7 pairs every 5.4 um that
+cross every partition's M6 supply pins in either orientation, and the M8 and
+M9 mesh of 1.6 um pairs every 12.5 um. The bumps stand on the 25 um
+checkerboard of section 10.3, centred on the die: 12 columns from
+x = 19.385 um and 14 rows from y = 17.725 um, 84 bumps for each rail, each
+fed at three points on its M9 strap (``signoff/wdec_fold.bumps.toml``,
+written by the grid's script).
+
+13.7 Spare cells
+----------------
+
+The top holds spare gates for later metal-only changes, about 1% of its
+cells. They are placed after global placement in 14 clusters, each of the
+nine gates below and one tie cell that holds all their inputs low. Their
+outputs stay open, and every spare cell is held from repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - and-or and or-and terms
+   * - ``INVx2``, ``BUFx2``
+     - 1 each
+     - inversion, a repeater or a hold delay
+   * - ``AO22x1``
+     - 1
+     - a multiplexer with a spare inverter for the select, since the library
+       has no multiplexer cell
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - Clusters
+     - Places
+   * - Spine
+     - 9
+     - at 10% to 90% of the rows' width, halfway up the spine
+   * - Free region
+     - 2
+     - at 30% and 70% of its height
+   * - East column
+     - 2
+     - beside the middle of each row
+   * - West column
+     - 1
+     - beside the middle of ``u_scale``
+
+That makes 126 spare gates and 14 tie cells. The fold has no spare
+flip-flop, so every register stays on a scan chain and in the clock figures
+(review finding F4). ``scripts/check_fold.tcl`` counts the spares by cell,
+checks that every input is tied and every output open, and that each spare
+stands in the spine, the free region or a column.
+
+13.8 Verification
+-----------------
+
+The fold's RTL is rev C's with a patch in ``eco/fold/`` to the top's modules
+only: the rank (``wdec_turn``), the longer code skew and the drain spacing of
+pair 1. The bench's latency constants change by patch only, to 20 and 27
+cycles. A directed test, ``upper_load``, sends decode packets followed at the
+least spacing by loads that start at stages 2 and 3, and checks every output
+against its expectation; with the spacing left at 9 it fails on the last
+beat of the group before each load (``make bench-fold-negative``). The
+fold's sign-off runs the bench, coverage and mutants on the patched RTL, and
+its netlists are proven equal to that RTL. The project's own checks on the
+fold are flat timing in both modes and corners (``make flat-timing-fold``),
+scan shift through every chain alone and assembled (``make scan-shift-fold``),
+the four-state reset simulation (``make reset-x-fold``), insertion delay and
+port-register skew (in flat timing), the SLVT share, and the floorplan check
+of section 13.2 to 13.7 (``make floorplan-check-fold``).
