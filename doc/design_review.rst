@@ -18,8 +18,12 @@ release 1.1.
 Rows V1 to V4 come from the review of rev C's change to the event counters
 (interface specification, section 8) before its patch was written. Rows G1
 to G6 come from the plan of the 1.2 GHz grade (section 12) and were covered
-in release 1.2. Sections cited are those of the WDEC specification
-unless another document is named.
+in release 1.2. Rows P1 to P6 come from the review of a plan to recover
+rev C's power, which was withdrawn before any work; P1 to P5 stand for any
+later power work, and P6 was fixed in release 1.3. Rows F1 to F4 come from
+the plan of the folded derivative (section 13) and were covered in release
+1.3. Sections cited are those of the WDEC specification unless another
+document is named.
 
 Severity is serious where a target is missed or data is lost or corrupted,
 moderate where a margin or a check is lost, and minor where a figure or a
@@ -459,3 +463,105 @@ is marked as planned.
        runs the bench with that period (section 12.5).
      - The bench check of each grade level's whole sign-off; the bench
        prints its period, 833 ps (``make bench-1200``)
+   * - P1
+     - serious
+     - The power plan aimed at 90% of rev C's 225.2 mW. Of that, 128 mW is
+       the fixed 8.0 mW that the stage's limits add to each of the 16
+       macros, and about 42 mW is the macros' own Liberty power, so a 10%
+       goal would be close to half of all the cells' power.
+     - Plan withdrawn before any work. A later power job states its goal on
+       the cells' power, after the split is measured, and keeps 8.0 mW per
+       macro.
+     - Run record R21: rev C's split at TT, 55.5 mW in cells as counted,
+       41.6 mW of the macros' own, 128.0 mW fixed
+   * - P2
+     - serious
+     - The output FIFO's tail row is written on every decode cycle while the
+       FIFO is empty, so its rows are never idle, and ``me_ready`` on all
+       eight rows' gates gives 256 endpoints in a 292 ps window.
+     - Withdrawn with the plan: the FIFO rows are no candidate, and
+       ``me_ready``'s endpoints stay as in rev C.
+     - None: no work was started
+   * - P3
+     - serious
+     - Recovering cells to zero slack against the partitions' own budgets
+       spends the margin that only flat timing sees, about 36 ps of
+       unshared clock derate on each hop and up to 42 ps inside
+       ``u_stage0``.
+     - Withdrawn with the plan. Any later recovery is judged by flat timing
+       of the whole hierarchy, with ``me_ready``'s cone left out.
+     - None: no work was started
+   * - P4
+     - moderate
+     - A clock gate whose enable is stuck at 1 changes no port value, so the
+       port proof and the trace comparison cannot catch it. The stage's
+       SRAM gate enable held at 1 already survives every bench run.
+     - Withdrawn with the plan. Each new gate gets an assertion on the
+       cycles in which its enable must be low.
+     - None: no work was started
+   * - P5
+     - moderate
+     - The sign-off measures power only on final, extracted netlists, and a
+       top counts each block only from that block's whole passing run, so
+       a placement-time estimate is not measured as the goal is.
+     - Withdrawn with the plan. A later power job names its estimator and
+       calibrates it on rev C's own databases.
+     - None: no work was started
+   * - P6
+     - serious
+     - The stage level's power was that of ``u_stage0``, whose partial-sum
+       input is the constant negative zero, and the top counted every copy
+       at that figure. Stages 1 to 3 add two moving operands, so every
+       released power and IR figure understated.
+     - Each copy was measured from the top's workload, one run for each
+       named instance. ``u_stage3`` draws most at both grades and is now
+       the named instance of ``wdec_stage`` and ``wdec_stage_1200``; the GDS
+       did not change, and every level's power and IR were recorded again.
+     - Run record R21: 51.762, 54.852, 55.059 and 55.184 mW at 909 ps; run
+       record R24: every level recorded again
+   * - F1
+     - serious
+     - With the turn's rank, stage 3's code register takes the last earlier
+       group's codes on the edge at which a load's first write to stages 2
+       and 3 would reach the write register 9 cycles after the last issue.
+       The macros then read and write on one edge, the write wins, and the
+       earlier group's last 32 weights lose their stage-3 centroid without
+       any error.
+     - The fold's patch sets the spacing for stages 2 and 3 to 10 cycles,
+       W >= G + 7p + 3 (section 13.4). Stages 0 and 1 keep 3 cycles, and a
+       full reload's issue gap stays 516 cycles.
+     - Directed test ``upper_load`` in the fold's bench (``+test=malformed
+       +then=upper_load``), which passes; ``make bench-fold-negative`` fails
+       it with the spacing at 9, on output beats 7, 11, 75 and 87
+   * - F2
+     - moderate
+     - MX turns the north row's scan pins to the die's north edge. In
+       ``func`` the scan inputs keep the ingress budget, so 222 ps remain
+       from the die pin to the partition pin, too little for a run around
+       the partitions.
+     - The north row's chains have their ports on the north edge right over
+       their partitions' scan pins, and the south row's on the south edge
+       right under theirs (section 13.5).
+     - Flat timing of the routed fold: scan into ``u_stage0`` +182.5 ps and
+       into ``u_stage1`` +168.6 ps at SS (run record R23); ``make
+       scan-shift-fold`` through all 13 chains; the fold's sign-off (R24)
+   * - F3
+     - moderate
+     - Mirroring moves a partition's pins off the top's tracks: MX puts a
+       pin 0.036 um off the M4 grid with its origin on the 0.048 um grid,
+       and MY does the same in x.
+     - The origins stand off the grid: the north row's y at 0.024 um, a
+       mirrored stage's x at 0.030 um and the scale partition's at 0.018 um
+       modulo 0.048 um (section 13.3).
+     - The floorplan stops on a pin off the top's tracks, and ``make
+       floorplan-check-fold`` finds all 5,851 on them; the routed fold's
+       sign-off (routing, lvs; R24)
+   * - F4
+     - moderate
+     - A spare flip-flop with its clock tied is on no chain, which breaks
+       full scan, and a stitched one with a tied clock stops its chain.
+     - The fold's spare cells are combinational, 126 gates with their
+       inputs tied and outputs open (section 13.7).
+     - ``make floorplan-check-fold`` (the spares' count, ties and regions),
+       ``make scan-shift-fold``, equivalence of the routed fold, the fold's
+       sign-off (R24)

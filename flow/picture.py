@@ -43,6 +43,8 @@ groups = {
         ("ingress (u_ingress)", "#1f6fd0", r"u_ingress\."),
         ("register file, counters", "#8a50c8", r"u_(regfile|core_regs)\."),
         ("code skew (u_code_skew)", "#20a040", r"u_code_skew\."),
+        ("turn rank (u_turn)", "#f07800", r"u_turn\."),
+        ("spare cells", "#7f7f7f", r"spare_"),
         ("stall, reset sync, scan out", "#00b8c8",
          r"(stall_mid|u_core_reset_sync|u_cfg_reset_sync|scan_out_gate)"),
         port_buffers,
