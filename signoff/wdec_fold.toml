@@ -9,11 +9,12 @@ design  = "designs/wdec_fold.json"
 [vars]
 layout = "build/pnr"
 
-# Rev C's function with the turn's register rank, from the patched RTL
+# Rev C's function with the turn's register rank, from the patched RTL; the
+# final layout is that of the closure ECO on the routed top
 [files]
 synth = "build/synth/wdec_fold/netlist.v"
-def   = "$layout/wdec_fold/final.def"
-gds   = "$layout/wdec_fold/final.gds"
+def   = "$layout/wdec_fold/eco/final.def"
+gds   = "$layout/wdec_fold/eco/final.gds"
 
 [[mode]]
 name = "func"
