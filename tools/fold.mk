@@ -72,9 +72,42 @@ $(FOLD_TOP)/congestion.stamp: $(FOLD_TOP)/global_route.stamp flow/congestion_map
 	  $(VIEW_DIR)/wdec_stage.lef$(COMMA)$(VIEW_DIR)/wdec_scale.lef $(FOLD_TOP)/wdec_fold.congestion.png \
 	  $(FOLD_TOP)/reports/grt_channels.rpt,congestion_map)
 
+# ============================================================================
+# Closure ECO on the routed top
+# ============================================================================
+# The last electrical misses of the routed top are repaired on its routed
+# database, with its extracted wires, and routed again incrementally. The
+# ECO's folder holds the fold's final layout.
+FOLD_FINAL := $(FOLD_TOP)/eco
+
+fold_eco_step = $(IF_CHANGED) $@ $(2) -- \
+  env LEVEL=wdec_fold BUILD_DIR=$(FOLD_FINAL) ECO_START=$(FOLD_TOP)/final.odb \
+  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl \
+  > $(FOLD_FINAL)/$(1).log 2>&1 || { tail -n 30 $(FOLD_FINAL)/$(1).log; exit 1; }
+
+$(FOLD_FINAL)/edit.stamp: $(FOLD_TOP)/finish.stamp flow/eco_fold.tcl $(ROUTE_COMMON) $(FOLD_TOP_SDC) $(PARTITION_VIEWS)
+	@mkdir -p $(FOLD_FINAL)
+	@$(call fold_eco_step,eco_fold,$^ $(FOLD_TOP)/final.odb $(FOLD_TOP)/final.spef)
+
+$(FOLD_FINAL)/route.stamp: $(FOLD_FINAL)/edit.stamp flow/route.tcl $(ROUTE_COMMON) $(FOLD_TOP_SDC)
+	@$(call fold_eco_step,route,$^ $(FOLD_FINAL)/6_grt.odb)
+
+$(FOLD_FINAL)/finish.stamp: $(FOLD_FINAL)/route.stamp flow/finish.tcl $(ROUTE_COMMON) $(FOLD_TOP_SDC)
+	@$(call fold_eco_step,finish,$^ $(FOLD_FINAL)/7_route.odb)
+
+$(FOLD_FINAL)/gds.stamp: $(FOLD_FINAL)/finish.stamp flow/merge_gds.py $(TOP_BLOCKS)
+	@$(IF_CHANGED) $@ $^ $(FOLD_FINAL)/final.def -- \
+	  $(LAYOUT_PYTHON) flow/merge_gds.py $(FOLD_FINAL)/final.def $(FOLD_FINAL)/final.gds \
+	  $(addprefix --block ,$(foreach level,$(ROUTE_LEVELS),$(VIEW_DIR)/$(level).lef=$(LAYOUT_DIR)/$(level)/final.gds)) \
+	  > $(FOLD_FINAL)/merge_gds.log 2>&1 || { tail -n 30 $(FOLD_FINAL)/merge_gds.log; exit 1; }
+
+$(FOLD_FINAL)/final.def $(FOLD_FINAL)/final.odb $(FOLD_FINAL)/final.spef $(FOLD_FINAL)/final.v: $(FOLD_FINAL)/finish.stamp
+$(FOLD_FINAL)/final.gds: $(FOLD_FINAL)/gds.stamp
+
 .PHONY: place-wdec_fold route-fold
 place-wdec_fold: $(FOLD_TOP)/place.stamp
-route-wdec_fold: $(FOLD_TOP)/congestion.stamp
+route-wdec_fold: $(FOLD_TOP)/congestion.stamp $(FOLD_FINAL)/gds.stamp
+	@cat $(FOLD_FINAL)/reports/eco_edit.rpt
 route-fold: route-wdec_fold
 
 # ============================================================================
@@ -95,11 +128,11 @@ flat-timing-fold-placed: $(FOLD_TOP)/views.stamp $(PARTITION_VIEWS)
 	  TOP_VIEWS_DIR=$(FOLD_TOP)/views \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
 
-flat-timing-fold: $(FOLD_TOP)/finish.stamp $(PARTITION_VIEWS)
+flat-timing-fold: $(FOLD_FINAL)/finish.stamp $(PARTITION_VIEWS)
 	@failed=""; for run in $(FLAT_FOLD); do $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; done; \
 	  if [ -n "$$failed" ]; then echo "fold flat timing missed in:$$failed"; exit 1; fi
-$(FLAT_FOLD): flat-timing-fold-%: $(FOLD_TOP)/finish.stamp $(PARTITION_VIEWS)
-	env LEVEL=wdec_fold CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
+$(FLAT_FOLD): flat-timing-fold-%: $(FOLD_FINAL)/finish.stamp $(PARTITION_VIEWS)
+	env LEVEL=wdec_fold BUILD_DIR=$(FOLD_FINAL) CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
 	  FLAT_DIR=$(FOLD_TOP)/flat/$(firstword $(subst -, ,$*)).$(lastword $(subst -, ,$*)) \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
 
@@ -122,27 +155,27 @@ bumps-check-fold: $(FOLD_TOP)/pdn.stamp
 	  || { echo "signoff/wdec_fold.bumps.toml differs from $(FOLD_TOP)/bumps.toml: copy it over"; exit 1; }
 
 # Scan enable across the routed hierarchy, in shift at both corners
-scan-enable-fold: $(FOLD_TOP)/finish.stamp $(PARTITION_VIEWS)
+scan-enable-fold: $(FOLD_FINAL)/finish.stamp $(PARTITION_VIEWS)
 	@for corner in slow fast; do \
-	  env LEVEL=wdec_fold CORNER=$$corner REPORT=$(FOLD_TOP)/reports/scan_enable.$$corner.rpt \
+	  env LEVEL=wdec_fold BUILD_DIR=$(FOLD_FINAL) CORNER=$$corner REPORT=$(FOLD_FINAL)/reports/scan_enable.$$corner.rpt \
 	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/scan_enable_routed.tcl || exit 1; done
 
 # The specification's bar on SLVT cells over the fold's routed netlists,
 # each stage partition counted four times
 slvt-share-fold: route-wdec_fold
-	$(PYTHON) scripts/slvt_share.py 25 wdec=$(FOLD_TOP)/final.v \
+	$(PYTHON) scripts/slvt_share.py 25 wdec=$(FOLD_FINAL)/final.v \
 	  wdec_stage=$(LAYOUT_DIR)/wdec_stage/final.vx4 wdec_scale=$(LAYOUT_DIR)/wdec_scale/final.v
 
 # The fold's routed netlist against its patched RTL
 equivalence-routed-fold: route-wdec_fold
 	SYNTH_DIR=$(SYNTH_DIR) EQCHECK_TOP=wdec EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_wdec)" EQCHECK_DIR=build/eqcheck/routed \
-	  tools/eqcheck.sh wdec_fold $(FOLD_TOP)/final.v
+	  tools/eqcheck.sh wdec_fold $(FOLD_FINAL)/final.v
 
 # ============================================================================
 # Picture of the fold's routed top
 # ============================================================================
 FOLD_PICTURE := $(PICTURE_DIR)/wdec_fold_routed.png
-$(FOLD_PICTURE): $(FOLD_TOP)/final.def $(PICTURE_BLOCKS) flow/picture.py
+$(FOLD_PICTURE): $(FOLD_FINAL)/final.def $(PICTURE_BLOCKS) flow/picture.py
 	$(LAYOUT_PYTHON) flow/picture.py $@ $(filter %.def,$^)
 
 .PHONY: picture-fold
@@ -159,8 +192,8 @@ pictures: $(FOLD_PICTURE)
 floorplan-check-fold: $(FOLD_TOP)/place.stamp
 	env LEVEL=wdec_fold DESIGN=$(FOLD_TOP)/placed.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl
 
-floorplan-check-fold-routed: $(FOLD_TOP)/finish.stamp
-	env LEVEL=wdec_fold DESIGN=$(FOLD_TOP)/final.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl
+floorplan-check-fold-routed: $(FOLD_FINAL)/finish.stamp
+	env LEVEL=wdec_fold DESIGN=$(FOLD_FINAL)/final.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl
 
 floorplan-check-fold-negative: $(FOLD_TOP)/place.stamp
 	@mkdir -p build/negative
@@ -177,7 +210,7 @@ floorplan-check-fold-negative: $(FOLD_TOP)/place.stamp
 # The top's own chains with the partitions as shells, then every chain
 # through the assembled hierarchy of routed netlists. The partitions' chains
 # are those of their released layouts.
-FOLD_NETLISTS    := $(LAYOUT_DIR)/wdec_stage/final.v $(LAYOUT_DIR)/wdec_scale/final.v $(FOLD_TOP)/final.v
+FOLD_NETLISTS    := $(LAYOUT_DIR)/wdec_stage/final.v $(LAYOUT_DIR)/wdec_scale/final.v $(FOLD_FINAL)/final.v
 FOLD_SCAN_CHAINS := --chains $(FOLD_TOP)/reports/scan_chains.tsv \
   --chains $(call scan_record,wdec_stage)=3,4 \
   --chains $(call scan_record,wdec_stage)=5,6 \
@@ -188,15 +221,15 @@ FOLD_SCAN_CHAINS := --chains $(FOLD_TOP)/reports/scan_chains.tsv \
 .PHONY: scan-shift-fold scan-shift-fold-top scan-shift-fold-assembled reset-x-fold
 scan-shift-fold: scan-shift-fold-top scan-shift-fold-assembled
 
-scan-shift-fold-top: $(FOLD_TOP)/finish.stamp
-	$(call scan_shift,fold,--top wdec --netlist $(FOLD_TOP)/final.v \
+scan-shift-fold-top: $(FOLD_FINAL)/finish.stamp
+	$(call scan_shift,fold,--top wdec --netlist $(FOLD_FINAL)/final.v \
 	  $(foreach part,$(SCAN_PARTS),--shell $(LAYOUT_DIR)/$(part)/final.v) --chains $(FOLD_TOP)/reports/scan_chains.tsv)
 
-scan-shift-fold-assembled: $(FOLD_TOP)/finish.stamp
+scan-shift-fold-assembled: $(FOLD_FINAL)/finish.stamp
 	$(call scan_shift,fold_assembled,--top wdec \
 	  $(foreach netlist,$(FOLD_NETLISTS),--netlist $(netlist)) $(FOLD_SCAN_CHAINS))
 
-reset-x-fold: $(SIM_DIR)/cells/.done tests/reset_x/reset_x_tb.sv $(FOLD_TOP)/finish.stamp
+reset-x-fold: $(SIM_DIR)/cells/.done tests/reset_x/reset_x_tb.sv $(FOLD_FINAL)/finish.stamp
 	$(POPPY) sim -nospecify --timescale 1ns/1ps --top reset_x_tb --threads $(SIM_THREADS) \
 	  $(SIM_DIR)/cells/*.v sim/fakeram_256x128.v $(FOLD_NETLISTS) tests/reset_x/reset_x_tb.sv \
 	  > $(SIM_DIR)/reset_x_fold.log 2>&1 || { tail -n 30 $(SIM_DIR)/reset_x_fold.log; exit 1; }

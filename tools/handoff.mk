@@ -49,7 +49,9 @@ handoff_sdc_wdec        := $(HANDOFF_SDC)
 handoff_sdc_wdec_stage  := wdec_stage$(HANDOFF_GRADE)
 handoff_sdc_wdec_scale  := wdec_scale$(HANDOFF_GRADE)
 
-handoff_layout = $(HANDOFF_PNR)/$(handoff_name_$(1))
+# The fold's top is the layout of its closure ECO, in a folder of its own
+HANDOFF_TOP_LAYOUT_fold := $(HANDOFF_PNR)/wdec_fold/eco
+handoff_layout = $(or $(and $(filter wdec,$(1)),$(HANDOFF_TOP_LAYOUT_$(REV))),$(HANDOFF_PNR)/$(handoff_name_$(1)))
 handoff_run    = $(HANDOFF_SIGNOFF)/full_$(handoff_name_$(1))
 
 # The files that a level's whole sign-off run must have judged, so that its
