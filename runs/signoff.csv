@@ -10,7 +10,7 @@ wdec,exceptions,19
 wdec,hold_slack_ns,0.007519
 wdec,max_delays_ns,10.909
 wdec,period_ns,0.909
-wdec,power_mw,225.143
+wdec,power_mw,238.832
 wdec,setup_slack_ns,0.09244
 wdec,synth_cells,7197
 wdec,timed_endpoints,16811
@@ -26,11 +26,27 @@ wdec_1200,exceptions,19
 wdec_1200,hold_slack_ns,0.004772
 wdec_1200,max_delays_ns,10.833
 wdec_1200,period_ns,0.833
-wdec_1200,power_mw,247.025
+wdec_1200,power_mw,262.023
 wdec_1200,setup_slack_ns,0.01783
 wdec_1200,synth_cells,7277
 wdec_1200,timed_endpoints,16811
 wdec_1200,wire_length_um,247705
+wdec_fold,bench_latency_cycles,25
+wdec_fold,bench_weights_per_cycle,32
+wdec_fold,cell_area_um2,2046.55
+wdec_fold,core_area_um2,110844
+wdec_fold,die_area_um2,114369
+wdec_fold,die_aspect,0.860823
+wdec_fold,excepted_endpoints,302
+wdec_fold,exceptions,19
+wdec_fold,hold_slack_ns,0.006945
+wdec_fold,max_delays_ns,10.909
+wdec_fold,period_ns,0.909
+wdec_fold,power_mw,240.713
+wdec_fold,setup_slack_ns,0.020859
+wdec_fold,synth_cells,8427
+wdec_fold,timed_endpoints,19229
+wdec_fold,wire_length_um,309436
 wdec_revb,bench_latency_cycles,24
 wdec_revb,bench_weights_per_cycle,32
 wdec_revb,cell_area_um2,1805.78
@@ -43,7 +59,7 @@ wdec_revb,exceptions,19
 wdec_revb,hold_slack_ns,0.003929
 wdec_revb,max_delays_ns,10.909
 wdec_revb,period_ns,0.909
-wdec_revb,power_mw,225.141
+wdec_revb,power_mw,238.829
 wdec_revb,setup_slack_ns,0.026741
 wdec_revb,synth_cells,7197
 wdec_revb,timed_endpoints,16811
@@ -60,7 +76,7 @@ wdec_revc,exceptions,19
 wdec_revc,hold_slack_ns,0.004019
 wdec_revc,max_delays_ns,10.909
 wdec_revc,period_ns,0.909
-wdec_revc,power_mw,225.154
+wdec_revc,power_mw,238.843
 wdec_revc,setup_slack_ns,0.027139
 wdec_revc,synth_cells,7232
 wdec_revc,timed_endpoints,16811
@@ -102,7 +118,7 @@ wdec_stage,excepted_endpoints,0
 wdec_stage,exceptions,2
 wdec_stage,hold_slack_ns,0.009842
 wdec_stage,period_ns,0.909
-wdec_stage,power_mw,51.762
+wdec_stage,power_mw,55.1841
 wdec_stage,setup_slack_ns,0.057474
 wdec_stage,synth_cells,23433
 wdec_stage,timed_endpoints,11974
@@ -116,7 +132,7 @@ wdec_stage_1200,excepted_endpoints,0
 wdec_stage_1200,exceptions,2
 wdec_stage_1200,hold_slack_ns,0.008833
 wdec_stage_1200,period_ns,0.833
-wdec_stage_1200,power_mw,56.781
+wdec_stage_1200,power_mw,60.5304
 wdec_stage_1200,setup_slack_ns,0.051089
 wdec_stage_1200,synth_cells,23969
 wdec_stage_1200,timed_endpoints,11974
