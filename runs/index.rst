@@ -244,3 +244,43 @@ record that holds its reports and diagnosis.
      - 0
      - n/a
      - r20_release_1_2
+   * - R21
+     - ``wdec_stage``, ``wdec_stage_1200``, rev C
+     - power of each stage copy, power split
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_stage_power_copies
+   * - R22
+     - ``wdec_fold``
+     - floorplan and placement trial, global route
+     - -11.6 (flat, placed)
+     - -13.2
+     - +30.2 (flat, placed)
+     - 0
+     - n/a
+     - 114,369 (die)
+     - r22_fold_floorplan
+   * - R23
+     - ``wdec_fold``
+     - routed, GDS, closure ECO; flat timing met
+     - +16.3 (flat)
+     - 0
+     - +8.1 (flat SS), +10.1 (flat FF)
+     - 0
+     - 0
+     - 2,046.6 (cells)
+     - r23_fold_closure
+   * - R24
+     - ``wdec_fold``; power and IR of every level
+     - whole sign-off PASS; fold's checks; hand-off
+     - +20.9 / +138.9 (SS / FF)
+     - 0
+     - +13.4 / +6.9 (SS / FF)
+     - 0
+     - 0
+     - 2,046.6 (cells)
+     - r24_fold_signoff
