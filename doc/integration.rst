@@ -458,8 +458,12 @@ A sparser feed must be checked again, because the bump pitch was derived to
 keep the top's drop well inside its share (specification, section 10.3).
 
 The static IR drop is limited to 3% of the supply per rail, shared as 2% at
-the top and 1% in each partition, because the drops of the levels add. The
-drops of the whole sign-off runs on the workload's power are listed below.
+the top and 1% in each partition, because the drops of the levels add. A
+stage partition's figures are those of ``u_stage3``, the copy that draws
+most on the workload (run record R21): ``u_stage0``'s partial-sum input is
+a constant, so it draws about 6% less than the copies behind it, and the
+figures released before 1.3 took it for every copy. The drops on the
+workload's power are listed below (R24).
 
 .. list-table::
    :header-rows: 1
@@ -473,41 +477,32 @@ drops of the whole sign-off runs on the workload's power are listed below.
    * - ``wdec_stage``
      - 1%
      - 0.57%
-     - 0.59%
-     - R10
+     - 0.60%
+     - R24, whole run
    * - ``wdec_scale``
      - 1%
      - 0.33%
      - 0.33%
-     - R10
-   * - ``wdec``, rev A
+     - R24
+   * - ``wdec``, rev A, rev B and rev C
      - 2%
-     - 1.27%
-     - 1.28%
-     - R10
-   * - ``wdec``, rev B
-     - 2%
-     - 1.27%
-     - 1.28%
-     - R11
-   * - ``wdec``, rev C
-     - 2%
-     - 1.27%
-     - 1.28%
-     - R14
+     - 1.36%
+     - 1.37%
+     - R24
    * - Top and stage partition together
      - 3%
-     - 1.84%
-     - 1.87%
-     - R10, sum of the two runs
+     - 1.93%
+     - 1.97%
+     - R24, sum of the two runs
 
 The top's worst drop lies at the M6 supply pins of ``u_stage3`` in every
 revision.
 
 The power on the testbench's workload (test ``workload``, mode ``func``, TT)
-is listed below, from the whole sign-off runs. Every codebook macro is taken
-as 8 mW, because the SRAM model has no power view, so the 128 mW of the 16
-macros is an estimate.
+is listed below. Every codebook macro is taken as 8.0 mW on top of its own
+Liberty power, because the SRAM model has no power view, so the 128 mW of
+the 16 macros is an estimate. The top counts each partition copy at its
+partition's own figure.
 
 .. list-table::
    :header-rows: 1
@@ -516,30 +511,32 @@ macros is an estimate.
    * - Level
      - Power (mW)
      - Run
-   * - ``wdec_stage``, each
-     - 51.8
-     - R10
+   * - ``wdec_stage``, ``u_stage3`` (``u_stage0`` / ``u_stage1`` / ``u_stage2``)
+     - 55.2 (51.8 / 54.9 / 55.1)
+     - R21, R24
    * - ``wdec_scale``
      - 11.7
-     - R10
-   * - Partitions together, as the top sees them
-     - 218.7
-     - R10
+     - R24
+   * - Partitions together, as the top counts them
+     - 232.4
+     - R24
    * - The top's own cells
      - 6.4
-     - R10
+     - R24
    * - ``wdec``, whole design, rev A
-     - 225.1
-     - R10
+     - 238.8
+     - R24
    * - ``wdec``, whole design, rev B
-     - 225.1
-     - ``runs/signoff.csv``
+     - 238.8
+     - R24
    * - ``wdec``, whole design, rev C
-     - 225.2
-     - R14
+     - 238.8
+     - R24
 
-Rev C's patch adds about 0.01 mW to rev B's power on the workload (225.15 mW
-against 225.14 mW).
+Releases before 1.3 gave 51.8 mW for a stage and 225.1 to 225.2 mW for the
+whole design, with every stage copy at ``u_stage0``'s figure. Of rev C's
+238.8 mW, 128.0 mW is the macros' fixed estimate, 41.6 mW the macros' own
+Liberty power and about 69 mW the cells of all levels (R21, R24).
 
 6. Resets
 =========
@@ -1207,8 +1204,8 @@ below.
      - laid out anew: its own partitions (stage 106.812 um and scale
        49.086 um wide), channels of 9.396 um, its own clock tree and cells
    * - Power, TT, workload
-     - 225.2 mW
-     - 247.0 mW
+     - 238.8 mW
+     - 262.0 mW, each stage copy at ``u_stage3``'s 60.5 mW (R24)
    * - Hand-off
      - ``make handoff REV=c``
      - ``make handoff REV=1200``, 51 files in ``build/handoff/1200``
@@ -1274,3 +1271,113 @@ there is to be kept for the grade too.
 register's clock gates through the scale partition's logic, as in rev C.
 At 264 ps flat timing keeps +18.2 ps of setup at SS and +18.1 ps of hold at
 FF on it, and +18.1 ps and +18.5 ps on the outputs (R18).
+
+13. The folded derivative
+=========================
+
+The folded derivative ``wdec_fold`` is rev C's function with rev B's budgets
+at 909 ps, for a slot beside the matrix engine that is taller than it is
+wide, with the engine on the west side and the NoC router on the north side
+(WDEC specification, section 13). The same partitions are placed in two
+rows, so the die, the pins and the latency differ from rev C; the ports, the
+clocks, the resets, the register port and its map, the load protocol and the
+scan chains are rev C's. The differences are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Rev C
+     - Folded derivative
+   * - Die
+     - 528.582 x 208.710 um, 110,320 um2
+     - 313.770 x 364.500 um, 114,369 um2, ratio 0.861
+   * - Budgets
+     - rev B's: ``in_*`` 410 ps, ``me_*`` 590 ps, ``reg_*`` 1.6 ns
+     - the same
+   * - Latency, first beat / latest weight
+     - 19 / 26 cycles
+     - 20 / 27 cycles (limit 28), 25 on the workload
+   * - Drain spacing before a load's first write to stages 2 and 3
+     - 9 cycles
+     - 10 cycles (interface specification, section 10)
+   * - Insertion delay, SS; port registers from the mean
+     - 440.4 ps; 17.7 ps
+     - 415.6 ps; 10.2 ps (limits 595 ps and 30 ps)
+   * - Power, TT, workload
+     - 238.8 mW
+     - 240.7 mW
+   * - IR drop at the top, ``VDD`` / ``VSS``
+     - 1.36% / 1.37%
+     - 1.47% / 1.33%
+   * - Layout
+     - rev B's database with rev C's ECO
+     - a top of its own over the released partitions, with a register rank
+       on the partial sum in the east column and 126 spare gates
+   * - Hand-off
+     - ``make handoff REV=c``
+     - ``make handoff REV=fold``, 51 files in ``build/handoff/fold``
+
+**Pins.** Every signal pin is on M4 (west edge) or M5 (north and south
+edges), as the routed layout places it (R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[255:0]``
+     - north
+     - M5 every 0.192 um from x = 9.324 to 58.860 um, over the free region
+   * - ``scan_in[2:1]``, ``scan_out[2:1]``
+     - north
+     - beside the ingress pins, x = 8.940, 9.132, 59.052 and 59.244 um
+   * - ``scan_in[6:3]``, ``scan_out[6:3]``
+     - north
+     - over the scan pins of ``u_stage0`` (x = 91.0 to 147.8 um) and
+       ``u_stage1`` (207.3 to 264.0 um)
+   * - ``me_valid``, ``me_ready``, ``me_data[511:0]``
+     - west
+     - M4, each in line with its pin on ``u_scale``, y = 10.380 to
+       158.124 um; ``me_valid`` at 84.108 um and ``me_ready`` at 84.396 um
+   * - ``clk``
+     - west
+     - M4 at y = 182.124 um, the spine's middle height
+   * - ``cfg_clk``, ``cfg_rst_n``, ``reg_*``, ``scan_in[0]``, ``scan_out[0]``
+     - south
+     - x = 57.708 to 64.812 um, at the mouth of the channel between
+       ``u_scale`` and ``u_stage3``
+   * - ``rst_n``, ``scan_en``
+     - south
+     - x = 177.420 and 177.612 um
+   * - ``scan_in[12:7]``, ``scan_out[12:7]``
+     - south
+     - under the scan pins of ``u_scale``, ``u_stage3`` and ``u_stage2``
+
+**Clock.** ``clk`` enters on the west edge, and the top's trunk runs east
+along the spine between the rows. The chip top balances the engine's and
+the NoC's clock to the block's arrivals as section 3 says: flat timing of
+the routed fold gives a mean late arrival of 400.8 ps at its 18,921 ``clk``
+registers at SS, and the top's whole run a mean arrival at its port
+registers of 376.7 / 272.0 / 212.5 ps at SS / TT / FF (R24).
+
+**Port constraints.** The fold's ``wdec.<mode>.<corner>.ports.sdc`` are
+built as section 11.2 says, from ``constraints/wdec_fold.func.sdc`` and
+``constraints/wdec_fold.shift.sdc``, which read rev B's. The source
+latencies of ``func``, early / late in ps, are 345.1 / 401.8 (SS),
+248.6 / 287.9 (TT) and 193.2 / 224.7 (FF) for ``clk_io``, and
+188.8 / 220.6, 136.6 / 159.4 and 107.6 / 125.6 for ``cfg_clk_io``. Timed
+from the fold's abstract with them, the worst setup slack at SS is +1.7 ps,
+on the engine bus outputs, where flat timing of the routed netlists reads
++16.3 ps: as section 11.2 says, the outputs read pessimistic from a virtual
+clock. The port-by-port comparison against the routed netlist was not run
+for the fold, so the 11 ps of input hold margin of section 11.2 is to be
+kept for it too.
+
+**Engine bus.** ``me_ready`` stays unregistered, and flat timing keeps
++18.0 ps of setup at SS and +19.1 ps of hold at FF on it, and +16.3 ps and
++36.4 ps on the outputs (R24). The engine bus's port buffers stand in the
+west column beside ``u_scale``'s pins.
