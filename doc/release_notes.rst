@@ -31,7 +31,12 @@ release 1.0.1. Release 1.2 adds the 1.2 GHz grade, rev C's function with
 rev B's interface closed at 833 ps as three levels of its own
 (``wdec_stage_1200``, ``wdec_scale_1200``, ``wdec_1200``) in rev C's die,
 built by ``make handoff REV=1200`` (section 8). Rev A's, rev B's and rev C's
-files are those of release 1.1.
+files are those of release 1.1. Release 1.3 adds the folded derivative
+``wdec_fold``, rev C's function with rev B's budgets in a tall die over the
+released partitions, built by ``make handoff REV=fold`` (section 9), and
+records every level's power and IR drop again on ``u_stage3``, the stage
+copy that draws most (R21, R24). No released GDS changes, and the other
+hand-off files keep their digests.
 
 Every measured figure names its run record. R10 is the closure of rev A and
 of the partitions, R11 the ECO of rev B and R14 the ECO of rev C.
@@ -311,11 +316,13 @@ each revision. Slack is the worst of mode ``func`` at the named corner.
      - None
    * - Static IR drop, per rail
      - 3% in total (2% top, 1% partition), 8 mW per macro
-     - Stage 0.57% / 0.59%, scale 0.33% / 0.33%, top 1.27% / 1.28% (``VDD`` /
-       ``VSS``). Top and stage together 1.84% / 1.87%
-     - Top 1.27% / 1.28%
-     - Top 1.27% / 1.28%
-     - R10, R11, R14
+     - Stage 0.57% / 0.60% (on ``u_stage3``), scale 0.33% / 0.33%, top
+       1.36% / 1.37% (``VDD`` / ``VSS``). Top and stage together 1.93% /
+       1.97%. Before release 1.3, on ``u_stage0``: stage 0.57% / 0.59%,
+       top 1.27% / 1.28%
+     - Top 1.36% / 1.37%
+     - Top 1.36% / 1.37%
+     - R24 (before: R10, R11, R14)
    * - Latency
      - 28 cycles or less
      - 24 cycles
@@ -547,8 +554,9 @@ give the limitations with their reasons.
      - Release 1.0: none open. Every level passed under ``--release`` on a
        clean checkout of commit ec992cb, and the hand-off views equal the
        manifest (R12). The clean-checkout run of release 1.1 is recorded in
-       run record R15, and that of release 1.2, which also passed at every
-       level and equalled the manifest, in R20
+       run record R15, that of release 1.2, which also passed at every
+       level and equalled the manifest, in R20, and that of release 1.3 in
+       R25
    * - Surviving mutants
      - Three mutants survive the sign-off's draws (two in the stage, one in
        the top's draw), and the assertions bound to the partitions' ports
@@ -586,6 +594,20 @@ give the limitations with their reasons.
        netlist's was run on rev B (R13), not on the grade; the grade's
        abstract reads +1.0 ps of setup at SS on ``me_data[413]`` against
        +18.1 ps flat (R19)
+   * - Hold at FF in the folded derivative
+     - +6.9 ps at its worst in the top's sign-off, between two registers of
+       the code skew; +10.1 ps in flat timing (R24)
+   * - Rule check of the folded derivative
+     - Judged on drawn windows: the top on its default 237 of 1,184 windows
+       only, with 0 judged markers (R24)
+   * - Port-by-port comparison of the folded derivative
+     - Not run; its abstract reads +1.7 ps of setup at SS on the engine bus
+       outputs against +16.3 ps flat (R24)
+   * - Spine of the folded derivative
+     - Sized on 470 nets across its worst line, counted on a placement with
+       the plan's 27.8 um spine. On the final spine the count is 515, a
+       fill of 43.8% against the 40% of the sizing rule; global routing
+       overflowed nowhere and detailed routing left no violation (R22)
    * - Figures not taken
      - The SLVT share and scan-enable timing of rev B and rev C were not
        measured. The cycle count of a full codebook reload is not kept in a
@@ -613,7 +635,10 @@ latency, and the block's derates, where 1.0.1's took the mean arrival alone
 and no derate and read up to 52 ps too much slack at the outputs (R13; the
 integration notes, section 11.2).
 The grade's rows come from ``make handoff-manifest REV=1200``, and ``make
-handoff-check REV=1200`` passed on them (R19).
+handoff-check REV=1200`` passed on them (R19). The fold's rows come from
+``make handoff-manifest REV=fold``, and ``make handoff-check REV=fold``
+passed on them, with the port constraints in 6 of 6 modes and corners
+(R24). The stage partition's views are unchanged by its new power figure.
 
 8. The 1.2 GHz grade
 ====================
@@ -684,12 +709,12 @@ are listed below, with rev C's beside them.
      - 17.7 ps
    * - IR drop, top / stage / scale
      - 2% / 1% / 1%
-     - 1.42% / 0.57% / 0.32%
-     - 1.28% / 0.59% / 0.33%
+     - top in R25; 0.61% / 0.32% (R24)
+     - 1.37% / 0.60% / 0.33% (R24)
    * - Power, TT, workload
      - 
-     - 247.0 mW
-     - 225.2 mW
+     - 262.0 mW (R24; 247.0 mW with every copy at ``u_stage0``)
+     - 238.8 mW (R24; 225.2 mW with every copy at ``u_stage0``)
    * - Die, ports, pins, pin order
      - rev C's
      - 0 changes (``frozen``)
@@ -706,3 +731,102 @@ was done anew; and the top's repairs, which keep off the nets between the
 scale partition's outputs and their port repeaters (R17). The RTL, the
 register map, the testbench and the latency are rev C's.
 
+
+9. The folded derivative
+========================
+
+The folded derivative implements rev C's function with rev B's budgets at
+909 ps, in a die for a tall slot, over the released partitions (WDEC
+specification, section 13). Its targets against the measured figures are
+listed below, with rev C's beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 26 24
+
+   * - Target
+     - Limit
+     - Folded derivative
+     - Rev C
+   * - Verdict of the whole run
+     - SIGNOFF PASS
+     - PASS, 29 checks (R24)
+     - PASS (R14)
+   * - Setup SS / FF, top's run
+     - 0
+     - +20.9 / +138.9 ps
+     - +27.1 / +143.9 ps
+   * - Hold SS / FF, top's run
+     - 0
+     - +13.4 / +6.9 ps
+     - +15.7 / +4.0 ps
+   * - Flat timing, ``func``, setup SS / FF
+     - 0
+     - +16.3 / +134.7 ps
+     - +28.8 / +139.8 ps
+   * - Flat timing, ``func``, hold SS / FF
+     - 0
+     - +8.1 / +10.1 ps
+     - +7.9 / +8.8 ps
+   * - Turn, flat, setup SS
+     - 0
+     - +425.8 ps into the rank, +402.9 ps out of it
+     - 
+   * - ``me_ready``; ``me_*`` outputs, flat, setup SS
+     - 0
+     - +18.0 ps; +16.3 ps
+     - +28.8 ps; +47.8 ps
+   * - Issue path into ``u_stage0``, flat, SS
+     - 0
+     - +149.0 ps
+     - +178.7 ps
+   * - North row's scan inputs, flat, SS
+     - 0
+     - +181.2 ps (``u_stage0``), +167.3 ps (``u_stage1``)
+     - 
+   * - Throughput; latency
+     - 32 weights a cycle; 28 cycles
+     - 32; 25 on the workload, 27 at worst
+     - 32; 24, 26 at worst
+   * - Die area, ratio
+     - 120,300 um2; 0.75 to 1.0
+     - 114,369 um2; 0.861
+     - 110,320 um2; 2.533
+   * - Cells at the top
+     - 22,000
+     - 8,422 synthesized; 12,325 placed, 126 of them spare gates
+     - 10,813 placed
+   * - Placed cells, whole design
+     - 
+     - 136,506
+     - 134,994 (same count)
+   * - SLVT share
+     - 25%
+     - 18.2%
+     - 18.5%
+   * - Insertion delay, SS; port registers from the mean
+     - 595 ps; 30 ps
+     - 415.6 ps; 10.2 ps
+     - 440.4 ps; 17.7 ps
+   * - IR drop at the top, ``VDD`` / ``VSS``
+     - 2%
+     - 1.47% / 1.33%
+     - 1.36% / 1.37%
+   * - Power, TT, workload
+     - 
+     - 240.7 mW
+     - 238.8 mW
+   * - Channels
+     - 12 um
+     - 10.038 um in both rows
+     - 10.038 um
+
+What differs from rev C: the die and its pins (north: ingress and the north
+row's scan chains; west: engine bus and ``clk``; south: register port,
+resets and the south row's scan chains), the layout of the top, which was
+done anew around the mirrored partitions, one register rank on the partial
+sum between stages 1 and 2, the code skew one cycle longer for stages 2 and
+3 and the group scale, and a drain spacing of 10 cycles before a load's
+first write to stages 2 and 3 (interface specification, section 10). The
+partitions, their sign-off and their views are rev C's, the budgets rev
+B's. The fold's own constraints read rev B's unchanged.
