@@ -32,6 +32,86 @@ The 1.2 GHz grade's routed top (`wdec_1200`), drawn by `make pictures` in
 the same colours. Its die and pins are rev C's; the ingress pins stand on
 the western third of the north edge, as in rev B and rev C.
 
+![Routed top level of the folded derivative, wdec_fold: u_stage0 and u_stage1 mirrored in the north row beside the free region with the ingress, u_scale, u_stage3 and u_stage2 mirrored in the south row, the spine with the code skew between the rows, and the turn's register rank in the east column](doc/images/wdec_fold_routed.png)
+
+The folded derivative's routed top (`wdec_fold`), drawn by `make pictures` in
+the same colours, with the turn's register rank orange and the spare cells
+grey. The north row is mirrored so that its macros stand north, the south
+row so that the partial sum runs west, and every partition's code, write,
+stall, reset and clock pins face the spine.
+
+## Release 1.3
+
+Release 1.3 adds the folded derivative `wdec_fold`, for a slot beside the
+matrix engine that is taller than it is wide: rev C's function with rev B's
+budgets at 909 ps, over the released partitions `wdec_stage` and
+`wdec_scale` unchanged, in two rows about a spine, so that only the top is
+new. It also records every level's power and IR drop again on the stage
+copy that draws most. Rev A, rev B, rev C and the 1.2 GHz grade stay as
+released, and no released GDS changes.
+
+| Level | Verdict, `signoff run --record` | Setup SS / FF (ps) | Hold SS / FF (ps) |
+|---|---|---|---|
+| `wdec_fold` | SIGNOFF PASS, 29 checks | +20.9 / +138.9 | +13.4 / +6.9 |
+
+- **Flat timing** across the routed hierarchy (`make flat-timing-fold`) is
+  met in both modes and corners: in `func` setup +16.3 / +134.7 ps and hold
+  +8.1 / +10.1 ps (SS / FF), in `shift` setup above +6,384 ps. The turn
+  keeps +425.8 ps into its register rank and +402.9 ps out of it, the engine
+  bus +18.0 ps on `me_ready` and +16.3 ps on the outputs, the issue path
+  into `u_stage0` +149.0 ps, and the north row's scan inputs +181.2 and
+  +167.3 ps, all at SS (run record R24).
+- **Floorplan** (specification, section 13): die 313.770 x 364.500 um
+  (114,369 um2, ratio 0.861), spine 31.848 um from the 470 nets across its
+  worst line, west column 4.338 um, east column 22.026 um, channels
+  10.038 um. The mirrored partitions' origins stand off the 0.048 um grid,
+  so that all 5,851 partition pins lie on the top's tracks (R22).
+- **Latency**: the turn's rank adds one cycle, so the first vector comes 20
+  cycles after the completing beat and the latest weight 27 (limit 28); the
+  workload reads 25 and 32 weights a cycle. A load's first write to stages 2
+  and 3 now waits 10 cycles after the last issue. The directed test
+  `upper_load` passes, and fails on four output beats with the spacing left
+  at 9 (`make bench-fold-negative`).
+- **Closure** (R23): one pin of the scan enable's tree was over its slew
+  limit in the first whole run; a scripted ECO on the routed top sized its
+  driver up, one cell changed.
+- **Against rev C**: 136,506 placed cells (rev C 134,994 by the same
+  count), of which 126 spare gates at the top, SLVT share 18.2% (18.5%),
+  insertion delay at most 415.6 ps at SS (440.4 ps), port registers within
+  10.2 ps of the mean (17.7 ps), power 240.7 mW (238.8 mW) and top IR drop
+  1.47% / 1.33% (1.36% / 1.37%).
+- **Hand-off**: `make handoff REV=fold` builds 51 files, which
+  `doc/handoff_manifest.csv` lists, and `make handoff-check REV=fold`
+  passes.
+
+**Power of each stage copy** (R21), at TT on the workload, in mW:
+
+| Copy | `wdec_stage`, 909 ps | `wdec_stage_1200`, 833 ps |
+|---|---|---|
+| `u_stage0` | 51.762 | 56.781 |
+| `u_stage1` | 54.852 | 60.171 |
+| `u_stage2` | 55.059 | 60.397 |
+| `u_stage3` | 55.184 | 60.530 |
+
+`u_stage0`'s partial-sum input is a constant, so it drew least, and every
+figure released before 1.3 took it for every copy. `u_stage3` is now the
+stage level's named instance at both grades. Recorded again (R24): rev A,
+rev B and rev C 238.8 mW (225.1 to 225.2 before), the grade 262.0 mW
+(247.0), the fold 240.7 mW; IR drop at the rev A to rev C tops 1.36% /
+1.37% (1.27% / 1.28%) and in the stage 0.57% / 0.60%. Of rev C's 238.8 mW,
+128.0 mW is the fixed 8.0 mW that the limits add to each of the 16 macros,
+41.6 mW the macros' own Liberty power and about 69 mW the cells (R21, R24).
+
+The figures come from the layouts built from commit b17df72, whose layout
+inputs are unchanged since, from the whole runs `signoff run --record` of
+`wdec_fold`, `wdec_stage` and `wdec_stage_1200`, from `signoff run --only
+power,ir --record` of every other level (recorded in `runs/signoff.csv`),
+and from run records R21 to R24.
+
+Release 1.3 is commit 23adb94; later commits change documents only. The run
+of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it is
+recorded in run record R25.
+
 ## Release 1.2
 
 Release 1.2 adds the 1.2 GHz grade: rev C's function with rev B's
@@ -185,12 +265,12 @@ the hand-off views of both revisions equal the manifest (run record R12).
 ## Status
 
 Every level passes its whole sign-off run (SIGNOFF PASS) in all three
-revisions and in the 1.2 GHz grade: `wdec_stage`, `wdec_scale`, the top
-`wdec` (rev A), `wdec_revb`, rev B's timing ECO of the top, `wdec_revc`,
-rev C's functional ECO of rev B's top, and the grade's `wdec_stage_1200`,
-`wdec_scale_1200` and `wdec_1200`. Flat timing across the routed hierarchy
-and the project's other checks pass for every revision and the grade, and
-`signoff/pending` is empty. The RTL is
+revisions, in the 1.2 GHz grade and in the folded derivative: `wdec_stage`,
+`wdec_scale`, the top `wdec` (rev A), `wdec_revb`, rev B's timing ECO of the
+top, `wdec_revc`, rev C's functional ECO of rev B's top, the grade's
+`wdec_stage_1200`, `wdec_scale_1200` and `wdec_1200`, and `wdec_fold`.
+Flat timing across the routed hierarchy and the project's other checks pass
+for every revision, the grade and the fold, and `signoff/pending` is empty. The RTL is
 frozen; the outline was reopened after RTL freeze for the die-area and
 aspect goals of the limits (specification, section 11.4). The releases are
 described in `doc/release_notes.rst` and the chip top's view of the block in
@@ -204,24 +284,27 @@ same layouts, and from run records R10 (rev A) and R11 (rev B). Rev C's
 come from its whole run `signoff run signoff/wdec_revc.toml --record` and
 `make flat-timing-revc` on the layout built from commit 449c942 (R14). The
 grade's come from its whole runs `signoff run signoff/<level>.toml --record`
-on the layouts built from commit fba0856 (R19).
+on the layouts built from commit fba0856 (R19). The fold's come from its
+whole run on the layout built from commit b17df72 (R24). Power and IR drop
+of every level are those recorded again on the stage's `u_stage3` (R24);
+the grade top's IR drop on that power is read in the release run (R25).
 
-| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` | `wdec_revc` | `wdec_stage_1200` | `wdec_scale_1200` | `wdec_1200` |
-|---|---|---|---|---|---|---|---|---|---|
-| Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) | PASS (30) | PASS (27) | PASS (26) | PASS (30) |
-| Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 | +27.1 / +143.9 | +51.1 / +146.8 | +13.7 / +96.0 | +17.8 / +120.9 |
-| Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 | +15.7 / +4.0 | +15.2 / +8.8 | +12.1 / +8.9 | +11.6 / +4.8 |
-| Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 | +6,168.7 / +6,560.6 | +6,719.1 / +6,842.5 | +6,683.7 / +6,808.0 | +6,418.8 / +6,673.3 |
-| Hold, shift | 0 | as func | as func | as func | as func | as func | as func | as func | as func |
-| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.59% | 0.33% / 0.33% | 1.27% / 1.28% | 1.27% / 1.28% | 1.27% / 1.28% | 0.54% / 0.57% | 0.32% / 0.27% | 1.40% / 1.42% |
-| Power on the workload (mW, TT) | | 51.8 | 11.7 | 225.1 (whole design) | 225.1 | 225.2 | 56.8 | 12.7 | 247.0 (whole design) |
-| Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | | | 53.2% | 57.3% | 75.3% (partitions as macros) |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% | 100% / 95% | 96.7% / 100% | 100% / 100% | 100% / 95% |
-| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% / 99.6% | 100% | 100% | 100% / 99.6% |
-| Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A | 106.812 x 164.160 | 49.086 x 164.160 | as rev C (frozen) |
-| Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A | | | 110,320 um2, 2.533 |
-| ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 | | | |
-| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) | 38 of 187 | 36 of 85 | 223 of 1,113, and seeds 6 and 7 (about 410) |
+| Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` | `wdec_revc` | `wdec_stage_1200` | `wdec_scale_1200` | `wdec_1200` | `wdec_fold` |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Verdict of the whole run | SIGNOFF PASS | PASS (27) | PASS (26) | PASS (29) | PASS (30) | PASS (30) | PASS (27) | PASS (26) | PASS (30) | PASS (29) |
+| Setup, func, SS / FF (ps) | 0 | +57.5 / +147.3 | +32.3 / +123.9 | +92.4 / +225.2 | +26.7 / +143.8 | +27.1 / +143.9 | +51.1 / +146.8 | +13.7 / +96.0 | +17.8 / +120.9 | +20.9 / +138.9 |
+| Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 | +15.7 / +4.0 | +15.2 / +8.8 | +12.1 / +8.9 | +11.6 / +4.8 | +13.4 / +6.9 |
+| Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 | +6,168.7 / +6,560.6 | +6,719.1 / +6,842.5 | +6,683.7 / +6,808.0 | +6,418.8 / +6,673.3 | +6,448.2 / +6,696.6 |
+| Hold, shift | 0 | as func | as func | as func | as func | as func | as func | as func | as func | as func |
+| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.60% | 0.33% / 0.33% | 1.36% / 1.37% | 1.36% / 1.37% | 1.36% / 1.37% | 0.58% / 0.61% | 0.32% / 0.27% | in R25 (1.40% / 1.42% on `u_stage0`) | 1.47% / 1.33% |
+| Power on the workload (mW, TT) | | 55.2 (`u_stage3`) | 11.7 | 238.8 (whole design) | 238.8 | 238.8 | 60.5 (`u_stage3`) | 12.7 | 262.0 (whole design) | 240.7 (whole design) |
+| Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | | | 53.2% | 57.3% | 75.3% (partitions as macros) | 73.1% (partitions as macros) |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% | 100% / 95% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% |
+| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% / 99.6% | 100% | 100% | 100% / 99.6% | 100% / 99.6% |
+| Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A | 106.812 x 164.160 | 49.086 x 164.160 | as rev C (frozen) | 313.770 x 364.500 |
+| Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A | | | 110,320 um2, 2.533 | 114,369 um2, 0.861 |
+| ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 | | | | 1 (closure ECO) |
+| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) | 38 of 187 | 36 of 85 | 223 of 1,113, and seeds 6 and 7 (about 410) | 237 of 1,184 |
 
 Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
 and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
@@ -276,6 +359,17 @@ Open:
 - Rev C's one uncovered branch is `DROP_COUNT`'s saturating arm, and four
   saturation mutants survive every simulation: each shows only after 2^32
   events. The counter proof covers them, and each breaks it (R14).
+- The fold's hold at FF is +6.9 ps at its worst in its own sign-off,
+  between two registers of the code skew (+10.1 ps flat). Its top was drawn
+  for DRC on its default 237 of 1,184 windows only, with 0 judged markers,
+  and the port-by-port comparison of its abstract was not run: the
+  abstract reads +1.7 ps of setup at SS on the engine bus outputs against
+  +16.3 ps flat (R24).
+- The fold's spine was sized on 470 nets across its worst line, counted
+  with the plan's 27.8 um spine; on the final spine the count is 515, a fill
+  of 43.8% against the sizing rule's 40%. Global routing overflowed nowhere
+  and detailed routing left no violation (R22).
+- The fold's control survivor is rev C's, `u_scale.rst_q` held at 1 (R24).
 - Timed from the abstract and the port constraints, an input's hold reads
   up to 10.9 ps better than in the routed netlist, because the abstract
   lumps a port's load onto its driver. A chip top must keep 11 ps of hold
@@ -322,8 +416,10 @@ through placement with the floorplan check, the equivalence of the placed
 stage netlist to its RTL, every level routed to GDS with rev B's and rev
 C's ECOs, the grade's stage partition through placement with its
 floorplan check, the bump check and the SLVT share, the four-state reset
-simulation, the scan shift simulation and the early sign-off of every
-level. `.ci/run` on a fresh clone of commit 0fd84c0 with an empty HOME
+simulation, the scan shift simulation, the folded derivative's testbench,
+its directed load test with the drain spacing left at 9 cycles (which must
+fail), its top through placement with its floorplan check and that check's
+bad input, its bump feed points, and the early sign-off of every level. `.ci/run` on a fresh clone of commit 0fd84c0 with an empty HOME
 passed 27 steps in 16 minutes. Other targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
@@ -340,7 +436,10 @@ passed 27 steps in 16 minutes. Other targets:
     make route-1200            # the 1.2 GHz grade's three levels to GDS, the top in rev C's die
     make flat-timing-1200      # flat timing of the grade, both corners and modes (interface-slack-1200 beside rev C's)
     make equivalence-routed-1200   # each routed netlist of the grade against rev C's patched RTL
-    make handoff REV=a         # hand-off views of a revision (a, b, c, or 1200 for the grade); handoff-check compares them with the manifest
+    make route-fold            # the folded derivative's top to GDS over the released partitions, with its closure ECO
+    make flat-timing-fold      # flat timing of the fold, both corners and modes (floorplan-check-fold, scan-shift-fold, reset-x-fold)
+    make bench-fold            # the fold's testbench on its patched RTL (bench-fold-negative: the directed test with the old spacing)
+    make handoff REV=a         # hand-off views of a revision (a, b, c, 1200 for the grade, fold); handoff-check compares them with the manifest
     make pictures              # the layout pictures in doc/images
     make early                 # early sign-off of constraints and taps
     signoff run signoff/wdec_stage.toml   # whole sign-off of a level
