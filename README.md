@@ -419,8 +419,9 @@ floorplan check, the bump check and the SLVT share, the four-state reset
 simulation, the scan shift simulation, the folded derivative's testbench,
 its directed load test with the drain spacing left at 9 cycles (which must
 fail), its top through placement with its floorplan check and that check's
-bad input, its bump feed points, and the early sign-off of every level. `.ci/run` on a fresh clone of commit 0fd84c0 with an empty HOME
-passed 27 steps in 16 minutes. Other targets:
+bad input, its bump feed points, and the early sign-off of every level. `.ci/run` on a fresh clone of commit 23adb94 with an empty HOME
+passed 33 steps in 1,100 s (18 minutes), while a release run shared the
+machine. Other targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
     make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
