@@ -599,7 +599,8 @@ give the limitations with their reasons.
        the code skew; +10.1 ps in flat timing (R24)
    * - Rule check of the folded derivative
      - Judged on drawn windows: the top on its default 237 of 1,184 windows
-       only, with 0 judged markers (R24)
+       and with seed 6, about 470 windows together, each with 0 judged
+       markers (R24)
    * - Port-by-port comparison of the folded derivative
      - Not run; its abstract reads +1.7 ps of setup at SS on the engine bus
        outputs against +16.3 ps flat (R24)

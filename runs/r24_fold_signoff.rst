@@ -136,7 +136,10 @@ rebuilt, faults, record.
 - ``levels``: both partitions' runs PASS on the same GDS and RTL.
 - ``lvs`` and ``drc``: no cell differs between the GDS and the database,
   and the deck ran on the default 237 of the die's 1,184 windows with no
-  judged marker. No seeded draw was run.
+  judged marker. A second draw, ``signoff run signoff/wdec_fold.toml --only
+  drc --seed 6`` (1,836 s on 4 cores), ran on 237 other windows and passed
+  with no judged marker, so about 470 windows are covered together
+  (estimate; the draws may overlap).
 - ``mutants`` passed with one control survivor, ``u_scale.rst_q`` stuck at 1,
   as in rev C.
 - Clock: 3,063 clock pins at the top, clock slew at most 28.2 ps at TT,
@@ -202,6 +205,6 @@ registers 17.7 ps from the mean (R14).
 4. Not run
 ==========
 
-No seeded DRC draw of the fold, and no port-by-port comparison of its
-abstract against the routed netlist. The grade top's IR drop on the
+No DRC draw of the fold beyond the default windows and seed 6, and no
+port-by-port comparison of its abstract against the routed netlist. The grade top's IR drop on the
 renewed power is taken from the release run (R25).

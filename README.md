@@ -304,7 +304,7 @@ the grade top's IR drop on that power is read in the release run (R25).
 | Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 528.582 x 208.710 | as rev A | as rev A | 106.812 x 164.160 | 49.086 x 164.160 | as rev C (frozen) | 313.770 x 364.500 |
 | Die area, ratio | 120,300 um2, 2.3 to 2.7 | | | 110,320 um2, 2.533 | as rev A | as rev A | | | 110,320 um2, 2.533 | 114,369 um2, 0.861 |
 | ECO cells changed | 1,500 (rev C: 500) | | | | 34 | 141 | | | | 1 (closure ECO) |
-| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) | 38 of 187 | 36 of 85 | 223 of 1,113, and seeds 6 and 7 (about 410) | 237 of 1,184 |
+| DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 | 36 of 85, and seeds 3 and 4 | 223 of 1,113, and seeds 6 to 9 (about 544 in all) | 223 of 1,113, and seeds 6 and 7 (about 410) | 223 of 1,113, and seeds 6 and 7 (about 410) | 38 of 187 | 36 of 85 | 223 of 1,113, and seeds 6 and 7 (about 410) | 237 of 1,184, and seed 6 (about 470) |
 
 Across the hierarchy, rev A meets setup by +30.8 ps (SS) and +219.9 ps (FF)
 and hold by +5.8 and +9.8 ps in `func`, and setup by +6,163.4 and +6,574.3
@@ -361,7 +361,8 @@ Open:
   events. The counter proof covers them, and each breaks it (R14).
 - The fold's hold at FF is +6.9 ps at its worst in its own sign-off,
   between two registers of the code skew (+10.1 ps flat). Its top was drawn
-  for DRC on its default 237 of 1,184 windows only, with 0 judged markers,
+  for DRC on its default 237 of 1,184 windows and with seed 6, about 470
+  windows together, each draw with 0 judged markers,
   and the port-by-port comparison of its abstract was not run: the
   abstract reads +1.7 ps of setup at SS on the engine bus outputs against
   +16.3 ps flat (R24).
