@@ -555,7 +555,8 @@ give the limitations with their reasons.
        clean checkout of commit ec992cb, and the hand-off views equal the
        manifest (R12). The clean-checkout run of release 1.1 is recorded in
        run record R15, that of release 1.2, which also passed at every
-       level and equalled the manifest, in R20, and that of release 1.3 in
+       level and equalled the manifest, in R20, and that of release 1.3
+       (commit 23adb94, 48 steps, every level PASS, every GDS unchanged) in
        R25
    * - Surviving mutants
      - Three mutants survive the sign-off's draws (two in the stage, one in
@@ -710,7 +711,7 @@ are listed below, with rev C's beside them.
      - 17.7 ps
    * - IR drop, top / stage / scale
      - 2% / 1% / 1%
-     - top in R25; 0.61% / 0.32% (R24)
+     - 1.51% / 0.61% / 0.32% (R24, R25)
      - 1.37% / 0.60% / 0.33% (R24)
    * - Power, TT, workload
      - 

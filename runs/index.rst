@@ -284,3 +284,13 @@ record that holds its reports and diagnosis.
      - 0
      - 2,046.6 (cells)
      - r24_fold_signoff
+   * - R25
+     - all levels, revisions A, B, C, the grade and the fold
+     - clean checkout, make signoff with --release, all PASS
+     - as R10, R11, R14, R19, R24
+     - 0
+     - as R10, R11, R14, R19, R24
+     - 0
+     - 0
+     - n/a
+     - r25_release_1_3

@@ -62,7 +62,7 @@ partition's run. Power is at TT on the workload; IR drop is VDD / VSS.
    * - ``wdec_1200``
      - ``--only power,ir``, 506 s
      - 247.025 / 262.023
-     - from R25
+     - 1.489% / 1.510% (R25)
      - 1.40% / 1.42%
    * - ``wdec_fold``
      - whole, PASS (29 checks), 1,431 s
@@ -73,8 +73,8 @@ partition's run. Power is at TT on the workload; IR drop is VDD / VSS.
 Every drop stays within its share, 1% in a partition and 2% at the top.
 The tops' worst node is in ``u_stage3`` (rev A, B, C) and ``u_stage2`` (the
 fold), whose partitions now draw their own highest copy's current. The
-grade top's IR figure of this run was not kept; the release run gives it
-(R25). The scale partitions' runs read the same power as before, since no
+grade top's IR figure of this run was not kept; the release run's whole
+run gives it (R25). The scale partitions' runs read the same power as before, since no
 scale instance changed.
 
 With each copy at 55.184 mW, rev C's 238.843 mW split by the sign-off's

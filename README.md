@@ -108,9 +108,25 @@ inputs are unchanged since, from the whole runs `signoff run --record` of
 power,ir --record` of every other level (recorded in `runs/signoff.csv`),
 and from run records R21 to R24.
 
-Release 1.3 is commit 23adb94; later commits change documents only. The run
-of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it is
-recorded in run record R25.
+Release 1.3 is commit 23adb94; later commits change documents only. `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of it passed all 48
+steps in 148 minutes (run record R25):
+
+| Level or revision | Verdict, `signoff run --release` on the release commit |
+|---|---|
+| `wdec_stage`, `wdec_scale` | SIGNOFF PASS, 28 and 27 checks |
+| `wdec` rev A, `wdec_revb`, `wdec_revc` | SIGNOFF PASS, 30, 31 and 31 checks |
+| `wdec_stage_1200`, `wdec_scale_1200` | SIGNOFF PASS, 28 and 27 checks |
+| `wdec_1200` | SIGNOFF PASS, 31 checks |
+| `wdec_fold` | SIGNOFF PASS, 30 checks |
+
+Every whole run reproduced the figures that `runs/signoff.csv` records, the
+fold's flat timing gave R24's figures, every GDS came out byte for byte as
+released (rev A, B, C 8405e8a8, d5ab328b, aa867d67; partitions 3b23915d,
+cb7857a2; grade 13e77eb4, c51201d4, 51aacd2e) and the fold's as built
+(0c61b7cc), and the hand-off of all four revisions and of the grade equalled
+the manifest. The grade top's IR drop on the renewed power is 1.49% /
+1.51%.
 
 ## Release 1.2
 
@@ -287,7 +303,7 @@ grade's come from its whole runs `signoff run signoff/<level>.toml --record`
 on the layouts built from commit fba0856 (R19). The fold's come from its
 whole run on the layout built from commit b17df72 (R24). Power and IR drop
 of every level are those recorded again on the stage's `u_stage3` (R24);
-the grade top's IR drop on that power is read in the release run (R25).
+the grade top's IR drop on that power comes from the release run (R25).
 
 | Figure | Limit | `wdec_stage` | `wdec_scale` | `wdec` rev A | `wdec_revb` | `wdec_revc` | `wdec_stage_1200` | `wdec_scale_1200` | `wdec_1200` | `wdec_fold` |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -296,7 +312,7 @@ the grade top's IR drop on that power is read in the release run (R25).
 | Hold, func, SS / FF (ps) | 0 | +15.1 / +9.8 | +10.0 / +9.2 | +14.7 / +7.5 | +15.1 / +3.9 | +15.7 / +4.0 | +15.2 / +8.8 | +12.1 / +8.9 | +11.6 / +4.8 | +13.4 / +6.9 |
 | Setup, shift, SS / FF (ps) | 0 | +6,655.0 / +6,815.3 | +6,698.1 / +6,795.1 | +6,169.3 / +6,560.8 | +6,169.5 / +6,560.9 | +6,168.7 / +6,560.6 | +6,719.1 / +6,842.5 | +6,683.7 / +6,808.0 | +6,418.8 / +6,673.3 | +6,448.2 / +6,696.6 |
 | Hold, shift | 0 | as func | as func | as func | as func | as func | as func | as func | as func | as func |
-| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.60% | 0.33% / 0.33% | 1.36% / 1.37% | 1.36% / 1.37% | 1.36% / 1.37% | 0.58% / 0.61% | 0.32% / 0.27% | in R25 (1.40% / 1.42% on `u_stage0`) | 1.47% / 1.33% |
+| IR drop, VDD / VSS | 1% / 1% / 2% | 0.57% / 0.60% | 0.33% / 0.33% | 1.36% / 1.37% | 1.36% / 1.37% | 1.36% / 1.37% | 0.58% / 0.61% | 0.32% / 0.27% | 1.49% / 1.51% (R25) | 1.47% / 1.33% |
 | Power on the workload (mW, TT) | | 55.2 (`u_stage3`) | 11.7 | 238.8 (whole design) | 238.8 | 238.8 | 60.5 (`u_stage3`) | 12.7 | 262.0 (whole design) | 240.7 (whole design) |
 | Utilization | 53% / 58% / none | 53.1% | 57.2% | 74.8% (partitions as macros) | | | 53.2% | 57.3% | 75.3% (partitions as macros) | 73.1% (partitions as macros) |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% | 100% / 95% | 96.7% / 100% | 100% / 100% | 100% / 95% | 100% / 95% |
