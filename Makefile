@@ -22,9 +22,12 @@ include tools/handoff.mk
 include eco/revc.mk
 include eco/fold.mk
 include tests/fold/fold.mk
+include eco/fold_a1.mk
 include tools/revc_equiv.mk
 include tools/grade.mk
 include tools/fold.mk
+include tools/fold_a1.mk
+include tools/abstract_flat.mk
 include tests/formal/formal.mk
 include tests/units/units.mk
 
