@@ -112,3 +112,83 @@ eco-fold-a1-start-negative: $(FOLD_A1_POINTS)/points.stamp $(FOLD_FINAL)/gds.sta
 	@grep '^START REFUSED' build/negative/fold_a1_start/eco_a1.log
 	@if [ -e build/negative/fold_a1_start/final.odb ]; then echo "the stage wrote a database"; exit 1; fi
 	@echo "the stage stopped before any edit"
+
+# The routed netlist against the patched RTL
+$(FOLD_A1_TOP)/equivalence.stamp: $(FOLD_A1_TOP)/finish.stamp $(SYNTH_DIR)/wdec_fold_a1/synth.stamp tools/eqcheck.sh
+	@$(IF_CHANGED) $@ $^ $(FOLD_A1_TOP)/final.v -- sh -c 'SYNTH_DIR=$(SYNTH_DIR) EQCHECK_TOP=wdec \
+	  EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_wdec)" EQCHECK_DIR=$(FOLD_A1_TOP)/eqcheck \
+	  tools/eqcheck.sh wdec_fold_a1 $(FOLD_A1_TOP)/final.v > $(FOLD_A1_TOP)/equivalence.log 2>&1 \
+	  || { tail -n 30 $(FOLD_A1_TOP)/equivalence.log; exit 1; }'
+
+.PHONY: equivalence-routed-fold-a1
+equivalence-routed-fold-a1: $(FOLD_A1_TOP)/equivalence.stamp
+	@tail -n 1 $(FOLD_A1_TOP)/equivalence.log
+
+# ============================================================================
+# Sign-off and the project's own checks on stepping A1
+# ============================================================================
+.PHONY: signoff-wdec_fold_a1 bench-fold-a1 scan-enable-fold-a1 slvt-share-fold-a1
+signoff-wdec_fold_a1: route-wdec_fold_a1 $(PARTITION_VIEWS)
+	signoff run signoff/wdec_fold_a1.toml --out $(SIGNOFF_DIR)/full_wdec_fold_a1 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# The bench on the patched RTL through the sign-off's function checks
+bench-fold-a1: fold-a1-sources
+	signoff run signoff/wdec_fold_a1.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench_wdec_fold_a1 -j $(BENCH_THREADS)
+
+scan-enable-fold-a1: $(FOLD_A1_TOP)/finish.stamp $(PARTITION_VIEWS)
+	@for corner in slow fast; do \
+	  env LEVEL=wdec_fold BUILD_DIR=$(FOLD_A1_TOP) CORNER=$$corner REPORT=$(FOLD_A1_TOP)/reports/scan_enable.$$corner.rpt \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/scan_enable_routed.tcl || exit 1; done
+
+slvt-share-fold-a1: route-wdec_fold_a1
+	$(PYTHON) scripts/slvt_share.py 25 wdec=$(FOLD_A1_TOP)/final.v \
+	  wdec_stage=$(LAYOUT_DIR)/wdec_stage/final.vx4 wdec_scale=$(LAYOUT_DIR)/wdec_scale/final.v
+
+# Flat timing across the hierarchy on A1's extracted layout: slack, insertion
+# delay, port-register skew and clock slew, both modes and corners
+FLAT_FOLD_A1 := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-fold-a1-$(mode)-$(corner)))
+.PHONY: flat-timing-fold-a1 $(FLAT_FOLD_A1)
+flat-timing-fold-a1: $(FOLD_A1_TOP)/finish.stamp $(PARTITION_VIEWS)
+	@failed=""; for run in $(FLAT_FOLD_A1); do $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; done; \
+	  if [ -n "$$failed" ]; then echo "stepping A1 flat timing missed in:$$failed"; exit 1; fi
+$(FLAT_FOLD_A1): flat-timing-fold-a1-%: $(FOLD_A1_TOP)/finish.stamp $(PARTITION_VIEWS)
+	env LEVEL=wdec_fold BUILD_DIR=$(FOLD_A1_TOP) CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
+	  FLAT_DIR=$(FOLD_A1_TOP)/flat/$(firstword $(subst -, ,$*)).$(lastword $(subst -, ,$*)) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+
+# The fold's floorplan table on A1, with the spare pins that the edit list used
+.PHONY: floorplan-check-fold-a1
+floorplan-check-fold-a1: $(FOLD_A1_TOP)/finish.stamp
+	env LEVEL=wdec_fold DESIGN=$(FOLD_A1_TOP)/final.odb SPARE_EDITS=$(FOLD_A1_POINTS)/edits.tcl \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl
+
+# Scan shift and the four-state reset on A1's routed netlist; the partitions'
+# chains are those of their released layouts
+FOLD_A1_NETLISTS := $(LAYOUT_DIR)/wdec_stage/final.v $(LAYOUT_DIR)/wdec_scale/final.v $(FOLD_A1_TOP)/final.v
+
+.PHONY: scan-shift-fold-a1 scan-shift-fold-a1-top scan-shift-fold-a1-assembled reset-x-fold-a1
+scan-shift-fold-a1: scan-shift-fold-a1-top scan-shift-fold-a1-assembled
+
+scan-shift-fold-a1-top: $(FOLD_A1_TOP)/finish.stamp
+	$(call scan_shift,fold_a1,--top wdec --netlist $(FOLD_A1_TOP)/final.v \
+	  $(foreach part,$(SCAN_PARTS),--shell $(LAYOUT_DIR)/$(part)/final.v) --chains $(FOLD_TOP)/reports/scan_chains.tsv)
+
+scan-shift-fold-a1-assembled: $(FOLD_A1_TOP)/finish.stamp
+	$(call scan_shift,fold_a1_assembled,--top wdec \
+	  $(foreach netlist,$(FOLD_A1_NETLISTS),--netlist $(netlist)) $(FOLD_SCAN_CHAINS))
+
+reset-x-fold-a1: $(SIM_DIR)/cells/.done tests/reset_x/reset_x_tb.sv $(FOLD_A1_TOP)/finish.stamp
+	$(POPPY) sim -nospecify --timescale 1ns/1ps --top reset_x_tb --threads $(SIM_THREADS) \
+	  $(SIM_DIR)/cells/*.v sim/fakeram_256x128.v $(FOLD_A1_NETLISTS) tests/reset_x/reset_x_tb.sv \
+	  > $(SIM_DIR)/reset_x_fold_a1.log 2>&1 || { tail -n 30 $(SIM_DIR)/reset_x_fold_a1.log; exit 1; }
+	grep -q "RESET X PASS" $(SIM_DIR)/reset_x_fold_a1.log
+	tail -n 2 $(SIM_DIR)/reset_x_fold_a1.log
+
+# Without the edit list the check must refuse A1's used spare gates
+.PHONY: floorplan-check-fold-a1-negative
+floorplan-check-fold-a1-negative: $(FOLD_A1_TOP)/finish.stamp
+	@mkdir -p build/negative
+	@if env LEVEL=wdec_fold DESIGN=$(FOLD_A1_TOP)/final.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/check_fold.tcl \
+	    > build/negative/fold_a1_spares.log 2>&1; then echo "the check passed A1's spares without the edit list"; exit 1; fi
+	@grep -E '^MISS +spares' build/negative/fold_a1_spares.log
+	@echo "the check refused the used spare gates without the edit list"

@@ -17,18 +17,21 @@ HANDOFF_TCLSH    ?= tclsh
 # rev A's partitions. REV=1200 is the 1.2 GHz grade, whose three levels
 # are its own, with their own constraints and partition views. REV=fold is
 # the folded derivative, a top of its own over rev A's partitions, whose
-# constraints read rev B's.
+# constraints read rev B's. REV=fold_a1 is the fold's metal-only stepping
+# A1, with the fold's constraints.
 HANDOFF_TOP_a    := wdec
 HANDOFF_TOP_b    := wdec_revb
 HANDOFF_TOP_c    := wdec_revc
 HANDOFF_TOP_1200 := wdec_1200
 HANDOFF_TOP_fold := wdec_fold
+HANDOFF_TOP_fold_a1 := wdec_fold_a1
 HANDOFF_SDC_a    := wdec
 HANDOFF_SDC_b    := wdec_revb
 HANDOFF_SDC_c    := wdec_revb
 HANDOFF_SDC_1200 := wdec_1200
 HANDOFF_SDC_fold := wdec_fold
-HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b, c, 1200 or fold, not '$(REV)'))
+HANDOFF_SDC_fold_a1 := wdec_fold
+HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b, c, 1200, fold or fold_a1, not '$(REV)'))
 HANDOFF_SDC      := $(HANDOFF_SDC_$(REV))
 HANDOFF_GRADE    := $(if $(filter 1200,$(REV)),_1200)
 
@@ -51,6 +54,7 @@ handoff_sdc_wdec_scale  := wdec_scale$(HANDOFF_GRADE)
 
 # The fold's top is the layout of its closure ECO, in a folder of its own
 HANDOFF_TOP_LAYOUT_fold := $(HANDOFF_PNR)/wdec_fold/eco
+HANDOFF_TOP_LAYOUT_fold_a1 := $(HANDOFF_PNR)/wdec_fold_a1
 handoff_layout = $(or $(and $(filter wdec,$(1)),$(HANDOFF_TOP_LAYOUT_$(REV))),$(HANDOFF_PNR)/$(handoff_name_$(1)))
 handoff_run    = $(HANDOFF_SIGNOFF)/full_$(handoff_name_$(1))
 
@@ -67,9 +71,9 @@ handoff_judged_wdec       := $(call handoff_layout,wdec)/final.def $(call handof
 handoff_input = $(patsubst $(HANDOFF_PNR)/%,build/pnr/%,$(1))=$(1)
 
 # Rev B's constraints read rev A's, so both files count for rev B and rev C,
-# and the fold's read rev B's
+# and the fold's and its stepping's read rev B's
 handoff_constraints = $(sort constraints/$(HANDOFF_SDC).$(1).sdc constraints/wdec.$(1).sdc \
-  $(if $(filter fold,$(REV)),constraints/wdec_revb.$(1).sdc))
+  $(if $(filter fold fold_a1,$(REV)),constraints/wdec_revb.$(1).sdc))
 
 # Every level: layout, abstract, netlist, pins, parasitics and constraints.
 # The partitions keep one timing view a corner, the one that the top was
@@ -258,7 +262,7 @@ handoff-check-ports-negative:
 	done
 	@echo "PORT CONSTRAINTS NEGATIVE PASS: the check refused every bad input"
 
-# Every revision, the grade and the fold, each checked against the committed manifest
+# Every revision, the grade, the fold and its stepping, each checked against the committed manifest
 .PHONY: handoff-revisions
 handoff-revisions:
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-ports-negative REV=a
@@ -266,3 +270,4 @@ handoff-revisions:
 	$(MAKE) --no-print-directory handoff handoff-check REV=c
 	$(MAKE) --no-print-directory handoff handoff-check REV=1200
 	$(MAKE) --no-print-directory handoff handoff-check REV=fold
+	$(MAKE) --no-print-directory handoff handoff-check REV=fold_a1
