@@ -79,6 +79,12 @@ early: $(addprefix early-,$(LEVELS))
 early-%: $(PNR_DIR)/%/placed.def
 	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_DIR)/early_$* -j $(THREADS)
 
+# Stepping A1 is never placed on its own: its constraints are held to the
+# limits on the patched RTL's synthesized netlist
+.PHONY: early-fold-a1
+early-fold-a1: $(SYNTH_DIR)/wdec_fold_a1/netlist.v
+	signoff run signoff/wdec_fold_a1.toml --early $< --out $(SIGNOFF_DIR)/early_wdec_fold_a1 -j $(THREADS)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

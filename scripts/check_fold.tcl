@@ -272,12 +272,29 @@ foreach inst [$block getInsts] {
 }
 set wanted 0
 foreach {cell count} $spare_mix { incr wanted [expr {$count * [llength $spare_sites]}] }
+
+# A metal-only stepping names the spare pins that it used (SPARE_EDITS, the
+# stage's edit list); each must be on the net that the list gives it
+set used_pins {}
+if {[info exists ::env(SPARE_EDITS)] && $::env(SPARE_EDITS) ne ""} {
+  source $::env(SPARE_EDITS)
+  foreach edit $stepping_edits {
+    lassign $edit name pin net
+    if {[regexp {^spare_[0-9]+_[0-9]+$} $name]} { dict set used_pins $name $pin $net }
+  }
+}
 set faults {}
 set mix {}
 foreach inst $spares {
   dict incr mix [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $used_pins [$inst getName] $pin]} {
+      set planned [dict get $used_pins [$inst getName] $pin]
+      if {$net eq "NULL" || [$net getName] ne $planned} { lappend faults "[$inst getName] $pin not on $planned" }
+      continue
+    }
     if {[$iterm isOutputSignal] && $net ne "NULL"} { lappend faults "[$inst getName] output connected" }
     if {[$iterm isInputSignal]} {
       set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -292,7 +309,7 @@ foreach inst $spares {
 }
 if {[llength $spares] != $wanted} { miss spares "[llength $spares] spare gates, planned $wanted" }
 if {[llength $faults]} { miss spares "[llength $faults] faults, such as [lrange $faults 0 4]" } else {
-  pass spares "[llength $spares] spare gates ([join [lmap {cell count} $mix {format "%d %s" $count [regsub {_ASAP7_75t_R$} $cell {}]}] {, }]), inputs tied, outputs open"
+  pass spares "[llength $spares] spare gates ([join [lmap {cell count} $mix {format "%d %s" $count [regsub {_ASAP7_75t_R$} $cell {}]}] {, }]), [dict size $used_pins] used as the edit list gives them, the others' inputs tied and outputs open"
 }
 
 } error]} {

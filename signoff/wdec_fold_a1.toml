@@ -20,7 +20,7 @@ gds   = "$layout/wdec_fold_a1/final.gds"
 # A metal-only change of the released A0: every cell, fill included, keeps
 # its place and master, and the clock tree, ports, pins and outline are A0's
 [frozen]
-start  = "$layout/wdec_fold/eco/final.odb"
+start  = "$layout/wdec_fold/eco/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "stepping A1 changes the function by metal alone: spare gates are rewired, so the logic and the netlist differ from A0's by design, while the base layers stay those of A0's released masks"
 
