@@ -22,7 +22,8 @@ in release 1.2. Rows P1 to P6 come from the review of a plan to recover
 rev C's power, which was withdrawn before any work; P1 to P5 stand for any
 later power work, and P6 was fixed in release 1.3. Rows F1 to F4 come from
 the plan of the folded derivative (section 13) and were covered in release
-1.3. Sections cited are those of the WDEC specification unless another
+1.3. Rows M1 to M3 come from the plan of its metal-only stepping A1
+(section 13.9) and were covered in release 1.4. Sections cited are those of the WDEC specification unless another
 document is named.
 
 Severity is serious where a target is missed or data is lost or corrupted,
@@ -565,3 +566,39 @@ is marked as planned.
      - ``make floorplan-check-fold`` (the spares' count, ties and regions),
        ``make scan-shift-fold``, equivalence of the routed fold, the fold's
        sign-off (R24)
+   * - M1
+     - serious
+     - ``make signoff`` rebuilds A0 before A1's stage edits it, and both the
+       frozen check and the mask XOR compare A1 with that rebuild. Had a
+       tool update or another thread count moved one cell of A0, A1 would
+       pass every check with metal drawn for a base that differs from the
+       masks A0 was released with.
+     - Before any edit, A1's stage compares the start's GDS with A0's
+       released digest in the hand-off manifest and stops on a difference.
+       The mask-change list is drawn against that A0 (section 13.9).
+     - ``make eco-fold-a1-start-negative`` (a copy of A0's GDS with one
+       byte changed: the stage stops before reading the database); the
+       mask-change list ``doc/fold_a1_mask_changes.txt`` (R27)
+   * - M2
+     - moderate
+     - A read of 0x3, an unknown ``KIND``, a load past the end with
+       ``LOAD_EN`` at 1 and saturation give the same outcome on both
+       steppings, so a negative target that asks every new test to fail on
+       A0's RTL could never pass.
+     - Only the tests whose outcome differs (a disabled load, a disabled
+       load header that cuts a decode packet, a read of 0x2, a write of 0x2
+       then a read) must fail on A0. The others must pass on both.
+     - ``make bench-fold-a1-negative`` on A0's RTL; A1's testbench on the
+       patched RTL (``make bench-fold-a1``) and on A1's routed netlist (gate
+       simulation in A1's sign-off, R28)
+   * - M3
+     - minor
+     - The plan carried insertion delay and port-register skew over from
+       A0, but the new nets run beside the spine's clock trunk and their
+       incremental route may move neighbouring wires.
+     - Clock nets' wires are not routed again, and the stage stops if any
+       clock net's wire differs from A0's. Insertion delay, port-register
+       skew and clock slew are measured again on A1's extracted layout.
+     - The stage's report (0 of 534 clock nets changed, R27); ``make
+       flat-timing-fold-a1`` on A1's extracted layout, in ``make signoff``
+       (R28)

@@ -1381,3 +1381,73 @@ kept for it too.
 +18.0 ps of setup at SS and +19.1 ps of hold at FF on it, and +16.3 ps and
 +36.4 ps on the outputs (R24). The engine bus's port buffers stand in the
 west column beside ``u_scale``'s pins.
+
+14. Stepping A1 of the folded derivative
+========================================
+
+The folded derivative of section 13, as released, is stepping A0. Stepping
+A1 (``wdec_fold_a1``) is a metal-only change of A0 that firmware sees in two
+places: a load header refused by ``LOAD_EN`` no longer adds to
+``DROP_COUNT``, and a read-only register ``STEPPING`` at address 0x2 names
+the stepping (interface specification, section 11). Everything else in
+section 13 applies to A1 unchanged.
+
+**Drop-in replacement.** A1 keeps A0's base layers, placement, clock tree,
+ports, pins, pin order and outline (WDEC specification, section 13.9). A
+chip floorplan takes it in place of A0 with the same LEF, pins, outline,
+bumps, constraints and clock tree, and A0's base masks are used again. A1's
+stage changed no cell and no clock net's wire (R27). The views of A1 are
+compared with A0's in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - A1 against A0
+   * - ``wdec.lef``
+     - The same abstract
+   * - ``wdec.pins.csv``
+     - The same pin table
+   * - ``wdec.func.sdc``, ``wdec.shift.sdc``
+     - The same constraints, from the fold's constraint files
+   * - ``wdec.gds``, ``wdec.def``, ``wdec.odb``
+     - Changed, in metal and via layers only. The mask-change list is
+       ``doc/fold_a1_mask_changes.txt``
+   * - ``wdec.v``
+     - Changed, with 11 spare gates connected
+   * - ``wdec.<corner>.spef``
+     - Changed, with 26 nets routed again
+   * - ``wdec.<mode>.<corner>.lib``, ``wdec.<mode>.<corner>.ports.sdc``
+     - Changed only where their content moves. See the hand-off manifest
+   * - Partitions' views
+     - The released partitions', unchanged
+
+``make handoff REV=fold_a1`` builds A1's views into ``build/handoff/fold_a1``,
+and ``make handoff-check REV=fold_a1`` compares them with the hand-off
+manifest. A file of A1 whose SHA-256 equals that of A0's file of the same
+name in the manifest is the same file.
+
+**Clock.** The arrival and skew figures of section 13 are A0's (R24). The
+new wires run beside the spine's clock trunk, so A1's sign-off measures
+insertion delay, port-register skew and clock slew again on A1's extracted
+layout.
+
+**Software.** A read of address 0x2 returns 0x000000A1 on A1. A0, rev A to
+rev C and the 1.2 GHz grade return 0, because the address is unlisted there.
+``STEPPING`` is a constant, so it reads the same after either reset, and
+firmware can read it once at start-up to choose the ``DROP_COUNT`` rule.
+
+**Firmware that multicasts loads.** On A0, every decoder that receives a
+multicast load with ``LOAD_EN`` at 0 discards it and counts it as a drop,
+so firmware must discount those loads before it reads ``DROP_COUNT`` as an
+error count. On A1 such a decoder discards the load and counts nothing, so
+``DROP_COUNT`` counts only headers of unknown ``KIND``, load headers past
+the last entry parsed while ``LOAD_EN`` is 1, and packets cut short by a new
+header. A refused load header that cuts a packet short adds 1, for the cut.
+The count follows the same ``LOAD_EN`` sample as the discard. A load header
+parsed within four ``clk`` cycles after a ``CTRL`` write is therefore taken,
+or discarded and not counted, or, past the last entry, discarded and
+counted, and never discarded on one sample and counted on the other. Where
+section 8 says that a load refused by ``LOAD_EN`` is counted in
+``DROP_COUNT``, that holds for A0. The load protocol itself is unchanged.

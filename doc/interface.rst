@@ -360,7 +360,8 @@ to the core and back through two-flop synchronizers, and takes up to twelve
 
 The registers are listed in the table below. Addresses are word addresses on
 ``reg_addr``. Unlisted addresses read as 0, ignore writes and acknowledge
-normally.
+normally. Stepping A1 of the folded derivative holds a read-only register at
+address 0x2 (section 11, Stepping A1).
 
 .. list-table::
    :header-rows: 1
@@ -667,3 +668,148 @@ design until the spacing has passed, so no sender needs to know it. A full
 reload still starts with stages 0 and 1, whose spacing is unchanged, so its
 issue gap stays 516 cycles. The core reset, the register port and its
 crossing are as in revision C.
+
+11. Stepping A1
+===============
+
+The folded derivative of section 10, as released, is stepping A0. Stepping
+A1 (``wdec_fold_a1``) changes how ``DROP_COUNT`` counts a load header that
+``LOAD_EN`` refuses, and adds a read-only register that names the stepping.
+It is a metal-only change of A0 (WDEC specification, section 13.9). Ports,
+packets, the other registers, latency and every outcome that this section
+does not name are those of section 10. The changes are listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Item
+     - Stepping A0
+     - Stepping A1
+   * - ``DROP_COUNT`` on a load header parsed while ``LOAD_EN`` is 0
+     - Adds 1
+     - Adds 0. The header and its payload beats are still discarded, and no
+       codebook entry is written
+   * - Address 0x2, ``STEPPING``, ``cfg`` domain, read-only
+     - Unlisted. Reads 0 and ignores writes
+     - Reads 0x000000A1 and ignores writes (section 11.3)
+
+The chip top multicasts codebook loads to several decoders and selects the
+decoders that take a load with ``LOAD_EN``. In A0, every decoder that
+refuses such a load counts it as a drop, so its ``DROP_COUNT`` fills with
+expected traffic and no longer shows malformed packets. In A1 the count
+shows only malformed packets. Software reads ``STEPPING`` to learn which
+``DROP_COUNT`` rule the part follows.
+
+11.1 Drop count
+---------------
+
+A load header parsed while ``LOAD_EN`` is 0 is discarded with its payload
+beats as section 3.4 states, but it adds nothing to ``DROP_COUNT``, whatever
+its other fields. Every other case of section 3.4 adds 1 as before. After a
+clear or a core reset, and below saturation, ``DROP_COUNT`` therefore grows
+by U + E + C, where U is the number of headers of unknown ``KIND``, E the
+number of load headers past the last entry parsed while ``LOAD_EN`` is 1,
+and C the number of packets cut short by a new header. The outcomes of the
+headers that A1 counts differently, and of the neighbouring cases, are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Header
+     - Outcome in A1
+   * - Load while ``LOAD_EN`` is 0, within the last entry
+     - Header and payload discarded, no entry written. Adds 0 (A0 adds 1)
+   * - Load while ``LOAD_EN`` is 0, past the last entry
+     - Header and payload discarded, no entry written. Adds 0 (A0 adds 1)
+   * - Load while ``LOAD_EN`` is 1, past the last entry
+     - Header and payload discarded, no entry written. Adds 1, as in A0
+   * - Unknown ``KIND``
+     - Header and payload discarded. Adds 1, as in A0
+   * - Load while ``LOAD_EN`` is 1, within the last entry
+     - Taken (section 3.3). Adds 0, as in A0
+
+Payload beats of a load refused by ``LOAD_EN`` write nothing, so they add
+nothing to ``STALL_COUNT`` (section 8.1) or to ``LOAD_COUNT``, as in A0.
+
+11.2 Drop count with other events
+---------------------------------
+
+The count of a load header uses the same synchronized ``LOAD_EN`` sample
+that decides whether the header is taken or discarded. The outcomes where
+the new rule meets a ``CTRL`` write, a cut, saturation or a reset are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome in A1
+   * - Load header within the last entry, parsed within four ``clk``
+       cycles after the acknowledge of a ``CTRL`` write
+     - Either taken, or discarded and not counted, as the sample reads 1 or
+       0. Never discarded and counted
+   * - Load header past the last entry, parsed within four ``clk`` cycles
+       after the acknowledge of a ``CTRL`` write
+     - Discarded, and counted if the sample reads 1 or not counted if it
+       reads 0. The discard and the count never follow different samples
+   * - Load header refused by ``LOAD_EN`` that cuts a decode or load packet
+       short
+     - Adds 1, for the cut (A0 adds 2). Groups and entries that arrived
+       before the header are kept as section 3.4 states
+   * - Header of unknown ``KIND``, or load header past the last entry with
+       ``LOAD_EN`` at 1, that cuts a packet short
+     - Adds 2, as in A0
+   * - ``DROP_COUNT`` at 0xFFFFFFFE, and a header that adds 2
+     - 0xFFFFFFFF (section 8.2)
+   * - ``DROP_COUNT`` at 0xFFFFFFFE or 0xFFFFFFFF, and a load header refused
+       by ``LOAD_EN`` that cuts a packet short
+     - 0xFFFFFFFF
+   * - ``DROP_COUNT`` at any value, and a load header refused by
+       ``LOAD_EN`` that cuts nothing
+     - Unchanged
+   * - Core reset
+     - ``DROP_COUNT`` is cleared to 0 (section 7.1). ``CTRL`` and
+       ``STEPPING`` are unchanged
+   * - Configuration reset
+     - ``LOAD_EN`` is cleared (section 7.2). While it stays 0, every later
+       load header is discarded and not counted. A load packet already
+       accepted completes. ``DROP_COUNT`` is unchanged
+
+Saturation applies to the sum of the drops and cuts of one header, as in
+revision C, and a clear still wins over a drop in the same ``clk`` cycle
+(section 5.2).
+
+11.3 Stepping register
+----------------------
+
+In A1 the register map of section 5.2 holds one more register, listed in
+the table below. Address 0x3 stays unlisted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 8 14 46
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset value
+     - Contents
+   * - 0x2
+     - ``STEPPING``
+     - cfg
+     - RO
+     - 0x000000A1
+     - Bits [31:0]: the stepping, 0x000000A1. Writes are acknowledged and
+       ignored
+
+``STEPPING`` is a constant, not a stored register, so it reads 0x000000A1
+after either reset and at every access that the register port acknowledges.
+An access to it completes within four ``cfg_clk`` cycles, as for ``ID`` and
+``CTRL`` (section 5.1). Stepping A0, revisions A to C and the 1.2 GHz grade
+read 0 at address 0x2, because it is unlisted there.

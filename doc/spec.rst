@@ -2432,6 +2432,54 @@ flip-flop, so every register stays on a scan chain and in the clock figures
 checks that every input is tied and every output open, and that each spare
 stands in the spine, the free region or a column.
 
+**Spare cells used by stepping A1.** Stepping A1 (section 13.9) uses 11
+spare gates in the three clusters nearest to its cut points: the free
+region's lower cluster for the drop count, and the spine's westmost cluster
+and the west column's cluster for the read decode. The free region's upper
+cluster was not needed. The gates used are listed in the table below, and
+115 of the 126 spare gates are left (run record R26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 38 12
+
+   * - Cluster
+     - Gates used
+     - Function
+     - Left
+   * - Free region, at 30%
+     - ``NAND2x1``, ``AOI21x1``, ``NAND2x1``, ``AO22x1``
+     - The load kind from the header's kind bits, the load refused by the
+       synchronized ``LOAD_EN``, and the drop term without refused loads
+     - 5 of 9
+   * - Spine, at 10%
+     - ``NAND2x1``, ``NAND2x1``, ``NOR2x1``
+     - The decode of address 0x2 with the access setup
+     - 3 of 9
+   * - 
+     - ``NOR2x1``, ``INVx2``
+     - Read data bit 0
+     - 
+   * - 
+     - ``AO22x1``
+     - Read data bit 5
+     - 
+   * - West column
+     - ``AO22x1``
+     - Read data bit 7
+     - 8 of 9
+   * - The other 11 clusters
+     - none
+     - 
+     - 9 of 9 each
+
+Each read data ``AO22x1`` is an OR of the address decode and the old data
+bit, with both inputs of each pair joined, and the drop term's ``AO22x1`` is
+an AND with its second pair left on the tie cell. The clusters have no
+tie-high, so an unused input is held low or joined to a signal. For A1,
+``scripts/check_fold.tcl`` reads the stage's edit list and checks each used
+pin on the net that the list gives it, and every other spare as above.
+
 13.8 Verification
 -----------------
 
@@ -2449,3 +2497,131 @@ scan shift through every chain alone and assembled (``make scan-shift-fold``),
 the four-state reset simulation (``make reset-x-fold``), insertion delay and
 port-register skew (in flat timing), the SLVT share, and the floorplan check
 of section 13.2 to 13.7 (``make floorplan-check-fold``).
+
+13.9 Stepping A1
+----------------
+
+The fold as released is stepping A0. Stepping A1 (``wdec_fold_a1``)
+changes its function by metal alone: a load header that ``LOAD_EN`` refuses
+no longer adds to ``DROP_COUNT``, and a read-only register ``STEPPING`` at
+address 0x2 reads 0x000000A1 (interface specification, section 11). Its base
+layers are A0's, with every cell, fill included, of the same master in the
+same place, so A0's base masks are used again and only metal and via layers
+change. Rev A, rev B, rev C, the 1.2 GHz grade and A0 stay as released.
+
+**Logic.** The RTL change is a patch in ``eco/fold_a1/``, applied after
+rev C's and the fold's, to the top's own modules: the ingress's drop term
+and the register file's read decode. Both changes are combinational. The
+patched RTL is synthesized as the reference for equivalence. Five
+registers change their next state against A0's final netlist: the two
+drop-event registers and read data bits 0, 5 and 7.
+
+**Cut points.** The nets that carry the inputs of the new logic are found
+in A0's final netlist by function, not by name. Each is matched by its
+signature over 4,096 random patterns and confirmed by an exact decision
+diagram. The nine cut points are listed in the table below (run record
+R26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cut point
+     - Used for
+   * - Kind bit 1, inverted
+     - Load kind
+   * - Kind bit 0, inverted
+     - Load kind
+   * - Kind bits 3 or 2, inverted
+     - Load kind
+   * - ``LOAD_EN`` after its synchronizer's second stage, inverted
+     - Refused load
+   * - Drop term
+     - Drop term without refused loads
+   * - ``core_select[1]``
+     - Address 0x2
+   * - ``core_select[0]``, inverted
+     - Address 0x2
+   * - Decode of page 0 of the held address
+     - Address 0x2
+   * - Setup cycle of a register access
+     - Address 0x2
+
+The new logic is mapped onto the spare gates of section 13.7. The drop
+term's two loads in the drop events' cone, an ``XOR2`` and an ``AND4``, and
+the D pins of the three read data registers move to the new nets. With the
+edit, the netlist equals the synthesized reference at all 3,058 registers by
+signature and at the five changed ones by exact diagram (run record R26). No
+flip-flop is added, so the scan chains are A0's.
+
+**Layout.** A scripted stage on A0's final routed database, after the
+fold's closure ECO, connects the spare pins, removes the wires of the
+touched nets only and routes them again incrementally, without detailed
+placement. Clock nets are not routed again. The stage's results are listed
+in the table below (run record R27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Stage A1
+   * - Nets routed again
+     - 26 (11 new, 15 existing)
+   * - Detailed routing time
+     - 1 s
+   * - Cells added, removed or changed
+     - 0
+   * - Clock nets whose wires changed
+     - 0 of 534
+   * - Router, rule-check and antenna violations
+     - 0
+
+**Start.** Before any edit, the stage compares the GDS of its start with A0's
+released digest in the hand-off manifest (``0c61b7cc...``, the fold's top)
+and stops on a difference. A1's metal is therefore drawn for the base that
+A0's masks were made from, not for a rebuild of A0 that a tool update or
+another thread count has moved (review finding M1). The stage stopped before
+any edit on a copy of A0's GDS with one byte changed
+(``make eco-fold-a1-start-negative``).
+
+**Frozen items.** A1's sign-off configuration includes the fold's limits and
+bumps. Its frozen table starts from A0's final database, and a goal holds
+the count of cells added, removed, resized or moved at 0. The items are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - A1 against A0
+   * - Base layers, every cell's master and place, fill included
+     - Kept
+   * - Placement, clock tree
+     - Kept
+   * - Ports, pins, pin order, outline
+     - Kept
+   * - Logic and netlist
+     - Changed, with 11 spare gates connected (section 13.7)
+   * - Metal and via layers
+     - Changed where the 26 nets are routed again
+
+**Mask changes.** ``doc/fold_a1_mask_changes.txt`` is the mask-change list
+of A1. It is generated by ``scripts/mask_changes.py``, which compares every
+layer of A0's released GDS and A1's GDS by XOR, names the layers that
+differ, and fails if a base layer or the top cell's bounding box differs. V0
+counts as a base layer and M1 as metal, as the PDK's rule manual classes
+them, and layers that are not masks count as base.
+
+**Verification.** Equivalence is proved against the patched RTL, and the
+bench runs on the patched RTL and on A1's routed netlist. The tests whose
+outcome differs between the steppings (a refused load, a refused load header
+cutting a decode packet, a read of 0x2, a write of 0x2 then a read) must
+fail on A0's RTL, and those whose outcome does not (a read of 0x3, an unknown
+``KIND``, a load past the last entry with ``LOAD_EN`` at 1, saturation)
+must pass on both (review finding M2). The new wires run beside the spine's
+clock trunk, so flat timing, insertion delay, port-register skew and clock
+slew are measured again on A1's extracted layout (``make
+flat-timing-fold-a1``), together with scan shift through all 13 chains and
+the four-state reset run (review finding M3).
