@@ -228,6 +228,20 @@ foreach name $stepping_new_nets {
     lappend lines [format "%-30s %-6s setup %8.1f  hold %8.1f" $name $scene $setup $hold]
   }
 }
+lappend lines ""
+lappend lines "Nets routed again: wire, driver and worst slew at SS"
+lappend lines [format "%-28s %10s %-24s %10s" net "wire (um)" driver "slew (ps)"]
+dict for {name net} $touched {
+  set driver_pin [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+  lappend lines [format "%-28s %10.1f %-24s %10.1f" $name $length \
+    [get_property [get_cells -of_objects $driver_pin] ref_name] $worst]
+}
 write_lines [file join $reports final_summary.rpt] $lines
 puts [join $lines \n]
 

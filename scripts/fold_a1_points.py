@@ -296,8 +296,15 @@ MAP = [
     ("read0_n",        "spine 0.10", "NOR2x1",  {"A": "@reg_rdata0", "B": "=stepping"}),
     ("read0",          "spine 0.10", "INVx2",   {"A": "=read0_n"}),
     ("read5",          "spine 0.10", "AO22x1",  {"A1": "=stepping", "A2": "=stepping", "B1": "@reg_rdata5", "B2": "@reg_rdata5"}),
+    # Bit 7's register sits 100 um from the west column's cluster. Its AO22
+    # drove that wire at 272 ps of slew at SS, over four fifths of the
+    # library's 320 ps, so a spare buffer drives it. A second buffer on the
+    # decode's 135 um wire (245 ps) made the router move the read-data
+    # clock gate's wire, so that one is left to the NOR2.
     ("read7",          "west south", "AO22x1",  {"A1": "=stepping", "A2": "=stepping", "B1": "@reg_rdata7", "B2": "@reg_rdata7"}),
+    ("read7_drive",    "west south", "BUFx2",   {"A": "=read7"}),
 ]
+READ_DRIVERS = {0: "read0", 5: "read5", 7: "read7_drive"}
 
 # The read-data registers' present data inputs
 for bit, name in READ_DATA.items():
@@ -371,7 +378,7 @@ for load, pin in routed.loads.get(drop_net, []):
             rewired.append((load, pin))
             edits.append((load, pin, NET_PREFIX + "drop_counted"))
 for bit, name in READ_DATA.items():
-    edits.append((name, "D", NET_PREFIX + "read%d" % bit))
+    edits.append((name, "D", NET_PREFIX + READ_DRIVERS[bit]))
 
 # ============================================================================
 # Proof of the patched netlist
@@ -427,7 +434,7 @@ note("Pins moved to the new nets:")
 for load, pin in rewired:
     note("  %s/%s  drop term %s -> %sdrop_counted" % (load, pin, drop_net, NET_PREFIX))
 for bit, name in READ_DATA.items():
-    note("  %s/D  %s -> %sread%d" % (name, points["@reg_rdata%d" % bit], NET_PREFIX, bit))
+    note("  %s/D  %s -> %s%s" % (name, points["@reg_rdata%d" % bit], NET_PREFIX, READ_DRIVERS[bit]))
 note()
 note("Spare gates left, by site:")
 for site, index in sorted(SITES.items(), key=lambda item: item[1]):
