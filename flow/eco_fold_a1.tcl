@@ -39,6 +39,36 @@ read_db $start_db
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers
 
+# A0's timing at the registers that change, on its extracted wires
+define_corners {*}$repair_corners
+foreach scene $repair_corners {
+  set corner $scene
+  foreach lib [corner_libraries] { read_liberty -corner $scene $lib }
+}
+set corner [lindex $repair_corners 0]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+foreach scene $repair_corners { read_spef -corner $scene "[file rootname $start_db].spef" }
+read_func_constraints 1
+source $edits_file
+
+proc register_slacks {} {
+  set lines {}
+  foreach name $::stepping_registers {
+    set pin [get_pins "[string map {\[ \\\[ \] \\\]} $name]/D"]
+    set figures {}
+    foreach scene $::repair_corners {
+      foreach type {max min} {
+        set path [lindex [find_timing_paths -to $pin -path_delay $type -scenes $scene] 0]
+        lappend figures [get_property $path slack]
+      }
+    }
+    lappend lines [format "%-40s %8.1f %8.1f %8.1f %8.1f" $name {*}$figures]
+  }
+  return $lines
+}
+set slacks_before [register_slacks]
+
 # Places, masters and clock wires before the edit, to show that only metal moved
 proc placement_of {inst} {
   return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -70,7 +100,6 @@ foreach net [$block getNets] {
 # Each edit moves one pin of a spare gate, of a gate in the drop events'
 # cone or of a read-data register to its net of A1. Every net that loses or
 # gains a pin loses its wires.
-source $edits_file
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -195,15 +224,6 @@ if {$violations > 0 || $drc_count > 0 || $antenna_count > 0} {
 # ============================================================================
 # Extraction and routed timing
 # ============================================================================
-define_corners {*}$repair_corners
-foreach scene $repair_corners {
-  set corner $scene
-  foreach lib [corner_libraries] { read_liberty -corner $scene $lib }
-}
-set corner [lindex $repair_corners 0]
-source $rc_script
-set_wire_rc -clock -layer $clock_wire_layer
-
 set rules [file join $platform_dir rcx_patterns.rules]
 set spef  [stage_file final spef]
 extract_parasitics -ext_model_file $rules
@@ -218,6 +238,13 @@ lappend lines {*}[insertion_summary $arrivals]
 lappend lines ""
 lappend lines "Routed slack with extracted parasitics (ps)"
 lappend lines {*}[corner_slack_lines]
+lappend lines ""
+lappend lines "Slack at the changed registers' data inputs (ps), A0 then A1"
+lappend lines [format "%-40s %8s %8s %8s %8s" register "setup SS" "hold SS" "setup FF" "hold FF"]
+foreach before $slacks_before after [register_slacks] {
+  lappend lines "A0 $before"
+  lappend lines "A1 $after"
+}
 lappend lines ""
 lappend lines "Paths through the new nets (ps)"
 foreach name $stepping_new_nets {

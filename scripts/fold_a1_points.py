@@ -450,4 +450,5 @@ with open(arguments.edits, "w") as handle:
         handle.write("  {%s %s %s}\n" % (instance, pin, net))
     handle.write("}\n")
     handle.write("set stepping_new_nets {%s}\n" % " ".join(NET_PREFIX + gate for gate, *_ in MAP))
+    handle.write("set stepping_registers {%s}\n" % " ".join("{%s}" % name for name in changed))
 finish(True)
