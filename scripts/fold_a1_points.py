@@ -294,14 +294,17 @@ MAP = [
     ("setup_local_n",  "spine 0.10", "NAND2x1", {"A": "page_local", "B": "setup"}),
     ("stepping",       "spine 0.10", "NOR2x1",  {"A": "=address_n", "B": "=setup_local_n"}),
     ("read0_n",        "spine 0.10", "NOR2x1",  {"A": "@reg_rdata0", "B": "=stepping"}),
-    ("read0",          "spine 0.10", "INVx2",   {"A": "=read0_n"}),
+    ("read0",          "spine 0.10", "AOI21x1", {"A1": "=read0_n", "A2": "=read0_n", "B": "low"}),
     ("read5",          "spine 0.10", "AO22x1",  {"A1": "=stepping", "A2": "=stepping", "B1": "@reg_rdata5", "B2": "@reg_rdata5"}),
-    # Bit 7's register sits 100 um from the west column's cluster. Its AO22
-    # drove that wire at 272 ps of slew at SS, over four fifths of the
-    # library's 320 ps, so a spare buffer drives it. A second buffer on the
-    # decode's 135 um wire (245 ps) made the router move the read-data
-    # clock gate's wire, so that one is left to the NOR2.
-    ("read7",          "west south", "AO22x1",  {"A1": "=stepping", "A2": "=stepping", "B1": "@reg_rdata7", "B2": "@reg_rdata7"}),
+    # Bit 7's register sits 100 um from the west column's cluster. The
+    # decode's 135 um wire there is driven by the spine cluster's INVx2 as
+    # its complement: from the NOR2 it read 317 ps of slew at SS against the
+    # library's 320 ps, and a spare buffer in its place made the router move
+    # the read-data clock gate's wire. The AO22 drove the wire back at
+    # 272 ps, so a spare buffer drives that one.
+    ("stepping_west_n", "spine 0.10", "INVx2",  {"A": "=stepping"}),
+    ("read7_old_n",    "west south", "INVx2",   {"A": "@reg_rdata7"}),
+    ("read7",          "west south", "NAND2x1", {"A": "=read7_old_n", "B": "=stepping_west_n"}),
     ("read7_drive",    "west south", "BUFx2",   {"A": "=read7"}),
 ]
 READ_DRIVERS = {0: "read0", 5: "read5", 7: "read7_drive"}
