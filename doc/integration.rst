@@ -1415,9 +1415,9 @@ compared with A0's in the table below.
      - Changed, in metal and via layers only. The mask-change list is
        ``doc/fold_a1_mask_changes.txt``
    * - ``wdec.v``
-     - Changed, with 11 spare gates connected
+     - Changed, with 14 spare gates connected
    * - ``wdec.<corner>.spef``
-     - Changed, with 26 nets routed again
+     - Changed, with 29 nets routed again
    * - ``wdec.<mode>.<corner>.lib``, ``wdec.<mode>.<corner>.ports.sdc``
      - Changed only where their content moves. See the hand-off manifest
    * - Partitions' views
