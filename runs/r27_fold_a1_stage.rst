@@ -162,7 +162,7 @@ timed by their 909 ps bound.
 ================
 
 The GDS was merged from the final DEF with the released partitions' GDS, as
-A0's was. Its SHA-256 begins ``b05d4ec1``. A0's and A1's GDS were compared
+A0's was. Its SHA-256 begins ``018a3b41``. A0's and A1's GDS were compared
 layer by layer in the mask-change list (``doc/fold_a1_mask_changes.txt``,
 R28).
 
