@@ -23,6 +23,7 @@ include eco/revc.mk
 include eco/fold.mk
 include tests/fold/fold.mk
 include eco/fold_a1.mk
+include tests/fold_a1/mask.mk
 include tools/revc_equiv.mk
 include tools/grade.mk
 include tools/fold.mk
