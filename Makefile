@@ -24,6 +24,7 @@ include eco/fold.mk
 include tests/fold/fold.mk
 include eco/fold_a1.mk
 include tests/fold_a1/mask.mk
+include tests/fold_a1/fold_a1.mk
 include tools/revc_equiv.mk
 include tools/grade.mk
 include tools/fold.mk
@@ -101,14 +102,16 @@ early-fold-a1: $(SYNTH_DIR)/wdec_fold_a1/netlist.v
 # placement with its floorplan check, the folded derivative's testbench, its
 # directed load test with the spacing left at 9 cycles (which must fail), its
 # top through placement with the floorplan check and that check's negative
-# run, and the early sign-off of each level. Flat timing runs in make signoff.
+# run, the early sign-off of each level, and stepping A1's testbench on its
+# patched RTL with the early sign-off of its synthesized netlist. Flat timing
+# runs in make signoff.
 CI_STEPS := model cases units bench bench-revc bench-1200 constraints-check-1200 \
             constraints-check-1200-negative revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence \
             bench-checks place-wdec_stage floorplan-check-wdec_stage equivalence-placed-wdec_stage \
             place-wdec route route-wdec_revb route-wdec_revc place-wdec_stage_1200 \
             floorplan-check-wdec_stage_1200 bench-fold bench-fold-negative place-wdec_fold \
             floorplan-check-fold floorplan-check-fold-negative bumps-check-fold \
-            bumps-check slvt-share reset-x scan-shift early
+            bumps-check slvt-share reset-x scan-shift early bench-fold-a1 model-fold-a1 early-fold-a1
 
 test ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -119,7 +122,8 @@ test ci:
 # Every level from a clean checkout to GDS, the whole sign-off of each level
 # (partitions first, since the top reads their runs), the 1.2 GHz grade's
 # three levels likewise, the folded derivative's top over the released
-# partitions, and the project's own checks on the routed designs.
+# partitions, its metal-only stepping A1 on the released A0, the project's
+# own checks on the routed designs, and the hand-off of every revision.
 # Whole runs go one at a time.
 
 SIGNOFF_THREADS ?= 6
@@ -143,7 +147,11 @@ SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signof
                  slvt-share-1200 floorplan-check-1200 equivalence-routed-1200 \
                  route-fold signoff-wdec_fold flat-timing-fold floorplan-check-fold-routed scan-shift-fold \
                  reset-x-fold scan-enable-fold bumps-check-fold slvt-share-fold equivalence-routed-fold \
-                 handoff-revisions
+                 route-fold-a1 eco-fold-a1-start-negative points-fold-a1-negative signoff-wdec_fold_a1 \
+                 flat-timing-fold-a1 floorplan-check-fold-a1 floorplan-check-fold-a1-negative scan-shift-fold-a1 \
+                 reset-x-fold-a1 scan-enable-fold-a1 slvt-share-fold-a1 equivalence-routed-fold-a1 \
+                 mask-changes-fold-a1 mask-changes-negative bench-fold-a1-rtl bench-fold-a1-negative \
+                 handoff-revisions abstract-flat-fold abstract-flat-fold-a1
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

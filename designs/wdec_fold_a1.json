@@ -60,7 +60,7 @@
       "+test=gaps +seed=2",
       "+test=loads +then=load_stalls",
       "+test=malformed +then=upper_load",
-      "+test=special",
+      "+test=special +then=stepping",
       "+test=sweep",
       "+test=registers +seed=3",
       "+test=core_reset +seed=4",
