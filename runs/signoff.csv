@@ -47,6 +47,23 @@ wdec_fold,setup_slack_ns,0.020859
 wdec_fold,synth_cells,8427
 wdec_fold,timed_endpoints,19229
 wdec_fold,wire_length_um,309436
+wdec_fold_a1,bench_latency_cycles,25
+wdec_fold_a1,bench_weights_per_cycle,32
+wdec_fold_a1,cell_area_um2,2046.55
+wdec_fold_a1,changed_cells,0
+wdec_fold_a1,core_area_um2,110844
+wdec_fold_a1,die_area_um2,114369
+wdec_fold_a1,die_aspect,0.860823
+wdec_fold_a1,excepted_endpoints,302
+wdec_fold_a1,exceptions,19
+wdec_fold_a1,hold_slack_ns,0.007058
+wdec_fold_a1,max_delays_ns,10.909
+wdec_fold_a1,period_ns,0.909
+wdec_fold_a1,power_mw,240.716
+wdec_fold_a1,setup_slack_ns,0.021649
+wdec_fold_a1,synth_cells,8428
+wdec_fold_a1,timed_endpoints,19229
+wdec_fold_a1,wire_length_um,310249
 wdec_revb,bench_latency_cycles,24
 wdec_revb,bench_weights_per_cycle,32
 wdec_revb,cell_area_um2,1805.78
