@@ -169,7 +169,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write or check the manifest of the hand-off views")
     parser.add_argument("command", choices=["write", "check"])
     parser.add_argument("--root", default="build/handoff", help="folder that holds one folder a revision")
-    parser.add_argument("--rev", required=True, choices=["a", "b", "c", "1200", "fold"])
+    parser.add_argument("--rev", required=True, choices=["a", "b", "c", "1200", "fold", "fold_a1"])
     parser.add_argument("--manifest", default="doc/handoff_manifest.csv")
     parser.add_argument("--source", default="", help="what the revision was built from, for the header")
     arguments = parser.parse_args()
