@@ -1417,9 +1417,11 @@ compared with A0's in the table below.
    * - ``wdec.v``
      - Changed, with 14 spare gates connected
    * - ``wdec.<corner>.spef``
-     - Changed, with 29 nets routed again
+     - Changed, with 29 nets routed again and 1,347 neighbours' coupling
    * - ``wdec.<mode>.<corner>.lib``, ``wdec.<mode>.<corner>.ports.sdc``
-     - Changed only where their content moves. See the hand-off manifest
+     - Changed, written from A1's layout. The port constraints count from
+       ``u_ingress.scales[119]``, the register nearest the mean arrival on
+       A1, 2.3 ps earlier at SS than A0's reference (R28)
    * - Partitions' views
      - The released partitions', unchanged
 
@@ -1428,10 +1430,20 @@ and ``make handoff-check REV=fold_a1`` compares them with the hand-off
 manifest. A file of A1 whose SHA-256 equals that of A0's file of the same
 name in the manifest is the same file.
 
-**Clock.** The arrival and skew figures of section 13 are A0's (R24). The
-new wires run beside the spine's clock trunk, so A1's sign-off measures
-insertion delay, port-register skew and clock slew again on A1's extracted
-layout.
+**Clock.** The new wires run beside the spine's clock trunk, so insertion
+delay, port-register skew and clock slew were measured again on A1's
+extracted layout. They equal A0's: 415.6 ps of insertion at SS, port
+registers within 10.2 ps of the mean at SS and 11.1 ps at FF, and 45.4 ps of
+clock slew at SS (R28).
+
+**Timing from the abstract.** A1's timing view, with its port constraints,
+reads -0.6 ps of setup at SS on ``me_data[99]`` against the 590 ps budget,
+where A0's read +1.7 ps and flat timing reads +18.8 ps on A1 (R28). The
+abstract reads less slack than flat timing at every port that differs by
+more than 5 ps, mostly from the clock reconvergence credit that a virtual
+clock cannot take (13.5 ps on the engine bus). A chip top that times A1
+from the abstract should therefore expect the engine-bus outputs at the
+budget's edge, and keep the margins of section 13 at the inputs.
 
 **Software.** A read of address 0x2 returns 0x000000A1 on A1. A0, rev A to
 rev C and the 1.2 GHz grade return 0, because the address is unlisted there.

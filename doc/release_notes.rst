@@ -36,7 +36,11 @@ files are those of release 1.1. Release 1.3 adds the folded derivative
 released partitions, built by ``make handoff REV=fold`` (section 9), and
 records every level's power and IR drop again on ``u_stage3``, the stage
 copy that draws most (R21, R24). No released GDS changes, and the other
-hand-off files keep their digests.
+hand-off files keep their digests. Release 1.4 adds stepping A1 of the fold
+(``wdec_fold_a1``), a metal-only change of the released fold whose
+``DROP_COUNT`` no longer counts load headers that ``LOAD_EN`` refuses and
+whose register 0x2 names the stepping, built by ``make handoff REV=fold_a1``
+(section 10). Every released file, A0's included, is unchanged.
 
 Every measured figure names its run record. R10 is the closure of rev A and
 of the partitions, R11 the ECO of rev B and R14 the ECO of rev C.
@@ -559,10 +563,14 @@ give the limitations with their reasons.
        (commit 23adb94, 48 steps, every level PASS, every GDS unchanged) in
        R25
    * - Surviving mutants
-     - Three mutants survive the sign-off's draws (two in the stage, one in
-       the top's draw), and the assertions bound to the partitions' ports
-       catch each of them (R10). Rev C's draw leaves the same one in the top
-       (R14)
+     - Three mutants survive the sign-off's draws because no port shows
+       them: an SRAM clock gate's enable held at 1 and, in the ``--seed 11``
+       draw, the registered reset held at 1, both in the stage, and the
+       scale's stall-request reset (``u_scale.rst_q``) held at 1 in the
+       top's draw. The assertions bound to the partitions' ports catch each
+       of them in ``make bench-checks``, which the sign-off's testbench may
+       not use (R09, R10). Rev C's draw leaves the same one in the top
+       (R14), and so does the fold's (R24)
    * - Saturation in rev C
      - No simulation reaches saturation, which takes 2^32 - 1 counted
        events. The saturating arm of ``DROP_COUNT`` is the one branch of
@@ -584,12 +592,13 @@ give the limitations with their reasons.
      - +4.0 ps at its worst, on ``me_ready`` (R14)
    * - Hold at FF in the 1.2 GHz grade
      - +4.8 ps at its worst in the top's sign-off, on ``in_data[51]`` into
-       the ingress; +10.1 ps in flat timing (R19)
+       the ingress; +10.1 ps in flat timing, whose budgets count from the
+       mean arrival over every register of the hierarchy (R19)
    * - Rule check of the 1.2 GHz grade
      - Judged on drawn windows. The top was drawn on its default 223 of
        1,113 windows and with seeds 6 and 7, about 410 windows together;
-       the partitions on their default 38 of 187 and 36 of 85 windows only
-       (R19)
+       the partitions on their default 38 of 187 and 36 of 85 windows only,
+       every draw with 0 judged markers (R19)
    * - Port-by-port comparison of the 1.2 GHz grade
      - The comparison of the abstract's port slack with the routed
        netlist's was run on rev B (R13), not on the grade; the grade's
@@ -603,8 +612,20 @@ give the limitations with their reasons.
        and with seed 6, about 470 windows together, each with 0 judged
        markers (R24)
    * - Port-by-port comparison of the folded derivative
-     - Not run; its abstract reads +1.7 ps of setup at SS on the engine bus
-       outputs against +16.3 ps flat (R24)
+     - Run for A0 and A1 in release 1.4 (R28). At every port that differs
+       by more than 5 ps the abstract reads less slack than flat timing,
+       from the clock reconvergence credit that a virtual clock cannot
+       take, the reference register and arcs folded into the views; it
+       reads at most 3.3 ps more elsewhere. The engine-bus outputs read
+       +1.7 ps on A0 and -0.6 ps on A1 against +16.3 and +18.8 ps flat. A
+       view written over the partitions' routed netlists gained 4.3 ps on
+       A0 in a trial and was not adopted, since it would change A0's
+       released views
+   * - Stepping A1's checks
+     - Its saturation test presets ``DROP_COUNT`` through a wrapper and runs
+       on the RTL only. The race test finds a wrong ``LOAD_EN`` sample only
+       in the cycle in which ``LOAD_EN`` changes. Its DRC covers the default
+       237 of 1,184 windows (R28)
    * - Spine of the folded derivative
      - Sized on 470 nets across its worst line, counted on a placement with
        the plan's 27.8 um spine. On the final spine the count is 515, a
@@ -832,3 +853,303 @@ sum between stages 1 and 2, the code skew one cycle longer for stages 2 and
 first write to stages 2 and 3 (interface specification, section 10). The
 partitions, their sign-off and their views are rev C's, the budgets rev
 B's. The fold's own constraints read rev B's unchanged.
+
+10. Stepping A1 of the folded derivative
+========================================
+
+Stepping A1 (``wdec_fold_a1``) is a metal-only change of the released fold,
+stepping A0. A load header that ``LOAD_EN`` refuses no longer adds to
+``DROP_COUNT``, and a read-only register ``STEPPING`` at address 0x2 reads
+0x000000A1 (interface specification, section 11). Every cell of A0 keeps
+its master and place, fill included, so A0's base masks serve A1, and only
+M2 to M7 and V1 to V6 change (``doc/fold_a1_mask_changes.txt``). It is
+built by ``make handoff REV=fold_a1`` on A0's final database. Its targets
+against the measured figures are listed below, with A0's beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 26 24
+
+   * - Target
+     - Limit
+     - Stepping A1
+     - A0
+   * - Verdict of the whole run
+     - SIGNOFF PASS
+     - PASS, 30 checks (R28)
+     - PASS, 29 checks (R24)
+   * - Setup SS / FF, top's run
+     - 0
+     - +21.6 / +139.3 ps
+     - +20.9 / +138.9 ps
+   * - Hold SS / FF, top's run
+     - 0
+     - +14.4 / +7.1 ps
+     - +13.4 / +6.9 ps
+   * - Flat timing, ``func``, setup SS / FF
+     - 0
+     - +18.8 / +132.8 ps (R28)
+     - +16.3 / +134.7 ps
+   * - Flat timing, ``func``, hold SS / FF
+     - 0
+     - +10.6 / +10.1 ps (R28)
+     - +8.1 / +10.1 ps
+   * - Flat timing, ``shift``, setup SS / FF
+     - 0
+     - +6,394.3 / +6,676.1 ps (R28)
+     - +6,384.8 / +6,674.0 ps
+   * - New paths, setup SS: drop count; ``STEPPING`` read
+     - 0
+     - +44.6 ps (``drop_event[0]``, A0 +146.1); +439.8 ps (bit 7,
+       ``cfg_clk``) (R27)
+     - 
+   * - Cells changed (added, removed, resized, moved)
+     - 0
+     - 0 (the frozen check: base layers, placement, clock tree, ports,
+       pins, pin order and outline unchanged)
+     - 
+   * - Spare gates used; left
+     - 
+     - 14; 112 of 126 (R26)
+     - 0; 126
+   * - Nets routed again; clock nets whose wires changed
+     - 
+     - 29; 0 of 534 (R27)
+     - 
+   * - Insertion delay, SS; port registers from the mean, SS / FF; clock
+       slew at a register, SS / FF
+     - 595 ps; 30 ps
+     - 415.6 ps; 10.2 / 11.1 ps; 45.4 / 25.8 ps (R28)
+     - 415.6 ps; 10.2 / 11.1 ps; 45.4 / 25.8 ps
+   * - IR drop at the top, ``VDD`` / ``VSS``; power, TT, workload
+     - 2%
+     - 1.47% / 1.33%; 240.7 mW (R28)
+     - 1.47% / 1.33%; 240.7 mW
+   * - Throughput; latency
+     - 32 weights a cycle; 28 cycles
+     - 32; 25 on the workload, as A0
+     - 32; 25 on the workload, 27 at worst
+
+The stage starts only from the released A0: it compares its start's GDS
+with A0's row of the hand-off manifest and stopped on a copy with one byte
+changed (review finding M1). The five directed tests whose outcome differs
+between the steppings fail on A0's RTL, and the five others pass on both
+(M2). Insertion delay, port-register skew and clock slew were measured
+again on A1's extracted layout, where they equal A0's (M3).
+
+11. Release history
+===================
+
+Each release is summarized below, newest first, with the figures that the
+sections above do not give. A release run is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit.
+
+11.1 Release 1.3
+----------------
+
+Release 1.3 is commit 23adb94, and the commits after it up to run record R25
+change documents only. Its figures come from the layouts built from commit
+b17df72, whose layout inputs are unchanged since, from the whole runs
+``signoff run --record`` of ``wdec_fold``, ``wdec_stage`` and
+``wdec_stage_1200``, from ``signoff run --only power,ir --record`` of every
+other level, and from run records R21 to R24.
+
+The fold's floorplan follows the WDEC specification, section 13. The spine
+is 31.848 um high, derived from the 470 nets across its worst line, the west
+column is 4.338 um and the east column 22.026 um wide. The mirrored
+partitions' origins stand off the 0.048 um grid, so that all 5,851 partition
+pins lie on the top's tracks (R22). In the first whole run one pin of the
+scan enable's tree was over its slew limit, and a scripted ECO on the routed
+top sized its driver up, which changed one cell (R23).
+
+The turn's register rank adds one cycle, so the first vector comes 20 cycles
+after the completing beat. A load's first write to stages 2 and 3 waits 10
+cycles after the last issue. The directed test ``upper_load`` passes, and it
+fails on four output beats with the spacing left at 9 cycles (``make
+bench-fold-negative``).
+
+Release 1.3 also records every level's power again on the stage copy that
+draws most. The power of each copy is listed below, in mW at TT on the
+workload (R21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Copy
+     - ``wdec_stage``, 909 ps
+     - ``wdec_stage_1200``, 833 ps
+   * - ``u_stage0``
+     - 51.762
+     - 56.781
+   * - ``u_stage1``
+     - 54.852
+     - 60.171
+   * - ``u_stage2``
+     - 55.059
+     - 60.397
+   * - ``u_stage3``
+     - 55.184
+     - 60.530
+
+The partial-sum input of ``u_stage0`` is a constant, so it draws least, and
+every figure released before 1.3 took it for every copy. ``u_stage3`` is now
+the stage level's named instance at both grades. Recorded again (R24), rev A,
+rev B and rev C draw 238.8 mW, against 225.1 to 225.2 mW before. Of rev C's 238.8 mW, 128.0 mW is the fixed 8.0 mW
+that the limits add to each of the 16 macros, 41.6 mW the macros' own
+Liberty power and about 69 mW the cells (R21, R24).
+
+The release run passed all 48 steps in 148 minutes (R25). Every level gave
+SIGNOFF PASS with the check counts of release 1.2, and ``wdec_fold`` with 30
+checks. Every whole run reproduced the figures that ``runs/signoff.csv``
+records, and the fold's flat timing gave R24's figures. Every GDS came out byte
+for byte as released, with the digests 8405e8a8, d5ab328b and aa867d67 (rev
+A, B and C), 3b23915d and cb7857a2 (partitions) and 13e77eb4, c51201d4 and
+51aacd2e (grade), and the fold's as built (0c61b7cc). The hand-off of all
+four revisions and of the grade equalled the manifest. The grade top's IR
+drop on the renewed power is 1.49% / 1.51%.
+
+11.2 Release 1.2
+----------------
+
+Release 1.2 (commit 2f6fe14) adds the 1.2 GHz grade for a chip variant whose
+core clock is one eighth of a 9.6 Gb/s HBM3E pin rate. The grade is laid out
+anew from rev C's patched RTL, unchanged, in rev C's die with its ports, pins
+and pin order, which the top's sign-off keeps under ``[frozen]``. ``make``
+still builds the GDS of rev A, rev B and rev C with the manifest's digests.
+The WDEC specification derives the grade's budgets in section 12. Each
+806 ps hop keeps 36 ps for the clock derate that the partitions' timing
+views do not show, the scale partition's engine bus takes 595 ps from the
+top's measured terms, and one 833 ps period bounds the register crossing.
+Its figures come from the layouts built from commit fba0856, whose layout
+inputs are unchanged since, from the whole runs ``signoff run --record`` on
+them and from run records R16 to R19.
+
+Synthesis at 833 ps grew cell area by 0.5 to 1.8%. The partitions were sized
+again at 53% and 58% (cores 104.652 and 46.926 um wide) and fitted into rev
+C's die (R16). In the engine-bus trial, ``me_ready`` met 264 ps with rev C's
+output stage. The outputs first missed by 35.3 ps behind two hold buffers
+that the top's repair had put on estimated clock wires (R17). No RTL change
+and no register rank were needed, so latency stays 24 cycles on the
+workload and 26 at worst (limit 28). Each routed netlist of the grade is
+proven equal to rev C's patched RTL (``make equivalence-routed-1200``), and
+its constraints hold no figure of the 909 ps period (``make
+constraints-check-1200``) (R18, R19).
+
+The release run passed all 38 steps in 150 minutes (R20), with the verdicts
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Level or revision
+     - Verdict, ``signoff run --release`` on the release commit
+   * - ``wdec_stage``, ``wdec_scale``
+     - SIGNOFF PASS, 28 and 27 checks
+   * - ``wdec`` rev A, ``wdec_revb``, ``wdec_revc``
+     - SIGNOFF PASS, 30, 31 and 31 checks
+   * - ``wdec_stage_1200``, ``wdec_scale_1200``
+     - SIGNOFF PASS, 28 and 27 checks
+   * - ``wdec_1200``
+     - SIGNOFF PASS, 31 checks
+
+Every whole run reproduced the figures that ``runs/signoff.csv`` records.
+Flat timing of the three revisions and of the grade gave R10's, R11's,
+R14's and R18's figures, the GDS of rev A, rev B and rev C kept their digests
+(8405e8a8, d5ab328b, aa867d67, partitions 3b23915d, cb7857a2), and the
+hand-off of all three revisions and of the grade equalled the manifest.
+
+11.3 Release 1.1
+----------------
+
+Release 1.1 (commit 91d0d50) adds rev C for firmware that reads the
+register port's event counters. A cycle in which a load payload beat is
+written and which backpressure also holds counts once in ``STALL_COUNT``. A
+write still clears a saturated counter, and the clear wins over an event in
+the same cycle. The frozen RTL and testbench stay as they are, and rev C's
+RTL and test changes are patches in ``eco/revc/``, which make applies to a
+copy under ``build/``. The ECO copies only the new logic of the changed
+counters' cones into rev B's database, reusing 157 of its nets. The
+saturating counters are proven by k-induction (``make revc-proof``), and the
+same proof fails on the frozen counters (R14).
+
+The release run passed all 25 steps in 84 minutes (R15), with the verdicts
+and closure records listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Level or revision
+     - Verdict, ``signoff run --release`` on the release commit
+     - Closure record
+   * - ``wdec_stage``
+     - SIGNOFF PASS, 28 checks
+     - R10
+   * - ``wdec_scale``
+     - SIGNOFF PASS, 27 checks
+     - R10
+   * - ``wdec``, rev A
+     - SIGNOFF PASS, 30 checks
+     - R10
+   * - ``wdec_revb``, rev B
+     - SIGNOFF PASS, 31 checks
+     - R11
+   * - ``wdec_revc``, rev C
+     - SIGNOFF PASS, 31 checks
+     - R14
+
+Every whole run reproduced the figures that ``runs/signoff.csv`` records.
+Flat timing of the three revisions gave R10's, R11's and R14's figures, rev
+C's proofs and equivalence passed, the GDS of rev A and rev B kept 1.0's
+digests, and the hand-off of all three revisions equalled the manifest.
+
+Release 1.1 also corrects the port constraints of every revision's hand-off
+(section 7). Timed from the abstract with those of 1.0.1, ``me_ready`` read
+29 ps too much slack, because the timing view's delay arcs lack the derates
+that they left out. With the correction ``me_ready`` reads within 0.3 ps of the
+routed netlist (R13). No other hand-off file changed.
+
+11.4 Release 1.0.1
+------------------
+
+Release 1.0.1 (commit 4a9eabb) completes the hand-off of rev A and rev B.
+Their layouts, constraints and RTL are those of 1.0, and their GDS keep
+1.0's digests. The release run passed all 18 steps in 59 minutes (R13). The
+changes from 1.0 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Where
+   * - The hand-off of each revision holds the routed DEF and the router's
+       database of every level, 51 files a revision
+     - ``make handoff REV=a|b``, integration notes, section 11
+   * - Port constraints of the top for each mode and corner, in terms of its
+       own ports and clocks, loaded against its LEF and timing view alone by
+       ``make handoff-check``, which refuses a renamed port
+     - Integration notes, section 11.2
+   * - The top's timing view is written per mode, and ``func``'s has no arc
+       into the scan outputs
+     - Integration notes, section 11.1
+   * - Layout pictures drawn by cell group, with a caption of the colours
+     - ``make pictures``
+   * - The equivalence targets are named after their step
+     - ``make equivalence-placed-wdec_stage``
+   * - Two seeded DRC draws of the top in each revision
+     - Run record R13
+   * - ``make top-ir`` is removed, because the top's whole sign-off judges
+       its drop
+     -
+
+11.5 Release 1.0
+----------------
+
+Release 1.0 (commit ec992cb) delivers rev A for the first samples and rev B.
+Every level of both revisions is signed off, nothing is pending, and ``make
+handoff REV=a|b`` builds the hand-off views that ``doc/handoff_manifest.csv``
+lists. The release run passed all 18 steps in 58 minutes, and each level
+reproduced every recorded figure (R12).

@@ -294,3 +294,33 @@ record that holds its reports and diagnosis.
      - 0
      - n/a
      - r25_release_1_3
+   * - R26
+     - ``wdec_fold_a1``
+     - cut points and spare map, proved against the patched RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r26_fold_a1_points
+   * - R27
+     - ``wdec_fold_a1``
+     - metal-only stage on A0's final database, routed, GDS
+     - +44.6 (``drop_event[0]``)
+     - 0
+     - +12.2 (SS), +10.2 (FF)
+     - 0
+     - 0
+     - 2,046.6 (cells, as A0)
+     - r27_fold_a1_stage
+   * - R28
+     - ``wdec_fold_a1``; the fold's abstract against flat timing
+     - whole sign-off PASS; A1's checks; hand-off
+     - +21.6 / +139.3 (SS / FF)
+     - 0
+     - +14.4 / +7.1 (SS / FF)
+     - 0
+     - 0
+     - 2,046.6 (cells)
+     - r28_fold_a1_signoff
