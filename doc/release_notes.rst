@@ -559,9 +559,10 @@ give the limitations with their reasons.
        clean checkout of commit ec992cb, and the hand-off views equal the
        manifest (R12). The clean-checkout run of release 1.1 is recorded in
        run record R15, that of release 1.2, which also passed at every
-       level and equalled the manifest, in R20, and that of release 1.3
+       level and equalled the manifest, in R20, that of release 1.3
        (commit 23adb94, 48 steps, every level PASS, every GDS unchanged) in
-       R25
+       R25, and that of release 1.4 (commit 02dfb0e, 66 steps, every level
+       PASS, every GDS unchanged and A1's reproduced) in R29
    * - Surviving mutants
      - Three mutants survive the sign-off's draws because no port shows
        them: an SRAM clock gate's enable held at 1 and, in the ``--seed 11``

@@ -324,3 +324,13 @@ record that holds its reports and diagnosis.
      - 0
      - 2,046.6 (cells)
      - r28_fold_a1_signoff
+   * - R29
+     - all levels, revisions A, B, C, the grade, the fold and A1
+     - clean checkout, make signoff with --release, all PASS
+     - as R10, R11, R14, R19, R24, R28
+     - 0
+     - as R10, R11, R14, R19, R24, R28
+     - 0
+     - 0
+     - n/a
+     - r29_release_1_4

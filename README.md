@@ -132,12 +132,15 @@ change, so that A0's base masks are reused. A load header parsed while
 | Four-state reset | passed (R24) | passed |
 | Clock slew at the top, TT | 28.2 ps at most (R24) | 28.2 ps at most (R28) |
 | Abstract against flat timing, port by port | compared in release 1.4 (R28) | A0 and A1 compared (R28): the abstract reads less slack at every port that differs by over 5 ps; A1's engine-bus output reads -0.6 ps against +18.8 ps flat |
-| Release run on a clean checkout | | see below |
+| Release run on a clean checkout | | 66 steps, all passed, A1 SIGNOFF PASS with 31 checks under `--release` (R29) |
 
-Release 1.4 is the commit that this README first states as such, with A1's
-figures from R26 to R28 on the layout built from commit eb62652. Its
-clean-checkout run, `make signoff SIGNOFF_FLAGS=--release`, is recorded in
-run record R29 once it has finished.
+Release 1.4 is commit 02dfb0e, with A1's figures from R26 to R28 on the
+layout built from commit eb62652; later commits change documents only. `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of it passed all 66
+steps in 178 minutes (run record R29). Every level was SIGNOFF PASS under the
+release bars, with its figures within the record, every released GDS, A0's
+included, was rebuilt byte for byte, A1's GDS (`018a3b41`) was reproduced,
+and the hand-off of every revision equalled the manifest.
 
 The other levels are those of release 1.3, unchanged in 1.4. Release 1.3 is
 commit 23adb94, and the commits after it up to run record R25 changed
@@ -189,8 +192,9 @@ It runs the following:
 - the early sign-off of every level
 - stepping A1's testbench on its patched RTL, its reference model's tests, and the early sign-off of its synthesized netlist
 
-`.ci/run` on a fresh clone of commit 23adb94 with an empty HOME passed 33
-steps in 1,100 s (18 minutes), while a release run shared the machine. Other
+`.ci/run` on a fresh clone of commit 02dfb0e with an empty HOME passed 36
+steps in 1,308 s (22 minutes), while the release run shared the machine
+(R29). Other
 targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
