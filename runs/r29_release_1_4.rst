@@ -74,7 +74,11 @@ mask-change list written by the run equals the committed one.
 ``.ci/run`` on a fresh clone of 02dfb0e with an empty HOME passed 36 steps
 in 1,308 s while the release run shared the machine. A1's three steps
 (its bench through the sign-off, its model's tests and its early check)
-took 90 s of that.
+took 90 s of that. A second run on another fresh clone, with the machine to
+itself after the release run, passed the same 36 steps in 1,371 s, over the
+20 minutes aimed at. Its longest steps were the testbench with coverage and
+mutants (366 s), the early sign-off of every level (187 s) and rev A's top
+through placement (109 s).
 
 4. Not checked
 ==============

@@ -161,6 +161,7 @@ released (run record R25):
 The items that stay open are listed below.
 
 - A1's timing abstract reads -0.6 ps of setup at SS on `me_data[99]` against its port constraints (A0's +1.7 ps), where flat timing reads +18.8 ps and the sign-off's output check +59.3 ps. The 19.4 ps are the clock reconvergence credit that a virtual clock cannot take (13.5 ps), arcs folded into the partition's and the top's views (5.9 ps) and the reference register that the port constraints count from. A view written over the partitions' routed netlists gained 4.3 ps on A0 in a trial, but it would change A0's released views (R28).
+- CI takes 23 minutes against the 20 aimed at; the testbench with coverage and mutants (366 s) and the early sign-off of every level (187 s) are its longest steps (R29).
 - A1's saturation test presets `DROP_COUNT` through a wrapper, so it runs on the RTL only, and its DRC covers the default 237 of 1,184 windows (R28).
 - Three mutants survive the sign-off's draws because no port shows them, and assertions bound to the partitions' ports catch each in `make bench-checks`, which the sign-off's testbench may not use (R09).
 - Hold at FF is +3.9 ps on rev B's `me_ready` into `u_scale`, +4.0 ps on rev C's, and +4.8 ps on the grade's `in_data[51]`, which reads +10.1 ps flat (R11, R14, R19).
@@ -193,8 +194,8 @@ It runs the following:
 - stepping A1's testbench on its patched RTL, its reference model's tests, and the early sign-off of its synthesized netlist
 
 `.ci/run` on a fresh clone of commit 02dfb0e with an empty HOME passed 36
-steps in 1,308 s (22 minutes), while the release run shared the machine
-(R29). Other
+steps in 1,308 s while the release run shared the machine, and in 1,371 s
+(23 minutes) alone, over the 20 minutes aimed at (R29). Other
 targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
