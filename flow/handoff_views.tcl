@@ -6,11 +6,11 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir corners.tcl]
 
 # HANDOFF_VIEW picks what the session writes: "liberty" (the timing view of
-# one mode and corner, and in one slow session the abstract too) or "sdc"
-# (the constraints of one mode, as read on the routed layout).
+# one mode and corner), "lef" (the abstract) or "sdc" (the constraints of
+# one mode, as read on the routed layout).
 set view      [required_env HANDOFF_VIEW]
 set output    [required_env HANDOFF_FILE]
-if {$view ni {liberty sdc}} { error "HANDOFF_VIEW must be liberty or sdc, not $view" }
+if {$view ni {liberty lef sdc}} { error "HANDOFF_VIEW must be liberty, lef or sdc, not $view" }
 
 # A stage file by its level folder and name, which do not depend on where
 # the layout lies
@@ -52,10 +52,33 @@ if {$view eq "liberty"} {
   if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
   set mode_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
 
-  load_stage final
-  source $rc_script
-  set routed_spef [stage_file final spef]
-  if {![file exists $routed_spef]} { error "$routed_spef is missing: run the finish step" }
+  # The routed top over the partitions' routed netlists and parasitics, so
+  # that no arc of the partitions' own views is folded into the top's
+  set top_netlist [file join $build_dir final.v]
+  set top_spef    [stage_file final spef]
+  set inputs [list $module $top_netlist $top_spef]
+  foreach partition $partitions {
+    lappend inputs $partition [file join $views_dir $partition.v] [file join $views_dir $partition.spef]
+  }
+  foreach {name netlist_file spef_file} $inputs {
+    foreach file [list $netlist_file $spef_file] {
+      if {![file exists $file] || [file size $file] == 0} { error "$name: $file is missing or empty" }
+    }
+  }
+  set macro_libs [lsearch -all -inline -not -glob $macro_libs [file join $views_dir *]]
+  read_timing_libraries
+  foreach {name netlist_file spef_file} $inputs {
+    read_verilog $netlist_file
+  }
+  link_design -hier $module
+  set instances {}
+  foreach partition $partitions {
+    foreach cell [get_cells -quiet -filter "ref_name == $partition" *] {
+      if {![get_property $cell is_hierarchical]} { error "[get_full_name $cell] is a leaf, not the $partition netlist" }
+      dict set instances [get_full_name $cell] $partition
+    }
+  }
+  if {![dict size $instances]} { error "no partition instance in $level" }
 
   # The port driver would be counted into every arc of the view. The
   # partitions' constraints leave it out under ::without_port_drivers, but
@@ -72,42 +95,29 @@ if {$view eq "liberty"} {
   if {$status} { error $message }
   puts "left out [llength $drivers_left_out] set_driving_cell commands of $mode_sdc"
 
-  # In func, scan_en is held at 0, which holds every scan output at 0: the
-  # case analysis removes the arcs through the top's own scan output gates.
-  # The partitions' views have no logic function to carry it into their
-  # gates, so the arcs into each partition's scan outputs are cut here.
-  # The writer leaves out the false path to the scan outputs itself, since
-  # it names them with -to.
-  set scan_output_port scan_out
-  set scan_output_bit  [format {^%s\[[0-9]+\]$} $scan_output_port]
-  set cut_arcs 0
-  if {$mode eq "func"} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] ni $partitions} continue
-      foreach iterm [$inst getITerms] {
-        set pin_name [[$iterm getMTerm] getName]
-        if {![regexp $scan_output_bit $pin_name]} continue
-        set_disable_timing -to $pin_name [get_cells [$inst getName]]
-        incr cut_arcs
-      }
-    }
-    if {!$cut_arcs} { error "no partition scan output found to cut in mode $mode" }
+  # In func, scan_en is held at 0, which the partitions' netlists carry to
+  # every scan output, so the view keeps no arc into them
+  read_spef $top_spef
+  set partition_spef [dict create]
+  foreach {name netlist_file spef_file} [lrange $inputs 3 end] { dict set partition_spef $name $spef_file }
+  dict for {instance partition} $instances {
+    read_spef -path $instance [dict get $partition_spef $partition]
   }
-  puts "cut the arcs into $cut_arcs partition scan outputs"
-  read_spef $routed_spef
+  puts "read the top and [dict size $instances] partition instances from their routed netlists and parasitics"
 
-  set design [[ord::get_db_block] getName]
+  set design $module
   set tag    [dict get $corner_tags $corner]
   write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $output
   prepend_header $output [list \
     "/* $design timing view, mode $mode, $tag corner ($corner)" \
     "   Routed layout: propagated clock tree, the router's extracted parasitics," \
     "   no port driver, the mode's case analysis. Written from" \
-    "   [stage_name final odb], [stage_name final spef] and [file tail $mode_sdc]" \
-    "   by flow/handoff_views.tcl. */"]
+    "   [stage_name final v], [stage_name final spef], the partitions' routed" \
+    "   netlists and parasitics and [file tail $mode_sdc] by flow/handoff_views.tcl. */"]
 
   # Arcs into the scan outputs, read back from the written view: none in
   # func, where they are held at 0, and at least one into each in shift
+  set scan_output_port scan_out
   set source [open $output]
   set text [read $source]
   close $source
@@ -128,62 +138,73 @@ if {$view eq "liberty"} {
   puts "arcs into the scan outputs: $total timing groups over [dict size $counts] pins"
   puts "wrote $output"
 
-  # Early and late arrival at each budget clock's register nearest the mean,
-  # for the port constraints of this mode and corner. The port drivers are
-  # set again, as the block's own timing has them, and the register is
-  # chosen again now that the parasitics are read.
+  # Early and late arrival at each budget clock's reference register, the
+  # one that the hand-off's constraints of the mode name, for the port
+  # constraints of this mode and corner. The port drivers are set again,
+  # as the block's own timing has them.
   set arrivals_file [env_or HANDOFF_ARRIVALS ""]
   if {$arrivals_file ne ""} {
+    set reference_sdc [required_env HANDOFF_REFERENCE_SDC]
+    if {![file exists $reference_sdc]} { error "constraints $reference_sdc are missing" }
+    set channel [open $reference_sdc]
+    set reference_text [read $channel]
+    close $channel
+    set references {}
+    foreach {whole clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $reference_text] {
+      if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+        error "$reference_sdc names two reference registers of $clock: [dict get $references $clock] and $pin"
+      }
+      dict set references $clock $pin
+    }
+    if {![dict size $references]} { error "$reference_sdc names no reference register" }
     foreach driver $drivers_left_out { set_driving_cell {*}$driver }
     set lines [list "# clock early_ps late_ps register, $design mode $mode, $tag, derated"]
-    foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
-      set reference [at_mean_arrival $clock]
-      set index [lsearch -exact $reference -reference_pin]
-      if {$index < 0} continue
-      set pin [lindex $reference $index+1]
+    foreach clock [lsort [dict keys $references]] {
+      set pin [get_pins [dict get $references $clock]]
       tee -variable report [list report_arrival -digits 3 $pin]
       set pattern [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock]
       if {![regexp $pattern $report -> early late]} { error "no rising arrival of $clock at [get_full_name $pin]: $report" }
       lappend lines [list $clock $early $late [get_full_name $pin]]
       puts "arrival of $clock at [get_full_name $pin]: early $early ps, late $late ps"
     }
-    if {[llength $lines] < 2} { error "no clock of $mode_sdc reaches a register" }
     file mkdir [file dirname $arrivals_file]
     set channel [open $arrivals_file w]
     puts $channel [join $lines \n]
     close $channel
     puts "wrote $arrivals_file"
   }
+}
 
-  # Abstract
-  # Neither the mode nor the corner changes it, so one slow session writes
-  # it. Every signal layer must be closed to the chip's wires, and the
-  # supply pins must stand on the level's supply layer.
-  set abstract [env_or HANDOFF_LEF ""]
-  if {$corner eq "slow" && $abstract ne ""} {
-    write_abstract_lef -bloat_occupied_layers $abstract
+# ============================================================================
+# Abstract
+# ============================================================================
+# Neither the mode nor the corner changes it, so a session of its own on
+# the routed database writes it. Every signal layer must be closed to the
+# chip's wires, and the supply pins must stand on the level's supply layer.
+if {$view eq "lef"} {
+  load_stage final
+  write_abstract_lef -bloat_occupied_layers $output
 
-    set lef [open $abstract]
-    set lef_text [read $lef]
-    close $lef
-    if {![regexp {\n  OBS\n(.*?)\n  END\n} $lef_text -> obstructions]} { error "$abstract has no obstructions" }
-    set tech [[ord::get_db] getTech]
-    set top_level_number [[$tech findLayer $top_layer] getRoutingLevel]
-    foreach layer [$tech getLayers] {
-      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level_number} continue
-      if {![regexp "LAYER [$layer getName] ;\n +RECT +0 0 " $obstructions]} {
-        error "$abstract leaves [$layer getName] open"
-      }
+  set lef [open $output]
+  set lef_text [read $lef]
+  close $lef
+  if {![regexp {\n  OBS\n(.*?)\n  END\n} $lef_text -> obstructions]} { error "$output has no obstructions" }
+  set tech [[ord::get_db] getTech]
+  set top_level_number [[$tech findLayer $top_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level_number} continue
+    if {![regexp "LAYER [$layer getName] ;\n +RECT +0 0 " $obstructions]} {
+      error "$output leaves [$layer getName] open"
     }
-    foreach supply {VDD VSS} {
-      if {![regexp "PIN $supply\n(.*?)END $supply\n" $lef_text -> pin_text]} { error "$abstract has no $supply pin" }
-      set layers [lsort -unique [regexp -all -inline {LAYER \S+} $pin_text]]
-      if {$layers ne [list "LAYER $supply_pin_layer"]} {
-        error "$supply pins of $abstract are on $layers, not $supply_pin_layer"
-      }
-    }
-    puts "wrote $abstract"
   }
+  foreach supply {VDD VSS} {
+    if {![regexp "PIN $supply\n(.*?)END $supply\n" $lef_text -> pin_text]} { error "$output has no $supply pin" }
+    set layers [lsort -unique [regexp -all -inline {LAYER \S+} $pin_text]]
+    if {$layers ne [list "LAYER $supply_pin_layer"]} {
+      error "$supply pins of $output are on $layers, not $supply_pin_layer"
+    }
+  }
+  puts "wrote $output"
 }
 
 # ============================================================================

@@ -10,7 +10,8 @@ set abstract [required_env ABSTRACT_LEF]
 set sdc_file [required_env ABSTRACT_SDC]
 set cell     [env_or ABSTRACT_CELL wdec]
 set checks   [env_or CHECKS {setup hold}]
-set output   [required_env PORTS_FILE]
+set prefix   [env_or PORTS_PREFIX ""]
+set output   [expr {$prefix eq "" ? [required_env PORTS_FILE] : "$prefix.ports"}]
 set paths    [required_env PATHS_FILE]
 
 if {[catch {
@@ -80,7 +81,11 @@ if {![llength [all_clocks]]} { error "$sdc_file defines no clock" }
 # Port slack
 # ============================================================================
 set title "abstract [file tail $liberty] with [file tail $sdc_file]"
-write_port_slacks $title $checks $output $paths
+if {$prefix eq ""} {
+  write_port_slacks $title $checks $output $paths
+} else {
+  write_drive_slacks $title $checks $prefix $paths
+}
 
 } message]} {
   puts "PORT SLACK FAIL abstract: $message"

@@ -5,11 +5,13 @@
 set script_dir [file dirname [file normalize [info script]]]
 if {![info exists ::env(LEVEL)]} { set ::env(LEVEL) wdec }
 source [file join [file dirname $script_dir] flow setup.tcl]
+set port_slack_netlist 1
 source [file join $script_dir port_slack.tcl]
 
 set mode    [env_or MODE func]
 set checks  [env_or CHECKS {setup hold}]
-set output  [required_env PORTS_FILE]
+set prefix  [env_or PORTS_PREFIX ""]
+set output  [expr {$prefix eq "" ? [required_env PORTS_FILE] : ""}]
 set paths   [required_env PATHS_FILE]
 
 # The design is read as scripts/flat_timing.tcl reads the routed top: the
@@ -21,7 +23,8 @@ if {[catch {
 
 if {$level_kind ne "top"} { error "port slack across the hierarchy starts from the top, not from $level" }
 if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
-set sdc_file [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+set sdc_file [env_or PORTS_SDC [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]]
+if {![file exists $sdc_file]} { error "constraints $sdc_file are missing" }
 
 # ============================================================================
 # Netlists and libraries
@@ -34,6 +37,7 @@ foreach {name netlist_file spef_file} $inputs {
   set folder $name
   if {[info exists level_of_module] && [dict exists $level_of_module $name]} { set folder [dict get $level_of_module $name] }
   set source [file join [file dirname $build_dir] $folder final.odb]
+  if {$name eq $module} { set source [file join $build_dir final.odb] }
   foreach file [list $netlist_file $spef_file] {
     if {![file exists $file] || [file size $file] == 0} { error "$name: $file is missing or empty" }
     if {[file exists $source] && [file mtime $source] > [file mtime $file] + 1} { error "$name: $file is older than $source" }
@@ -122,11 +126,21 @@ foreach line [split $sdc_text \n] {
   }
 }
 
+# The chip's registers share none of the block's clock tree, so a
+# reference for the chip's view takes no reconvergence credit
+set crpr [env_or CRPR 1]
+if {$crpr ni {0 1}} { error "CRPR must be 0 or 1, not $crpr" }
+set ::sta_crpr_enabled $crpr
+
 # ============================================================================
 # Port slack
 # ============================================================================
-set title "flat $level, [file tail $build_dir] layout, mode $mode, $corner ([dict get $corner_tags $corner]), [file tail $sdc_file]"
-write_port_slacks $title $checks $output $paths
+set title "flat $level, [file tail $build_dir] layout, mode $mode, $corner ([dict get $corner_tags $corner]), [file tail $sdc_file], reconvergence credit [expr {$crpr ? {on} : {off}}]"
+if {$prefix eq ""} {
+  write_port_slacks $title $checks $output $paths
+} else {
+  write_drive_slacks $title $checks $prefix $paths
+}
 
 } message]} {
   puts "PORT SLACK FAIL flat: $message"
