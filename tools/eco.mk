@@ -217,3 +217,18 @@ $(FLAT_REVC): flat-timing-revc-%: $(REVC_LAYOUT_DIR)/finish.stamp $(PARTITION_VI
 	  CORNER=$(lastword $(subst -, ,$*)) MODE=$(firstword $(subst -, ,$*)) FLAT_STAGE=routed \
 	  FLAT_DIR=$(REVC_LAYOUT_DIR)/flat/$(firstword $(subst -, ,$*)).$(lastword $(subst -, ,$*)) \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/flat_timing.tcl
+
+# Scan enable across the routed hierarchy of rev B and rev C, in shift at
+# both corners, with rev B's constraints
+.PHONY: scan-enable-revb scan-enable-revc
+scan-enable-revb: $(ECO_DIR)/finish.stamp $(PARTITION_VIEWS)
+	@for corner in slow fast; do \
+	  env LEVEL=wdec BUILD_DIR=$(ECO_DIR) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT) CORNER=$$corner \
+	    REPORT=$(ECO_DIR)/reports/scan_enable.$$corner.rpt \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/scan_enable_routed.tcl || exit 1; done
+
+scan-enable-revc: $(REVC_LAYOUT_DIR)/finish.stamp $(PARTITION_VIEWS)
+	@for corner in slow fast; do \
+	  env LEVEL=wdec BUILD_DIR=$(REVC_LAYOUT_DIR) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT) CORNER=$$corner \
+	    REPORT=$(REVC_LAYOUT_DIR)/reports/scan_enable.$$corner.rpt \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -exit scripts/scan_enable_routed.tcl || exit 1; done

@@ -7,7 +7,7 @@ HANDOFF_DIR      ?= build/handoff
 HANDOFF_PNR      ?= $(or $(LAYOUT_DIR),build/pnr)
 HANDOFF_SIGNOFF  ?= $(or $(SIGNOFF_DIR),build/signoff)
 HANDOFF_MANIFEST ?= doc/handoff_manifest.csv
-HANDOFF_THREADS  ?= 2
+HANDOFF_THREADS  ?= 4
 HANDOFF_LAYPNR   ?= $(or $(LAYPNR),laypnr)
 HANDOFF_PYTHON   ?= $(or $(PYTHON),python3)
 HANDOFF_TCLSH    ?= tclsh
@@ -33,6 +33,13 @@ HANDOFF_SDC_fold := wdec_fold
 HANDOFF_SDC_fold_a1 := wdec_fold
 HANDOFF_TOP      := $(or $(HANDOFF_TOP_$(REV)),$(error REV must be a, b, c, 1200, fold or fold_a1, not '$(REV)'))
 HANDOFF_SDC      := $(HANDOFF_SDC_$(REV))
+HANDOFF_LEVEL_a  := wdec
+HANDOFF_LEVEL_b  := wdec
+HANDOFF_LEVEL_c  := wdec
+HANDOFF_LEVEL_1200 := wdec_1200
+HANDOFF_LEVEL_fold := wdec_fold
+HANDOFF_LEVEL_fold_a1 := wdec_fold
+HANDOFF_LEVEL    := $(HANDOFF_LEVEL_$(REV))
 HANDOFF_GRADE    := $(if $(filter 1200,$(REV)),_1200)
 
 HANDOFF_OUT      := $(HANDOFF_DIR)/$(REV)
@@ -147,25 +154,67 @@ endef
 # ============================================================================
 # Top
 # ============================================================================
-# The top's own timing view, one mode and corner a session over the
-# partitions' views of that corner, and its abstract from the func session
-# at the slow corner
-handoff_views_wdec := $(foreach part,$(HANDOFF_PARTS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(part).$(corner).lib))
-handoff_writes_lef  = $(and $(filter func,$(1)),$(filter slow,$(2)))
+# The top's own timing view, one mode and corner a session, written over
+# the partitions' routed netlists and parasitics, and its abstract from the
+# routed database
+handoff_parts_routed := $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_VIEWS)/$(part).v $(HANDOFF_VIEWS)/$(part).spef)
 
-# The same session measures the early and late arrival at the register
-# nearest the mean, for the port constraints; that file is no view and
-# stays beside the logs.
+# The constraints are read on the routed database, over the partitions' views
+handoff_views_wdec := $(foreach part,$(HANDOFF_PARTS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(part).$(corner).lib))
+
+# The same session measures the early and late arrival at the reference
+# register of the hand-off's constraints, for the port constraints; that
+# file is no view and stays beside the logs, as does the view as written
+# before its margins.
 handoff_arrivals = $(HANDOFF_LOGS)/wdec.$(1).$(2).arrivals
+handoff_raw_view = $(HANDOFF_LOGS)/wdec.$(1).$(2).written.lib
+
+$(HANDOFF_OUT)/wdec/wdec.lef: $(call handoff_layout,wdec)/final.odb $(HANDOFF_FLOW) flow/wdec.cfg.tcl
+	$(call handoff_session,wdec,wdec.lef,HANDOFF_VIEW=lef CORNER=slow HANDOFF_FILE=$@)
 
 define handoff_top_view
-$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib $(call handoff_arrivals,$(1),$(2)) $(if $(call handoff_writes_lef,$(1),$(2)),$(HANDOFF_OUT)/wdec/wdec.lef) &: \
-    $(call handoff_constraints,$(1)) $(call handoff_layout,wdec)/final.odb $(call handoff_layout,wdec)/final.spef \
-    $(HANDOFF_FLOW) flow/wdec.cfg.tcl $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_VIEWS)/$(part).$(2).lib)
+$(call handoff_raw_view,$(1),$(2)) $(call handoff_arrivals,$(1),$(2)) &: \
+    $(call handoff_constraints,$(1)) $(call handoff_layout,wdec)/final.v $(call handoff_layout,wdec)/final.spef \
+    $(HANDOFF_OUT)/wdec/wdec.$(1).sdc $(HANDOFF_FLOW) flow/wdec.cfg.tcl $(handoff_parts_routed)
 	$$(call handoff_session,wdec,wdec.$(1).$(2).lib,HANDOFF_VIEW=liberty MODE=$(1) CORNER=$(2) \
-	  HANDOFF_FILE=$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib HANDOFF_ARRIVALS=$(call handoff_arrivals,$(1),$(2)) \
-	  $(if $(call handoff_writes_lef,$(1),$(2)),HANDOFF_LEF=$(HANDOFF_OUT)/wdec/wdec.lef))
+	  HANDOFF_FILE=$(call handoff_raw_view,$(1),$(2)) HANDOFF_ARRIVALS=$(call handoff_arrivals,$(1),$(2)) \
+	  HANDOFF_REFERENCE_SDC=$(HANDOFF_OUT)/wdec/wdec.$(1).sdc)
+
+# Margins: the written view with its port constraints against the routed
+# top with the hand-off's constraints and no reconvergence credit, both at
+# the budget's port driver and load. Where the view reads more slack, its
+# arcs of that port and check get the difference.
+$(HANDOFF_LOGS)/margins/abstract.$(1).$(2).budget.ports: $(call handoff_raw_view,$(1),$(2)) \
+    $(HANDOFF_OUT)/wdec/wdec.$(1).$(2).ports.sdc $(HANDOFF_OUT)/wdec/wdec.lef scripts/abstract_ports.tcl scripts/port_slack.tcl
+	$$(call handoff_ports_session,abstract.$(1).$(2),scripts/abstract_ports.tcl,CORNER=$(2) ABSENT_PORTS="$(HANDOFF_ABSENT_$(1))" \
+	  BUILD_DIR=$(HANDOFF_LOGS)/margins/work ABSTRACT_LIBERTY=$(call handoff_raw_view,$(1),$(2)) \
+	  ABSTRACT_LEF=$(HANDOFF_OUT)/wdec/wdec.lef ABSTRACT_SDC=$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).ports.sdc)
+
+$(HANDOFF_LOGS)/margins/reference.$(1).$(2).budget.ports: $(call handoff_layout,wdec)/final.v $(call handoff_layout,wdec)/final.spef \
+    $(HANDOFF_OUT)/wdec/wdec.$(1).sdc $(handoff_parts_routed) scripts/flat_ports.tcl scripts/port_slack.tcl
+	$$(call handoff_ports_session,reference.$(1).$(2),scripts/flat_ports.tcl,CORNER=$(2) MODE=$(1) CRPR=0 \
+	  ABSENT_PORTS="$(HANDOFF_ABSENT_$(1))" BUILD_DIR=$(call handoff_layout,wdec) PORTS_SDC=$(HANDOFF_OUT)/wdec/wdec.$(1).sdc)
+
+$(HANDOFF_OUT)/wdec/wdec.$(1).$(2).lib: $(call handoff_raw_view,$(1),$(2)) scripts/view_margins.py \
+    $(HANDOFF_LOGS)/margins/abstract.$(1).$(2).budget.ports $(HANDOFF_LOGS)/margins/reference.$(1).$(2).budget.ports
+	@mkdir -p $$(@D)
+	$(HANDOFF_PYTHON) scripts/view_margins.py --view $(call handoff_raw_view,$(1),$(2)) \
+	  --abstract $(HANDOFF_LOGS)/margins/abstract.$(1).$(2).budget.ports \
+	  --reference $(HANDOFF_LOGS)/margins/reference.$(1).$(2).budget.ports \
+	  --report $(HANDOFF_LOGS)/margins/margins.$(1).$(2).tsv --out $$@
 endef
+
+# One port-slack session at the budget's drive; $(1) is its name, $(2) its
+# script and $(3) its variables
+HANDOFF_GROUPS       := in_* me_* reg_* scan_*
+HANDOFF_ABSENT_func  := scan_out[*] scan_en
+HANDOFF_ABSENT_shift := scan_en
+handoff_ports_session = @mkdir -p $(HANDOFF_LOGS)/margins && \
+  env LEVEL=$(HANDOFF_LEVEL) VIEWS_DIR=$(HANDOFF_VIEWS) $(3) PORT_GROUPS="$(HANDOFF_GROUPS)" DRIVES=budget \
+    PORTS_PREFIX=$(HANDOFF_LOGS)/margins/$(1) PATHS_FILE=$(HANDOFF_LOGS)/margins/$(1).paths \
+    $(HANDOFF_LAYPNR) -threads $(HANDOFF_THREADS) -exit $(2) > $(HANDOFF_LOGS)/margins/$(1).log 2>&1 \
+  || { grep -h '^PORT SLACK FAIL' $(HANDOFF_LOGS)/margins/$(1).log || tail -n 20 $(HANDOFF_LOGS)/margins/$(1).log; \
+       rm -f $(HANDOFF_LOGS)/margins/$(1).budget.ports; exit 1; }; grep -h '^wrote.*port checks' $(HANDOFF_LOGS)/margins/$(1).log
 
 # Port-only constraints of a mode and corner, from the top's constraints and
 # the arrivals of the view's session. The whole sign-off run must have
@@ -265,9 +314,9 @@ handoff-check-ports-negative:
 # Every revision, the grade, the fold and its stepping, each checked against the committed manifest
 .PHONY: handoff-revisions
 handoff-revisions:
-	$(MAKE) --no-print-directory handoff handoff-check handoff-check-ports-negative REV=a
-	$(MAKE) --no-print-directory handoff handoff-check REV=b
-	$(MAKE) --no-print-directory handoff handoff-check REV=c
-	$(MAKE) --no-print-directory handoff handoff-check REV=1200
-	$(MAKE) --no-print-directory handoff handoff-check REV=fold
-	$(MAKE) --no-print-directory handoff handoff-check REV=fold_a1
+	$(MAKE) --no-print-directory -j 3 handoff REV=a && $(MAKE) --no-print-directory handoff-check handoff-check-ports-negative REV=a
+	$(MAKE) --no-print-directory -j 3 handoff REV=b && $(MAKE) --no-print-directory handoff-check REV=b
+	$(MAKE) --no-print-directory -j 3 handoff REV=c && $(MAKE) --no-print-directory handoff-check REV=c
+	$(MAKE) --no-print-directory -j 3 handoff REV=1200 && $(MAKE) --no-print-directory handoff-check REV=1200
+	$(MAKE) --no-print-directory -j 3 handoff REV=fold && $(MAKE) --no-print-directory handoff-check REV=fold
+	$(MAKE) --no-print-directory -j 3 handoff REV=fold_a1 && $(MAKE) --no-print-directory handoff-check REV=fold_a1
