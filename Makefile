@@ -30,6 +30,7 @@ include tools/grade.mk
 include tools/fold.mk
 include tools/fold_a1.mk
 include tools/view_check.mk
+include tools/partition_views.mk
 include tests/formal/formal.mk
 include tests/units/units.mk
 
@@ -123,8 +124,9 @@ test ci:
 # (partitions first, since the top reads their runs), the 1.2 GHz grade's
 # three levels likewise, the folded derivative's top over the released
 # partitions, its metal-only stepping A1 on the released A0, the project's
-# own checks on the routed designs, the hand-off of every revision and its
-# timing views against the routed reference. Whole runs go one at a time.
+# own checks on the routed designs, the hand-off of every revision, its
+# timing views against the routed reference, and the partitions' views
+# against their routed netlists in each top. Whole runs go one at a time.
 
 SIGNOFF_THREADS ?= 6
 # --release for the release bars, under which nothing may be open
@@ -151,7 +153,8 @@ SIGNOFF_STEPS := route signoff-wdec_stage signoff-wdec_scale signoff-wdec signof
                  flat-timing-fold-a1 floorplan-check-fold-a1 floorplan-check-fold-a1-negative scan-shift-fold-a1 \
                  reset-x-fold-a1 scan-enable-fold-a1 slvt-share-fold-a1 equivalence-routed-fold-a1 \
                  mask-changes-fold-a1 mask-changes-negative bench-fold-a1-rtl bench-fold-a1-negative \
-                 scan-enable-revb scan-enable-revc handoff-revisions view-check view-check-negative
+                 scan-enable-revb scan-enable-revc handoff-revisions view-check view-check-negative \
+                 partition-views partition-views-negative
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
