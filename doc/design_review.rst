@@ -23,8 +23,11 @@ rev C's power, which was withdrawn before any work; P1 to P5 stand for any
 later power work, and P6 was fixed in release 1.3. Rows F1 to F4 come from
 the plan of the folded derivative (section 13) and were covered in release
 1.3. Rows M1 to M3 come from the plan of its metal-only stepping A1
-(section 13.9) and were covered in release 1.4. Sections cited are those of the WDEC specification unless another
-document is named.
+(section 13.9) and were covered in release 1.4. Rows H1 to H4 come from the
+plan to check the hand-off's timing views against the routed netlists and
+were covered in release 1.4.1 (integration notes, section 11.3). Sections
+cited are those of the WDEC specification unless another document is
+named.
 
 Severity is serious where a target is missed or data is lost or corrupted,
 moderate where a margin or a check is lost, and minor where a figure or a
@@ -602,3 +605,60 @@ is marked as planned.
      - The stage's report (0 of 534 clock nets changed, R27); ``make
        flat-timing-fold-a1`` on A1's extracted layout, in ``make signoff``
        (R28)
+   * - H1
+     - serious
+     - The plan timed the netlist with the same port constraints as the
+       abstract. Release 1.0.1's first port constraints gave ``clk_io`` one
+       latency (399.9 ps, rev B at SS) where the reference register arrives
+       at 428.9 ps, and ``me_ready`` read 29 ps optimistic from the
+       abstract. The netlist would have read the same 29 ps more, and every
+       bar would have passed. The views' delay arcs also leave out the
+       derates (599.9 against 629.2 ps to ``me_data[99]``), which a shared
+       file would hide as well.
+     - The reference is the routed top over the partitions' routed
+       netlists, with the hand-off's constraints of the mode and no
+       reconvergence credit. It never reads the port constraints. The
+       virtual clocks stay at the reference register's early and late
+       arrivals.
+     - ``make view-check`` for rev A, rev B, rev C, the grade, A0 and A1,
+       before and after the views were reissued, and ``make
+       view-check-negative`` (an input's hold arcs made 2 ps optimistic:
+       refused), R30
+   * - H2
+     - serious
+     - A margin derived port by port from the measured difference reads 0
+       against the reference that produced it, at ``BUFx4`` and 5 fF only.
+       Lumping the pin's 22 fF onto the driver adds delay that grows with
+       the driver's resistance, so a weaker chip driver reads more hold
+       optimism than the margin removes.
+     - Each view is also judged at ``BUFx2`` and ``BUFx12`` with 0 and
+       20 fF of outside wire. The worst input hold optimism there, 4.8 ps,
+       is the chip's input hold margin in the integration notes (section
+       11.3), in place of 11 ps.
+     - The view check's four other drives, R30
+   * - H3
+     - moderate
+     - In ``func`` the port constraints hold ``scan_out[12:0]`` at 0, so no
+       path exists, and ``scan_en`` is held constant in both modes and has
+       no arc. A check that passes a port without a path passes
+       ``scan_en``, whose network was never timed on rev B or rev C.
+     - The comparison names the ports absent by design (``scan_out[12:0]``
+       and ``scan_en`` in ``func``, ``scan_en`` in ``shift``) and fails on
+       any other port without a timed path but the inputs that drive no
+       cell (``reg_wdata[31:1]``). The scan-enable timing runs on every
+       revision.
+     - The view check's lists of absent and unconnected ports (R30); ``make
+       scan-enable-revb`` and ``make scan-enable-revc`` at SS and FF, in
+       ``make signoff``
+   * - H4
+     - moderate
+     - A partition's hand-off has one view per corner, written from
+       ``func``, and its own constraints name internal registers that the
+       view does not contain, so a partition comparison in both modes had
+       no constraints that both sides could read.
+     - Partitions are compared as the tops' whole runs use them, in
+       ``func`` at each corner, through their pins in the top, once with the
+       view and once with the routed netlist and parasitics. The views stay
+       as released.
+     - ``make partition-views`` for every top and ``make
+       partition-views-negative`` (R31)

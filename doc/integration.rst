@@ -839,12 +839,13 @@ listed below.
        counters (``make revc-proof``) covers saturation instead, and each of
        these mutants breaks it (``make revc-proof-mutants``)
    * - Port timing from the abstract
-     - Hold up to 10.9 ps optimistic at the inputs (R13)
-     - Timed from the top's LEF, timing view and port constraints, an
-       input's hold reads up to 10.9 ps better than in the routed netlist,
-       because the view lumps a port's load onto its driver. A chip top
-       that times the block from its abstract must keep 11 ps of hold
-       margin at the inputs (section 11.2)
+     - Hold up to 4.8 ps optimistic at the inputs with a weaker chip
+       driver (R30)
+     - The view lumps a pin's wire onto the chip's driver, which Liberty
+       cannot avoid. Margins in the view's arcs remove the optimism at the
+       budget's ``BUFx4_ASAP7_75t_R`` and 5 fF, and a chip top that times
+       the block from its abstract keeps 4.8 ps of hold margin at the
+       inputs for other drivers (section 11.3)
 
 11. Hand-off views
 ==================
@@ -909,7 +910,9 @@ listed below.
    * - ``wdec.<mode>.<corner>.lib``
      - Top
      - Timing view of one mode (``func``, ``shift``) at one corner
-       (``slow``, ``typical``, ``fast``), six files (section 11.1)
+       (``slow``, ``typical``, ``fast``), six files, written over the
+       partitions' routed netlists and checked against the routed top
+       (sections 11.1 and 11.3)
    * - ``wdec.<mode>.<corner>.ports.sdc``
      - Top
      - Port constraints of one mode at one corner, for the timing view of
@@ -982,20 +985,29 @@ corner (section 11.2). Both targets passed for each revision.
 The top has one timing view for each mode and corner, so that neither mode
 carries an arc that only the other has. Each is written in a session with
 that corner alone loaded, from the mode's constraints without the port
-driver and with the mode's case analysis, on the router's extracted
-parasitics. The functional mode holds ``scan_en`` at 0, which holds every
-scan output at 0. The case analysis removes the arcs through the top's own
-scan output gates, and the session cuts the arcs into the partitions' scan
-outputs, because the partitions' views carry no logic function. The shift
-mode holds ``scan_en`` at 1, and each scan output keeps its arc from its
-chain's clock. No view has an arc from ``scan_en``, which both modes hold
-constant. Its network is timed in a session of its own (section 9).
+driver and with the mode's case analysis. The session links the routed
+top's netlist over the partitions' routed netlists and reads the router's
+extracted parasitics of all of them, so no arc of a partition's own timing
+view is folded into the top's. The functional mode holds ``scan_en`` at 0,
+which holds every scan output at 0, through the top's scan output gates and
+the partitions' alike. The shift mode holds ``scan_en`` at 1, and each scan
+output keeps its arc from its chain's clock. No view has an arc from
+``scan_en``, which both modes hold constant. Its network is timed in a
+session of its own (section 9).
+
+The view as written is then compared with the routed reference at the
+budget's port driver and load (section 11.3), and wherever it reads more
+slack at a port, ``scripts/view_margins.py`` adds a copy of that port's arcs of
+the check, shifted by the difference: a setup or hold arc grows, and a
+delay arc into an output is copied later for setup or earlier for hold, so
+that the other check keeps the arcs as written. A comment at the head of
+each view gives the number of margins and the largest.
 
 The arcs into ``scan_out[12:0]`` are listed below, as each view's session
 reads them back from the written file (``make handoff`` of each revision).
 The writer gives every arc two timing groups, one with the early and one
 with the late times. The figures are the same at every corner and in every
-revision.
+revision, and count the groups before the margins.
 
 .. list-table::
    :header-rows: 1
@@ -1008,16 +1020,16 @@ revision.
    * - ``wdec.func.<corner>.lib``
      - 0
      -
-     - 1,658
+     - 1,662
    * - ``wdec.shift.<corner>.lib``
      - 26, two into each pin
      - ``clk`` (chains 1 to 12), ``cfg_clk`` (chain 0)
-     - 1,684
+     - 1,688
 
 The session fails if a ``func`` view keeps an arc into a scan output or a
 ``shift`` view lacks one. The partitions' views stay as the top was built
 with them, with ``scan_en`` free, so they keep their arcs into their scan
-outputs.
+outputs (section 11.4).
 
 11.2 Port constraints
 ---------------------
@@ -1045,13 +1057,14 @@ The port budgets count from the mean arrival at the block's registers
 (section 3). A source latency on ``clk`` itself cannot state that, because
 it delays the block's own registers by the same amount and cancels out.
 The virtual clocks stand for the neighbours' registers instead. The block's
-own timing takes a budget from the register nearest the mean, at that
-register's late arrival for setup and its early arrival for hold, both
-derated. The session of each timing view measures both on the routed layout,
-with the port drivers set, and they become the virtual clock's early and
-late source latency. The arrivals differ from corner to corner and SDC has
-no corners, so one file is written for each corner and is read with the
-timing view of that corner.
+own timing takes a budget from its reference register, the register
+nearest the mean that the hand-off's constraints of the mode name
+(``wdec.<mode>.sdc``), at that register's late arrival for setup and its
+early arrival for hold, both derated. The session of each timing view
+measures both at that register on the routed layout, with the port drivers
+set, and they become the virtual clock's early and late source latency. The
+arrivals differ from corner to corner and SDC has no corners, so one file
+is written for each corner and is read with the timing view of that corner.
 
 The derates are set because the writer of the timing view leaves them out
 of the view's delay arcs (from ``clk`` to an output, 5% short at SS). A
@@ -1071,27 +1084,27 @@ again. The source latencies of ``func`` are listed below, in ps, as early
      - Clock
    * - ``clk_io``
      - SS
-     - 366.8 / 432.3
+     - 368.0 / 427.0
      - 367.8 / 428.9
-     - 368.7 / 428.1
+     - 368.0 / 429.1
      - ``clk``
    * - ``clk_io``
      - TT
-     - 264.9 / 308.4
-     - 264.4 / 307.0
-     - 264.5 / 307.0
+     - 264.4 / 306.2
+     - 264.3 / 307.5
+     - 264.3 / 307.4
      - ``clk``
    * - ``clk_io``
      - FF
-     - 205.4 / 239.8
-     - 206.2 / 237.6
-     - 206.3 / 237.6
+     - 205.7 / 237.4
+     - 205.7 / 238.8
+     - 205.6 / 238.6
      - ``clk``
    * - ``cfg_clk_io``
      - SS
-     - 150.7 / 177.9
-     - 150.7 / 177.8
-     - 150.7 / 177.8
+     - 150.5 / 177.5
+     - 150.5 / 177.5
+     - 150.5 / 177.5
      - ``cfg_clk``
    * - ``cfg_clk_io``
      - TT
@@ -1101,52 +1114,15 @@ again. The source latencies of ``func`` are listed below, in ps, as early
      - ``cfg_clk``
    * - ``cfg_clk_io``
      - FF
-     - 86.5 / 101.9
-     - 86.5 / 101.9
-     - 86.5 / 101.9
+     - 86.7 / 102.1
+     - 86.7 / 102.2
+     - 86.7 / 102.2
      - ``cfg_clk``
 
-The slack at each port, timed from the abstract with these constraints,
-was compared with the timing of rev B's routed netlist with its parasitics
-in ``func`` at SS (R13). The differences are listed below, in ps. A positive
-figure means the abstract reads more slack than the netlist.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Ports
-     - Setup
-     - Hold
-   * - ``me_ready``
-     - +0.2
-     - -0.3
-   * - ``in_valid``, ``in_first``, ``in_data``
-     - -13.6 to +0.1
-     - -0.1 to +10.9
-   * - ``scan_in``
-     - -6.8 to -0.3
-     - +0.2 to +6.4
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - -8.5 to -5.2
-     - +4.0 to +7.5
-   * - ``in_ready``, ``me_valid``, ``me_data``
-     - -16.6 to -10.5
-     - -16.3 to -9.7
-   * - ``reg_ack``, ``reg_rdata``
-     - -30.1 to -19.0
-     - -24.9 to -14.1
-
-The outputs read pessimistic because the netlist's timing credits the
-clock tree's common path between the reference register and the launching
-register, which a virtual clock cannot. The inputs read up to 10.9 ps
-optimistic on hold, at ``in_data[134]``. Its 22 fF load is lumped onto the
-port driver in the abstract, which gives a slower driver than the routed
-RC net does (32.7 ps against 20.9 ps). A chip top that times the block from
-its abstract must keep 11 ps of hold margin at the inputs. ``rst_n`` and
-``cfg_rst_n``, bounded by ``set_max_delay -ignore_clock_latency``, read
-several hundred ps more in the abstract, because the view folds the clock
-insertion into their arcs. Both pass by a wide margin either way.
+``rst_n`` and ``cfg_rst_n``, bounded by ``set_max_delay
+-ignore_clock_latency``, read several hundred ps more in the abstract than
+in the netlist, because the view folds the clock insertion into their
+arcs. Both pass by a wide margin either way.
 
 ``make handoff-check`` reads each file in a session of the layout tool that
 links only the top's LEF and its timing view of the same mode and corner,
@@ -1158,6 +1134,168 @@ unconstrained path, on a missing file, and on a session that ends without
 its pass line. ``make handoff-check-ports-negative`` runs it on a renamed
 port, an output without its delays and a missing file, and passes only if
 the check refuses each of them with the expected reason.
+
+11.3 Timing views against the routed netlists
+----------------------------------------------
+
+``make view-check-<rev>`` (``a``, ``b``, ``c``, ``1200``, ``fold``,
+``fold_a1``) compares each of the six timing views of a revision, with its
+port constraints, against a reference: the routed top linked over the
+partitions' routed netlists and parasitics, timed with the hand-off's
+constraints of the mode (``wdec.<mode>.sdc``) and with the clock
+reconvergence credit switched off. That is the signed-off budget less the
+credit that a neighbour's register, which shares none of the block's tree,
+cannot take. The reference never reads the port constraints, so an error in
+their latencies or derates cannot cancel. Every ``in_*``, ``me_*``,
+``reg_*`` and ``scan_*`` port is timed for setup and hold, in both modes at
+SS, TT and FF, at the budget's ``BUFx4_ASAP7_75t_R`` and 5 fF and at four
+other drives: ``BUFx2_ASAP7_75t_R`` and ``BUFx12_ASAP7_75t_R``, each with 0
+and 20 fF of outside wire. At such a cell the inputs are driven by it
+through the wire, and the outputs see its input pin and the wire.
+
+At the budget's drive the check fails on any port check that reads more
+than 1 ps more slack from the abstract than from the reference, more than
+5 ps less without a listed cause, or below 0 from the abstract. A port
+whose reference reads below 0 misses its budget as the chip times it and
+must stand in ``signoff/pending``. None does. The ports that a mode holds
+constant have no path on either side and are named: ``scan_out[12:0]`` and
+``scan_en`` in ``func``, ``scan_en`` in ``shift``. ``reg_wdata[31:1]``
+drive no cell (section 7), so the view has no arc from them. Any other port
+without a timed path fails.
+
+The results of the reissued views at the budget's drive are listed below,
+in ps (R30). The figures of the release 1.4 views are given for
+comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - Rev A
+     - Rev B
+     - Rev C
+     - Grade
+     - A0
+     - A1
+   * - Worst abstract slack
+     - +9.4
+     - +8.2
+     - +8.1
+     - +4.1
+     - +4.6
+     - +4.6
+   * - Worst reference slack
+     - +9.6
+     - +8.4
+     - +8.3
+     - +6.3
+     - +6.2
+     - +6.2
+   * - Worst optimism
+     - +0.1
+     - +0.1
+     - +0.1
+     - +0.1
+     - +0.1
+     - +0.1
+   * - Most pessimistic, input setup (listed)
+     - -15.9
+     - -13.6
+     - -13.6
+     - -17.5
+     - -12.0
+     - -12.0
+   * - Most pessimistic, other checks
+     - -3.2
+     - -3.3
+     - -3.3
+     - -2.8
+     - -2.0
+     - -1.9
+   * - Release 1.4 views: worst optimism
+     - +11.1
+     - +10.9
+     - +11.6
+     - +13.5
+     - +10.4
+     - +8.6
+   * - Release 1.4 views: worst abstract slack
+     - +9.1
+     - +6.3
+     - +6.4
+     - +1.0
+     - +1.7
+     - -0.6
+
+The worst abstract slack is on hold at FF in rev A (``in_data[121]``),
+rev B and rev C (``me_ready``), and on setup at SS on the engine-bus
+outputs of the grade (``me_data[413]``) and both steppings
+(``me_data[99]``). The input setup checks read pessimistic because Liberty
+gives a pin one capacitance, so the view lumps the pin's wire onto the
+chip's driver, whose delay into the routed wire is shorter because the
+wire's resistance shields its far end (rev B's ``in_data[27]`` at SS:
+27.9 ps against 20.5 ps). A smaller pin capacitance would make setup
+optimistic with a weaker driver, so the total capacitance stays. The
+cause is listed in ``flow/view_causes.txt`` for up to 20 ps.
+
+The same lumping makes input hold optimistic by more than the margins
+remove when the chip's driver is weaker than ``BUFx4``. The worst optimism
+at the other drives, over every revision, mode and corner, is listed
+below, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - ``BUFx2``, 0 fF
+     - ``BUFx2``, 20 fF
+     - ``BUFx12``, 0 fF
+     - ``BUFx12``, 20 fF
+   * - Input hold
+     - +4.8
+     - -0.4
+     - +0.3
+     - 0.0
+   * - Input setup
+     - +0.6
+     - +2.7
+     - +0.2
+     - +1.6
+   * - Output hold
+     - +0.6
+     - +0.5
+     - +0.4
+     - +0.5
+   * - Output setup
+     - -0.2
+     - +0.1
+     - -0.1
+     - +0.2
+
+A chip top that times the block from its abstract must keep 4.8 ps of hold
+margin at the inputs, whatever its driver (rev A 4.7 ps, rev B and rev C
+3.5 ps, the grade 4.8 ps, A0 and A1 3.4 ps). With a driver as weak as
+``BUFx2`` behind 20 fF of wire, it must keep 2.7 ps of setup margin at the
+inputs as well. Release 1.4 asked for 11 ps of hold margin.
+
+11.4 Partition views in the tops
+--------------------------------
+
+The partitions' timing views are the ones the tops were built and signed
+off with, and they stay as released. ``make partition-views-<rev>`` times
+every partition pin in each top in ``func`` at SS, TT and FF, once over the
+views and once over the partitions' routed netlists, both with the
+hand-off's functional constraints (R31). The views read up to 3.5 ps more
+slack than the netlists in rev A to rev C, 3.7 ps in the grade and 3.9 ps
+in A0 and A1, mostly on hold at ``u_scale``'s outputs and on setup at the
+partitions' inputs from the top's registers. The cause is the partition's
+clock pin load, which the view lumps onto the top's last clock buffer and
+which then arrives 1 to 3 ps late. A chip top that builds on a partition's
+view must allow for that much. The tops' own figures in this document come
+from their whole runs over the views and from flat timing over the
+netlists, and both are given where they differ.
 
 12. The 1.2 GHz grade
 =====================
@@ -1235,37 +1373,37 @@ as early / late; ``shift`` has the same.
      - 1.2 GHz grade
    * - ``clk_io``
      - SS
-     - 368.7 / 428.1
-     - 379.7 / 444.0
+     - 368.0 / 429.1
+     - 379.8 / 445.6
    * - ``clk_io``
      - TT
-     - 264.5 / 307.0
-     - 272.7 / 319.3
+     - 264.3 / 307.4
+     - 273.7 / 320.3
    * - ``clk_io``
      - FF
-     - 206.3 / 237.6
-     - 215.0 / 247.2
+     - 205.6 / 238.6
+     - 214.0 / 249.6
    * - ``cfg_clk_io``
      - SS
-     - 150.7 / 177.8
-     - 147.5 / 174.6
+     - 150.5 / 177.5
+     - 147.3 / 174.1
    * - ``cfg_clk_io``
      - TT
      - 110.0 / 129.8
      - 108.0 / 127.9
    * - ``cfg_clk_io``
      - FF
-     - 86.5 / 101.9
-     - 86.6 / 100.1
+     - 86.7 / 102.2
+     - 85.8 / 101.4
 
 Timed from the grade's abstract and timing view with these constraints,
-the worst setup slack at SS is +1.0 ps, on ``me_data[413]``, where flat
-timing of the routed netlists reads +18.1 ps on the engine bus outputs: as
-section 11.2 says, the outputs read pessimistic because a virtual clock is
-not credited the common clock path. ``me_ready`` reads +19.6 ps. The
-port-by-port comparison of section 11.2 against the routed netlist was run
-on rev B only, not on the grade, so the 11 ps of input hold margin given
-there is to be kept for the grade too.
+the worst slack is +4.1 ps, setup at SS on ``me_data[413]``, where the
+routed reference of section 11.3 reads +6.3 ps and flat timing with the
+reconvergence credit +18.1 ps on the engine bus outputs. The 12 ps between
+the last two is the credit on the common clock path, which a neighbour's
+register cannot take. The abstract reads at most 0.1 ps more slack than
+the reference at any port, and input hold is optimistic by up to 4.8 ps
+with a ``BUFx2`` driver (R30), the largest of any revision.
 
 **Engine bus.** ``me_ready`` stays unregistered and drives the output
 register's clock gates through the scale partition's logic, as in rev C.
@@ -1367,15 +1505,16 @@ registers of 376.7 / 272.0 / 212.5 ps at SS / TT / FF (R24).
 **Port constraints.** The fold's ``wdec.<mode>.<corner>.ports.sdc`` are
 built as section 11.2 says, from ``constraints/wdec_fold.func.sdc`` and
 ``constraints/wdec_fold.shift.sdc``, which read rev B's. The source
-latencies of ``func``, early / late in ps, are 345.1 / 401.8 (SS),
-248.6 / 287.9 (TT) and 193.2 / 224.7 (FF) for ``clk_io``, and
-188.8 / 220.6, 136.6 / 159.4 and 107.6 / 125.6 for ``cfg_clk_io``. Timed
-from the fold's abstract with them, the worst setup slack at SS is +1.7 ps,
-on the engine bus outputs, where flat timing of the routed netlists reads
-+16.3 ps: as section 11.2 says, the outputs read pessimistic from a virtual
-clock. The port-by-port comparison against the routed netlist was not run
-for the fold, so the 11 ps of input hold margin of section 11.2 is to be
-kept for it too.
+latencies of ``func``, early / late in ps, are 343.7 / 401.3 (SS),
+246.8 / 287.5 (TT) and 192.4 / 223.7 (FF) for ``clk_io``, and
+188.8 / 220.9, 136.7 / 159.7 and 107.6 / 125.6 for ``cfg_clk_io``, at the
+reference registers ``u_turn.g_value[25].sum_q[0]`` and
+``u_regfile.reg_rdata[1]``. Timed from the fold's abstract with them, the
+worst slack is +4.6 ps, setup at SS on ``me_data[99]``, where the routed
+reference of section 11.3 reads +6.2 ps and flat timing with the
+reconvergence credit +16.3 ps. The abstract reads at most 0.1 ps more
+slack than the reference at any port, and input hold is optimistic by up
+to 3.4 ps with a ``BUFx2`` driver (R30).
 
 **Engine bus.** ``me_ready`` stays unregistered, and flat timing keeps
 +18.0 ps of setup at SS and +19.1 ps of hold at FF on it, and +16.3 ps and
@@ -1420,8 +1559,8 @@ compared with A0's in the table below.
      - Changed, with 29 nets routed again and 1,347 neighbours' coupling
    * - ``wdec.<mode>.<corner>.lib``, ``wdec.<mode>.<corner>.ports.sdc``
      - Changed, written from A1's layout. The port constraints count from
-       ``u_ingress.scales[119]``, the register nearest the mean arrival on
-       A1, 2.3 ps earlier at SS than A0's reference (R28)
+       the same reference registers as A0's, and their source latencies
+       equal A0's but for ``cfg_clk_io`` at SS (188.9 / 220.9 ps)
    * - Partitions' views
      - The released partitions', unchanged
 
@@ -1437,13 +1576,14 @@ registers within 10.2 ps of the mean at SS and 11.1 ps at FF, and 45.4 ps of
 clock slew at SS (R28).
 
 **Timing from the abstract.** A1's timing view, with its port constraints,
-reads -0.6 ps of setup at SS on ``me_data[99]`` against the 590 ps budget,
-where A0's read +1.7 ps and flat timing reads +18.8 ps on A1 (R28). The
-abstract reads less slack than flat timing at every port that differs by
-more than 5 ps, mostly from the clock reconvergence credit that a virtual
-clock cannot take (13.5 ps on the engine bus). A chip top that times A1
-from the abstract should therefore expect the engine-bus outputs at the
-budget's edge, and keep the margins of section 13 at the inputs.
+reads +4.6 ps of setup at SS on ``me_data[99]`` against the 590 ps budget,
+its worst port, where the routed reference of section 11.3 reads +6.2 ps
+and flat timing with the reconvergence credit +18.8 ps. Release 1.4's view
+read -0.6 ps there, because its port constraints counted from another
+register than the hand-off's constraints and the view folded in the
+partitions' views (R30). The abstract reads at most 0.1 ps more slack than
+the reference at any port, and input hold is optimistic by up to 3.4 ps
+with a ``BUFx2`` driver, within the 4.8 ps margin of section 11.3.
 
 **Software.** A read of address 0x2 returns 0x000000A1 on A1. A0, rev A to
 rev C and the 1.2 GHz grade return 0, because the address is unlisted there.

@@ -40,7 +40,10 @@ hand-off files keep their digests. Release 1.4 adds stepping A1 of the fold
 (``wdec_fold_a1``), a metal-only change of the released fold whose
 ``DROP_COUNT`` no longer counts load headers that ``LOAD_EN`` refuses and
 whose register 0x2 names the stepping, built by ``make handoff REV=fold_a1``
-(section 10). Every released file, A0's included, is unchanged.
+(section 10). Every released file, A0's included, is unchanged. Release
+1.4.1 reissues the top's timing views and port constraints of every
+revision, checked port by port against the routed netlists, with every
+layout unchanged (section 11).
 
 Every measured figure names its run record. R10 is the closure of rev A and
 of the partitions, R11 the ECO of rev B and R14 the ECO of rev C.
@@ -938,14 +941,62 @@ between the steppings fail on A0's RTL, and the five others pass on both
 (M2). Insertion delay, port-register skew and clock slew were measured
 again on A1's extracted layout, where they equal A0's (M3).
 
-11. Release history
+11. Release 1.4.1
+=================
+
+Release 1.4.1 reissues the top's timing views and port constraints of every
+revision (rev A, rev B, rev C, the grade, A0 and A1), with every layout and
+every other hand-off file unchanged. The views of release 1.4 read up to
+13.5 ps more hold slack at the inputs than the routed netlists (the grade's
+``in_data[148]`` at SS), and A1's read -0.6 ps on ``me_data[99]`` (R30).
+The changed files of each revision are listed below, 12 a revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Change and reason
+   * - ``wdec.<mode>.<corner>.lib``, six files
+     - Written over the partitions' routed netlists and parasitics instead
+       of their timing views, so that no partition view's arc is folded
+       in, and given margins in their arcs wherever the written view read
+       more slack than the routed reference at the budget's drive
+       (integration notes, sections 11.1 and 11.3)
+   * - ``wdec.<mode>.<corner>.ports.sdc``, six files
+     - The virtual clocks' source latency is the early and late arrival at
+       the reference register that the hand-off's constraints name, where
+       release 1.4 took the register nearest the mean in the view's own
+       session (section 11.2)
+
+The GDS, DEF, database, LEF, netlist, parasitics, mode constraints and pin
+table of every level, and the partitions' views, keep their digests in
+``doc/handoff_manifest.csv``. The comparison of every view with the routed
+reference (``make view-check``, with ``make view-check-negative``) and of
+the partitions' views with their netlists in each top (``make
+partition-views``, R31) run in ``make signoff``. The chip's input hold
+margin is 4.8 ps, measured at four other chip drivers, in place of the
+11 ps of release 1.4. The scan-enable timing of rev B and rev C, which had
+not been run, is run at SS and FF (``make scan-enable-revb``, ``make
+scan-enable-revc``): every scan-enable pin is reached within 1,915.6 ps at
+SS against the 6,973 ps budget, with +4,919.3 ps of setup. A1 was drawn for
+DRC with seed 6, as A0 was.
+
+12. Release history
 ===================
 
 Each release is summarized below, newest first, with the figures that the
 sections above do not give. A release run is ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit.
 
-11.1 Release 1.3
+12.1 Release 1.4
+----------------
+
+Release 1.4 is commit 02dfb0e. It added stepping A1 of the fold (section
+10), with no released file changed. Its release run passed all 66 steps in
+178 minutes, every level SIGNOFF PASS under the release bars (R29).
+
+12.2 Release 1.3
 ----------------
 
 Release 1.3 is commit 23adb94, and the commits after it up to run record R25
@@ -1010,7 +1061,7 @@ A, B and C), 3b23915d and cb7857a2 (partitions) and 13e77eb4, c51201d4 and
 four revisions and of the grade equalled the manifest. The grade top's IR
 drop on the renewed power is 1.49% / 1.51%.
 
-11.2 Release 1.2
+12.3 Release 1.2
 ----------------
 
 Release 1.2 (commit 2f6fe14) adds the 1.2 GHz grade for a chip variant whose
@@ -1061,7 +1112,7 @@ R14's and R18's figures, the GDS of rev A, rev B and rev C kept their digests
 (8405e8a8, d5ab328b, aa867d67, partitions 3b23915d, cb7857a2), and the
 hand-off of all three revisions and of the grade equalled the manifest.
 
-11.3 Release 1.1
+12.4 Release 1.1
 ----------------
 
 Release 1.1 (commit 91d0d50) adds rev C for firmware that reads the
@@ -1112,7 +1163,7 @@ Release 1.1 also corrects the port constraints of every revision's hand-off
 that they left out. With the correction ``me_ready`` reads within 0.3 ps of the
 routed netlist (R13). No other hand-off file changed.
 
-11.4 Release 1.0.1
+12.5 Release 1.0.1
 ------------------
 
 Release 1.0.1 (commit 4a9eabb) completes the hand-off of rev A and rev B.
@@ -1146,7 +1197,7 @@ changes from 1.0 are listed below.
        its drop
      -
 
-11.5 Release 1.0
+12.6 Release 1.0
 ----------------
 
 Release 1.0 (commit ec992cb) delivers rev A for the first samples and rev B.

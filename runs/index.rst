@@ -334,3 +334,33 @@ record that holds its reports and diagnosis.
      - 0
      - n/a
      - r29_release_1_4
+   * - R30
+     - top timing views of every revision against the routed reference
+     - views reissued, view check PASS for every revision
+     - +4.1 (worst port from the abstract, the grade)
+     - 0
+     - +8.1 (worst hold port from the abstract, FF, rev C)
+     - n/a
+     - n/a
+     - n/a
+     - r30_view_check
+   * - R31
+     - partition views against their routed netlists in every top
+     - compared, optimism listed
+     - +3.9 (worst optimism, A0 and A1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r31_partition_views
+   * - R32
+     - rev B and rev C scan enable; A1's seeded DRC
+     - routed, timed; drawn
+     - +4,919.3 (scan enable setup, rev C)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r32_release_1_4_1

@@ -1,0 +1,70 @@
+================================================================================
+R32 Release 1.4.1: scan enable of rev B and rev C, A1's seeded DRC draw
+================================================================================
+
+.. The scan-enable timing that release 1.4 had not run on rev B and rev C, and A1's DRC draw with the fold's seed
+
+1. Scan enable of rev B and rev C
+=================================
+
+``make scan-enable-revb`` and ``make scan-enable-revc`` time ``scan_en``
+across the routed hierarchy in ``shift`` at SS and FF, with rev B's
+constraints, as ``make scan-enable-routed`` does for rev A. Every scan
+multiplexer and clock gate of the top and of the five partitions is
+reached within the specification's 6,973 ps, and no load of the tree is
+over its slew limit:
+
+.. code-block:: text
+
+   rev B, slow
+   ok    slew         no load of the tree over its library slew limit
+   ok    arrival      worst 1915.5 ps at u_stage0/lane[2].u_lane.value[3].u_add.mid_exp[2]$_DFFE_PP_/SE, limit 6973.0 ps
+   ok    setup        worst 4919.8 ps at u_stage0/clockgate$_56/SE
+
+The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Revision
+     - Latest arrival, SS
+     - Setup, SS
+     - Latest arrival, FF
+     - Setup, FF
+   * - Rev A (``make scan-enable-routed``)
+     - 1,915.2 ps
+     -
+     -
+     -
+   * - Rev B
+     - 1,915.5 ps
+     - +4,919.8 ps
+     - 968.5 ps
+     - +5,930.6 ps
+   * - Rev C
+     - 1,915.6 ps
+     - +4,919.3 ps
+     - 968.5 ps
+     - +5,930.5 ps
+
+The two ECOs left the tree of rev A, so the figures differ from rev A's by
+0.4 ps at most. The reports are ``build/pnr/wdec_revb/reports/scan_enable.<corner>.rpt``
+and the same under ``wdec_revc``.
+
+2. A1's seeded DRC draw
+=======================
+
+``signoff run signoff/wdec_fold_a1.toml --only drc --seed 6 --out
+build/signoff/drc_fold_a1_seed6 -j 4``, the seed with which A0 was drawn
+(R24), ran on 237 windows other than the default ones and passed in
+2,438 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2438 s
+           note: the deck ran on 237 of the die's 1184 windows; --seed draws others
+           note: 221412 markers lie in 14 rules that stock blocks break too, and are not judged
+
+With the default draw of R28, about 470 of A1's 1,184 windows are covered
+(an estimate, since the draws may overlap), as for A0.

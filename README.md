@@ -78,7 +78,7 @@ Slacks are in ps at SS / FF.
 | Flat setup, `shift` | 0 | +6,163.4 / +6,574.3 | +6,163.6 / +6,574.4 | +6,163.5 / +6,574.4 | +6,393.7 / +6,674.6 | +6,384.8 / +6,674.0 | +6,394.3 / +6,676.1 |
 | Insertion delay of `clk`, SS | 595 ps | 441.3 ps | rev A's tree | 440.4 ps | 455.9 ps | 415.6 ps | 415.6 ps (A0's tree, measured again) |
 | Port registers from the mean, SS | 30 ps | 18.1 ps | rev A's tree | 17.7 ps | 8.5 ps | 10.2 ps | 10.2 ps |
-| `scan_en` to every scan multiplexer and clock gate, `shift`, SS | 6,973 ps | within 1,915.2 ps, no pin over its slew limit | not timed | not timed | within 1,866.0 ps | setup +4,806.4 ps | setup +4,808.8 ps |
+| `scan_en` to every scan multiplexer and clock gate, `shift`, SS | 6,973 ps | within 1,915.2 ps, no pin over its slew limit | within 1,915.5 ps, setup +4,919.8 ps (R32) | within 1,915.6 ps, setup +4,919.3 ps (R32) | within 1,866.0 ps | setup +4,806.4 ps | setup +4,808.8 ps |
 | Placed cells | | 134,927, of them 3,064 hold buffers (147,958 and 11,239 before closure) | rev A's partitions | 134,994 (counted as the fold, R24) | 139,298 | 136,506, of them 126 spare gates | A0's 136,506, of them 14 spare gates used |
 | SLVT share | 25% | 18.5% | not measured | not measured | 16.3% | 18.2% | 18.2% |
 | Throughput; latency on the testbench's workload | 32 weights a cycle; 28 cycles | 32.0; 24 | 32; 24 | 32; 24 | 32; 24 | 32; 25 (27 at worst) | 32; 25 |
@@ -90,8 +90,12 @@ Slacks are in ps at SS / FF.
 | Die (um) | | 528.582 x 208.710 | as rev A | as rev A | as rev C (frozen) | 313.770 x 364.500 | as A0 (frozen) |
 | Die area, ratio | 120,300 um2; 2.3 to 2.7 (fold 0.75 to 1.0) | 110,320 um2, 2.533 | as rev A | as rev A | 110,320 um2, 2.533 | 114,369 um2, 0.861 | as A0 |
 | ECO cells changed | 1,500 (rev C 500, A1 0) | | 34 (22 added, 10 resized, 2 moved), 288 nets rerouted | 141 (93 added, 48 removed), 180 nets rerouted, no clock net | | 1 (closure ECO, R23) | 0 (14 spare gates rewired), 30 nets rerouted, no clock net |
-| DRC windows drawn | no judged marker | 223 of 1,113, and seeds 6 to 9 (R13), about 544 in all | 223 of 1,113, and seeds 6 and 7 (R13), about 410 | 223 of 1,113, and seeds 6 and 7, about 410 | 223 of 1,113, and seeds 6 and 7, about 410 | 237 of 1,184, and seed 6, about 470 | 237 of 1,184 |
+| DRC windows drawn | no judged marker | 223 of 1,113, and seeds 6 to 9 (R13), about 544 in all | 223 of 1,113, and seeds 6 and 7 (R13), about 410 | 223 of 1,113, and seeds 6 and 7, about 410 | 223 of 1,113, and seeds 6 and 7, about 410 | 237 of 1,184, and seed 6, about 470 | 237 of 1,184, and seed 6 (R32), about 470 |
 | Hand-off, `make handoff-check` | the manifest | 51 files, passed | 51 files, passed | 51 files, passed | 51 files, passed | 51 files, passed | 51 files, passed |
+| Timing view with its port constraints, worst port slack (R30) | 0 | +9.4, `in_data[121]` hold, FF | +8.2, `me_ready` hold, FF | +8.1, `me_ready` hold, FF | +4.1, `me_data[413]` setup, SS | +4.6, `me_data[99]` setup, SS | +4.6, `me_data[99]` setup, SS |
+| Timing view against the routed reference, worst optimism at `BUFx4` and 5 fF (R30) | 1 ps | +0.1 | +0.1 | +0.1 | +0.1 | +0.1 | +0.1 |
+| The same, input hold at four other drives (R30) | stated | +4.7 | +3.5 | +3.5 | +4.8 | +3.4 | +3.4 |
+| Partition views against their netlists in the top, worst optimism (R31) | listed | +3.5 | +3.5 | +3.5 | +3.7 | +3.9 | +3.9 |
 
 The partitions are listed below. Their figures come from the same kinds of
 run, with power and IR drop from R24.
@@ -112,67 +116,49 @@ run, with power and IR drop from R24.
 | Die (um) | | 106.218 x 164.160 | 48.870 x 164.160 | 106.812 x 164.160 | 49.086 x 164.160 |
 | DRC windows drawn | no judged marker | 38 of 187, and seeds 4 and 5 (38 each) | 36 of 85, and seeds 3 and 4 (36 each) | 38 of 187 | 36 of 85 |
 
-## Release 1.4
+## Release 1.4.1
 
-Release 1.4 adds stepping A1 of the folded derivative (`wdec_fold_a1`), a
-functional ECO on A0's final routed database. Only metal and via layers
-change, so that A0's base masks are reused. A load header parsed while
-`LOAD_EN` is 0 no longer adds 1 to `DROP_COUNT`, and register 0x2
-(`STEPPING`) reads 0x0000_00A1. A1's verdicts are listed below beside A0's.
+Release 1.4.1 reissues the top's timing views and port constraints of every
+revision, with every layout and every other hand-off file unchanged. Each
+view is written over the partitions' routed netlists and parasitics, and
+gets margins in its arcs wherever it read more slack than the routed top
+timed with the hand-off's constraints and no clock reconvergence credit. The
+port constraints count from the reference register that the hand-off's
+constraints name. The checks of the release are listed below.
 
-| Check | A0, release 1.3 | A1 |
+| Check | Release 1.4 | Release 1.4.1 |
 |---|---|---|
-| Whole run, `signoff run --record` | SIGNOFF PASS, 29 checks (R24) | SIGNOFF PASS, 30 checks (R28) |
-| A0's release digest, compared before the stage edits | | equal to the manifest's `0c61b7cc`; a changed copy stops the stage (R27) |
-| Layers changed against A0's GDS (mask-change list) | | M2 to M7 and V1 to V6 only; base layers, M1, M8, M9 and outline equal (`doc/fold_a1_mask_changes.txt`) |
-| Equivalence of the routed top to the patched RTL | equivalent (R24) | equivalent (eqcheck; the sign-off's equiv and rtl) |
-| Testbench on the patched RTL and the routed netlist | | passed on both (bench 16 items, gate simulation 24 items) |
-| Stepping tests on A0's RTL, which must fail | | the five differing tests fail with their own mismatch, the five others pass (R28) |
-| Scan shift through all 13 chains | passed (R24) | passed |
-| Four-state reset | passed (R24) | passed |
-| Clock slew at the top, TT | 28.2 ps at most (R24) | 28.2 ps at most (R28) |
-| Abstract against flat timing, port by port | compared in release 1.4 (R28) | A0 and A1 compared (R28): the abstract reads less slack at every port that differs by over 5 ps; A1's engine-bus output reads -0.6 ps against +18.8 ps flat |
-| Release run on a clean checkout | | 66 steps, all passed, A1 SIGNOFF PASS with 31 checks under `--release` (R29) |
+| Timing views against the routed reference, every port, both modes, SS, TT and FF (`make view-check`) | failed for every revision, up to 13.5 ps optimistic on input hold (R30) | passed for every revision, at most 0.1 ps optimistic (R30) |
+| A view with one input's hold arcs 2 ps optimistic (`make view-check-negative`) | | refused (R30) |
+| Chip's input hold margin at the inputs | 11 ps | 4.8 ps, the worst at `BUFx2` and `BUFx12` with 0 and 20 fF (R30) |
+| Partitions' views against their netlists in every top (`make partition-views`) | not compared | at most 3.9 ps optimistic, every check over 1 ps listed (R31) |
+| Scan-enable timing of rev B and rev C | not timed | within 1,915.6 ps at SS (R32) |
+| A1 drawn for DRC with seed 6 | not drawn | no judged marker (R32) |
+| Hand-off, `make handoff-check`, every revision | 51 files | 51 files, 12 a revision reissued |
 
-Release 1.4 is commit 02dfb0e, with A1's figures from R26 to R28 on the
-layout built from commit eb62652; later commits change documents only. `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of it passed all 66
-steps in 178 minutes (run record R29). Every level was SIGNOFF PASS under the
-release bars, with its figures within the record, every released GDS, A0's
-included, was rebuilt byte for byte, A1's GDS (`018a3b41`) was reproduced,
-and the hand-off of every revision equalled the manifest.
-
-The other levels are those of release 1.3, unchanged in 1.4. Release 1.3 is
-commit 23adb94, and the commits after it up to run record R25 changed
-documents only. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-it passed all 48 steps in 148 minutes, with every GDS byte for byte as
-released (run record R25):
-
-| Level or revision | Verdict, `signoff run --release` on the release commit |
-|---|---|
-| `wdec_stage`, `wdec_scale` | SIGNOFF PASS, 28 and 27 checks |
-| `wdec` rev A, `wdec_revb`, `wdec_revc` | SIGNOFF PASS, 30, 31 and 31 checks |
-| `wdec_stage_1200`, `wdec_scale_1200` | SIGNOFF PASS, 28 and 27 checks |
-| `wdec_1200` | SIGNOFF PASS, 31 checks |
-| `wdec_fold` | SIGNOFF PASS, 30 checks |
+The figures come from the layouts of release 1.4, unchanged, and the runs
+named in the table. A1 and the other levels are those of release 1.4
+(commit 02dfb0e), whose release run passed all 66 steps in 178 minutes
+with every level SIGNOFF PASS under the release bars (R29). The history of
+every release is in the release notes.
 
 ### Open items
 
 The items that stay open are listed below.
 
-- A1's timing abstract reads -0.6 ps of setup at SS on `me_data[99]` against its port constraints (A0's +1.7 ps), where flat timing reads +18.8 ps and the sign-off's output check +59.3 ps. The 19.4 ps are the clock reconvergence credit that a virtual clock cannot take (13.5 ps), arcs folded into the partition's and the top's views (5.9 ps) and the reference register that the port constraints count from. A view written over the partitions' routed netlists gained 4.3 ps on A0 in a trial, but it would change A0's released views (R28).
-- CI takes 23 minutes against the 20 aimed at; the testbench with coverage and mutants (366 s) and the early sign-off of every level (187 s) are its longest steps (R29).
-- A1's saturation test presets `DROP_COUNT` through a wrapper, so it runs on the RTL only, and its DRC covers the default 237 of 1,184 windows (R28).
+- Timed from the abstract, an input's hold reads up to 4.8 ps better than the routed netlist with a `BUFx2` driver, and its setup up to 2.7 ps better with `BUFx2` behind 20 fF, so a chip top keeps those margins (integration notes, section 11.3; R30).
+- Input setup reads up to 17.5 ps less slack from the abstract than from the routed netlist, because Liberty lumps the pin's wire onto the chip's driver. The cause is listed in `flow/view_causes.txt` with a bound of 20 ps (R30).
+- The partitions' views read up to 3.9 ps more slack than their routed netlists in the tops, mostly from their clock pin's lumped load, so the tops' whole runs can read that much better. Flat timing over the netlists in `make signoff` times the same paths at SS and FF. Only `func` is compared (R31).
+- CI takes 23 minutes against the 20 aimed at (R29).
+- A1's saturation test presets `DROP_COUNT` through a wrapper, so it runs on the RTL only (R28).
 - Three mutants survive the sign-off's draws because no port shows them, and assertions bound to the partitions' ports catch each in `make bench-checks`, which the sign-off's testbench may not use (R09).
 - Hold at FF is +3.9 ps on rev B's `me_ready` into `u_scale`, +4.0 ps on rev C's, and +4.8 ps on the grade's `in_data[51]`, which reads +10.1 ps flat (R11, R14, R19).
 - The grade's partitions were drawn for DRC on their default 38 of 187 and 36 of 85 windows only, with 0 judged markers (R19).
 - Rev C's one uncovered branch is `DROP_COUNT`'s saturating arm, and four saturation mutants survive every simulation because each shows only after 2^32 events. Each breaks the counter proof (R14).
 - The fold's hold at FF is +6.9 ps between two registers of the code skew, +10.1 ps flat (R24).
-- The fold's top was drawn for DRC on 237 of 1,184 windows and seed 6, about 470 windows, with 0 judged markers (R24).
-- The fold's abstract reads less slack than flat timing at every port that differs by over 5 ps, and at most 3.3 ps more elsewhere (`me_ready` setup); on the engine-bus outputs it reads +1.7 ps against +16.3 ps flat (R28).
+- The fold's and A1's tops were drawn for DRC on 237 of 1,184 windows and seed 6, about 470 windows, with 0 judged markers (R24, R32).
 - The fold's spine was sized on 470 nets across its worst line, and the final spine has 515, a fill of 43.8% against the rule's 40%, with no overflow or routing violation (R22).
 - The fold's control survivor is rev C's, `u_scale.rst_q` held at 1 (R24).
-- An input's hold reads up to 10.9 ps better from the abstract than in the routed netlist, so a chip top must keep 11 ps of hold margin at the inputs (integration notes, section 11.2; R13).
 
 ## Building and testing
 
@@ -220,7 +206,9 @@ targets:
     make bench-fold-a1-negative   # A1's directed tests on A0's RTL: the differing ones must fail (bench-fold-a1-rtl: all on A1's RTL)
     make mask-changes-fold-a1  # A1's mask-change list against A0 (mask-changes-negative: a moved cell must fail it)
     make eco-fold-a1-start-negative   # A1's stage must stop on a start whose GDS differs from A0's released digest
-    make abstract-flat-fold    # the fold's abstract against flat timing, port by port (abstract-flat-fold-a1 for A1)
+    make view-check            # every revision's timing views against the routed reference (view-check-a, -b, -c, -1200, -fold, -fold_a1; view-check-negative)
+    make partition-views       # the partitions' views against their routed netlists in every top (partition-views-negative)
+    make scan-enable-revb      # rev B's scan enable, routed, shift at SS and FF (scan-enable-revc for rev C)
     make handoff REV=a         # hand-off views of a revision (a, b, c, 1200 for the grade, fold, fold_a1); handoff-check compares them with the manifest
     make pictures              # the layout pictures in doc/images
     make early                 # early sign-off of constraints and taps
