@@ -106,6 +106,11 @@ early-fold-a1: $(SYNTH_DIR)/wdec_fold_a1/netlist.v
 # run, the early sign-off of each level, and stepping A1's testbench on its
 # patched RTL with the early sign-off of its synthesized netlist. Flat timing
 # runs in make signoff.
+#
+# The steps run side by side, on CI_CORES threads in all, each with its
+# thread counts pinned and its output in build/ci. The step table in
+# scripts/ci_lanes.py orders the steps that would build the same files.
+CI_CORES ?= 15
 CI_STEPS := model cases units bench bench-revc bench-1200 constraints-check-1200 \
             constraints-check-1200-negative revc-proof revc-proof-frozen revc-proof-mutants revc-equivalence \
             bench-checks place-wdec_stage floorplan-check-wdec_stage equivalence-placed-wdec_stage \
@@ -115,7 +120,7 @@ CI_STEPS := model cases units bench bench-revc bench-1200 constraints-check-1200
             bumps-check slvt-share reset-x scan-shift early bench-fold-a1 model-fold-a1 early-fold-a1
 
 test ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	$(PYTHON) scripts/ci_lanes.py --cores $(CI_CORES) --logs build/ci $(CI_STEPS)
 
 # ============================================================================
 # Sign-off
