@@ -1,8 +1,8 @@
 ================================================================================
-R32 Release 1.4.1: scan enable of rev B and rev C, A1's seeded DRC draw
+R32 Release 1.4.1: scan enable of rev B and rev C, A1's seeded DRC, CI
 ================================================================================
 
-.. The scan-enable timing that release 1.4 had not run on rev B and rev C, and A1's DRC draw with the fold's seed
+.. The scan-enable timing that release 1.4 had not run on rev B and rev C, A1's DRC draw with the fold's seed, and CI with its steps side by side
 
 1. Scan enable of rev B and rev C
 =================================
@@ -68,3 +68,62 @@ build/signoff/drc_fold_a1_seed6 -j 4``, the seed with which A0 was drawn
 
 With the default draw of R28, about 470 of A1's 1,184 windows are covered
 (an estimate, since the draws may overlap), as for A0.
+
+3. CI with its steps side by side
+=================================
+
+``make test`` runs the 36 steps of ``CI_STEPS`` through
+``scripts/ci_lanes.py``, on 15 threads in all. Each step's thread counts are
+pinned on its make command (the testbench with coverage and mutants at 7,
+synthesis and layout at 4, as the released layouts are rebuilt), and a step
+starts once the steps that build what it reads have ended: rev A's
+placement before the early sign-off and the fold's placement, rev A's
+routing before rev B's ECO and rev B's before rev C's, the first reader of
+rev C's and A1's patched sources before the others. Each step's output goes
+to ``build/ci/<step>.log`` and is printed whole when it ends. Every step
+runs when another fails, and the run ends with the same count line and exit
+status as before.
+
+``.ci/run`` on a fresh clone of commit 3c0371e, with an empty HOME and the
+machine to itself, passed all 36 steps in 623 s (10.4 minutes). Release
+1.4's sequential run took 1,371 s alone (R29). The longest steps are listed
+below, in s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Time
+     - Ended at
+     - CPU time
+   * - ``bench`` (coverage and mutants, 7 threads)
+     - 484
+     - 484
+     - 1,800
+   * - ``early``
+     - 305
+     - 543
+     - 739
+   * - ``place-wdec``
+     - 142
+     - 162
+     - 325
+   * - ``bench-fold-negative``
+     - 136
+     - 237
+     - 354
+   * - ``route-wdec_revc``
+     - 110
+     - 432
+     - 149
+   * - ``bench-revc``
+     - 93
+     - 578
+     - 153
+
+The testbench bounds the run: the benches of rev C, the grade and A1 start
+when it frees its threads. A step's failure was tried on a copy in which
+``bumps-check`` failed: the run went on with the others and ended with
+``3 passed, 1 failed`` and exit 1 on that subset. The ordering after a failed
+step was not tried on a full run.

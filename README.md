@@ -135,6 +135,7 @@ constraints name. The checks of the release are listed below.
 | Scan-enable timing of rev B and rev C | not timed | within 1,915.6 ps at SS (R32) |
 | A1 drawn for DRC with seed 6 | not drawn | no judged marker (R32) |
 | Hand-off, `make handoff-check`, every revision | 51 files | 51 files, 12 a revision reissued |
+| `.ci/run` on a fresh clone, alone | 36 steps in 1,371 s (R29) | 36 steps in 623 s, side by side (R32) |
 
 The figures come from the layouts of release 1.4, unchanged, and the runs
 named in the table. A1 and the other levels are those of release 1.4
@@ -149,7 +150,6 @@ The items that stay open are listed below.
 - Timed from the abstract, an input's hold reads up to 4.8 ps better than the routed netlist with a `BUFx2` driver, and its setup up to 2.7 ps better with `BUFx2` behind 20 fF, so a chip top keeps those margins (integration notes, section 11.3; R30).
 - Input setup reads up to 17.5 ps less slack from the abstract than from the routed netlist, because Liberty lumps the pin's wire onto the chip's driver. The cause is listed in `flow/view_causes.txt` with a bound of 20 ps (R30).
 - The partitions' views read up to 3.9 ps more slack than their routed netlists in the tops, mostly from their clock pin's lumped load, so the tops' whole runs can read that much better. Flat timing over the netlists in `make signoff` times the same paths at SS and FF. Only `func` is compared (R31).
-- CI takes 23 minutes against the 20 aimed at (R29).
 - A1's saturation test presets `DROP_COUNT` through a wrapper, so it runs on the RTL only (R28).
 - Three mutants survive the sign-off's draws because no port shows them, and assertions bound to the partitions' ports catch each in `make bench-checks`, which the sign-off's testbench may not use (R09).
 - Hold at FF is +3.9 ps on rev B's `me_ready` into `u_scale`, +4.0 ps on rev C's, and +4.8 ps on the grade's `in_data[51]`, which reads +10.1 ps flat (R11, R14, R19).
@@ -179,10 +179,12 @@ It runs the following:
 - the early sign-off of every level
 - stepping A1's testbench on its patched RTL, its reference model's tests, and the early sign-off of its synthesized netlist
 
-`.ci/run` on a fresh clone of commit 02dfb0e with an empty HOME passed 36
-steps in 1,308 s while the release run shared the machine, and in 1,371 s
-(23 minutes) alone, over the 20 minutes aimed at (R29). Other
-targets:
+The steps run side by side on 15 threads in all (`scripts/ci_lanes.py`),
+each with its thread counts pinned and its output in `build/ci/`, and a step
+starts once the steps that build what it reads have ended. `.ci/run` on a
+fresh clone of commit 3c0371e with an empty HOME and the machine to itself
+passed all 36 steps in 623 s (10.4 minutes), against 1,371 s for release
+1.4's steps one after another (R32). Other targets:
 
     make signoff               # every level, rev B and rev C to GDS, each whole sign-off, the project's checks, the hand-off of every revision
     make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
