@@ -980,7 +980,14 @@ margin is 4.8 ps, measured at four other chip drivers, in place of the
 not been run, is run at SS and FF (``make scan-enable-revb``, ``make
 scan-enable-revc``): every scan-enable pin is reached within 1,915.6 ps at
 SS against the 6,973 ps budget, with +4,919.3 ps of setup. A1 was drawn for
-DRC with seed 6, as A0 was.
+DRC with seed 6, as A0 was, with no judged marker. CI runs its 36 steps side
+by side and passed alone in 623 s (R32).
+
+Release 1.4.1 is commit 3c0371e, and the commits after it change documents
+only. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it
+passed all 70 steps in 239 minutes. Every level was SIGNOFF PASS under the
+release bars, every released GDS was rebuilt byte for byte, and
+``handoff-check`` passed for every revision with the reissued views (R32).
 
 12. Release history
 ===================

@@ -355,8 +355,8 @@ record that holds its reports and diagnosis.
      - n/a
      - r31_partition_views
    * - R32
-     - rev B and rev C scan enable; A1's seeded DRC
-     - routed, timed; drawn
+     - all levels; rev B and rev C scan enable; A1's seeded DRC; CI
+     - clean checkout, make signoff with --release, all PASS
      - +4,919.3 (scan enable setup, rev C)
      - 0
      - n/a

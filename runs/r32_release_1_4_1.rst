@@ -1,8 +1,8 @@
 ================================================================================
-R32 Release 1.4.1: scan enable of rev B and rev C, A1's seeded DRC, CI
+R32 Release 1.4.1: clean-checkout run, scan enable of rev B and rev C, A1's seeded DRC, CI
 ================================================================================
 
-.. The scan-enable timing that release 1.4 had not run on rev B and rev C, A1's DRC draw with the fold's seed, and CI with its steps side by side
+.. make signoff with the release bars on a fresh clone of the release commit, the scan-enable timing that release 1.4 had not run on rev B and rev C, A1's DRC draw with the fold's seed, and CI with its steps side by side
 
 1. Scan enable of rev B and rev C
 =================================
@@ -127,3 +127,57 @@ when it frees its threads. A step's failure was tried on a copy in which
 ``bumps-check`` failed: the run went on with the others and ended with
 ``3 passed, 1 failed`` and exit 1 on that subset. The ordering after a failed
 step was not tried on a full run.
+
+4. Release run
+==============
+
+Release 1.4.1 is commit 3c0371e. On a fresh clone of it, with an empty build
+folder and the machine to itself, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_THREADS=8`` passed all 70 steps in 14,349 s (239 minutes). The
+four new steps are the view check and the partition views' comparison with
+their negative runs; ``scan-enable-revb`` and ``scan-enable-revc`` run
+there too. The whole runs took longer than in R29 (the tops 1,278 to
+1,765 s each).
+
+Every whole run ended in SIGNOFF PASS under ``--release``, with its
+``record`` check passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - Verdict
+     - Checks passed
+   * - ``wdec_stage``, ``wdec_scale``
+     - SIGNOFF PASS
+     - 28, 27
+   * - ``wdec`` rev A, ``wdec_revb``, ``wdec_revc``
+     - SIGNOFF PASS
+     - 30, 31, 31
+   * - ``wdec_stage_1200``, ``wdec_scale_1200``, ``wdec_1200``
+     - SIGNOFF PASS
+     - 28, 27, 31
+   * - ``wdec_fold``, ``wdec_fold_a1``
+     - SIGNOFF PASS
+     - 30, 31
+
+Every released GDS was rebuilt byte for byte: rev A, rev B and rev C
+(``8405e8a8``, ``d5ab328b``, ``aa867d67``), the partitions (``3b23915d``,
+``cb7857a2``), the grade (``13e77eb4``, ``c51201d4``, ``51aacd2e``), A0
+(``0c61b7cc``) and A1 (``018a3b41``). ``handoff-check`` passed for every
+revision, so the reissued views and port constraints were rebuilt equal to
+the manifest's rows, and the port constraints passed in 6 of 6 modes and
+corners. The view check and the partition views' comparison gave the
+figures of R30 and R31 again:
+
+.. code-block:: text
+
+   HANDOFF CHECK PASS revision fold_a1: 51 files equal the manifest
+   VIEW CHECK PASS 1200: 9990 port checks at the budget's drive, worst abstract slack 4.1 ps at me_data[413] setup (func slow), worst optimism +0.1 ps at reg_rdata[7] hold (func slow), input hold optimism over every drive +4.8 ps (x2_0, in_data[181])
+   VIEW CHECK NEGATIVE PASS: the optimistic view and the unfinished listing were refused
+   PARTITION VIEWS fold_a1: 31932 pin checks, worst optimism 3.9 ps at u_scale/me_data[74] (slow, hold), 7101 over 1 ps
+   PARTITION VIEWS NEGATIVE PASS: the altered hold arc was listed and the unfinished listing refused
+   70 passed, 0 failed
+
+CI ran alone before the release run, on its own fresh clone (section 3).

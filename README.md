@@ -136,12 +136,17 @@ constraints name. The checks of the release are listed below.
 | A1 drawn for DRC with seed 6 | not drawn | no judged marker (R32) |
 | Hand-off, `make handoff-check`, every revision | 51 files | 51 files, 12 a revision reissued |
 | `.ci/run` on a fresh clone, alone | 36 steps in 1,371 s (R29) | 36 steps in 623 s, side by side (R32) |
+| Release run on a clean checkout, `make signoff SIGNOFF_FLAGS=--release` | 66 steps in 178 minutes (R29) | 70 steps in 239 minutes, every level SIGNOFF PASS, every GDS byte for byte (R32) |
 
-The figures come from the layouts of release 1.4, unchanged, and the runs
-named in the table. A1 and the other levels are those of release 1.4
-(commit 02dfb0e), whose release run passed all 66 steps in 178 minutes
-with every level SIGNOFF PASS under the release bars (R29). The history of
-every release is in the release notes.
+Release 1.4.1 is commit 3c0371e; later commits change documents only. The
+figures come from the layouts of release 1.4, unchanged, and the runs named
+in the table. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+3c0371e passed all 70 steps in 239 minutes (run record R32). Every level was
+SIGNOFF PASS under the release bars (rev A 30 checks, rev B and rev C 31,
+the grade 31, A0 30, A1 31, the partitions 28 and 27), every released GDS,
+A0's and A1's included, was rebuilt byte for byte, and the hand-off of
+every revision, with its reissued views, equalled the manifest. The history
+of every release is in the release notes.
 
 ### Open items
 
