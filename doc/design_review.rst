@@ -263,10 +263,12 @@ is marked as planned.
        fell, it would also perform the access a second time.
      - The configuration side lowers its request level as soon as it sees
        the acknowledge, and the minimum core reset outlasts that (section
-       7.4), so no access is performed twice. Taken into the interface
-       specification (sections 5.3 and 7.1): a read in progress returns the
-       value from before or after the reset, and an access performed before
-       the reset is acknowledged even while the core is in reset.
+       7.4), so an access whose acknowledge was seen is not performed again.
+       A reset that clears the acknowledge before the configuration side
+       sees it leaves the request high, so the core performs the access
+       again after the reset, as the interface specification allows
+       (sections 5.3 and 7.1). A read returns the value from before or after
+       the reset, never a mix of the two.
      - ``+test=reg_reset`` in each phase of a register read,
        ``+test=reset_sweep`` at every cycle of a read, and
        ``+test=registers`` with accesses during a core reset

@@ -162,9 +162,10 @@ pin or pin order changed (R14).
 
 ``clk`` runs at 909 ps and ``cfg_clk`` at 4 ns in the functional mode, and
 both at 10 ns in the shift mode. The two clocks are asynchronous, and the
-block passes every crossing through its own two-flop synchronizers. Clock
-uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
-modes.
+block passes every crossing through its own two-flop synchronizers. The
+ratios at which they may run and the rules for stopping either of them are
+given in the interface specification, section 7. Clock uncertainty is 27 ps
+for setup and 8 ps for hold on both clocks in both modes.
 
 The clock figures of ``clk`` on rev A are listed below. Flat timing of the
 routed hierarchy (``make flat-timing-routed``, mode ``func``, late arrivals
@@ -562,9 +563,11 @@ below.
 
 At power-up the chip starts both clocks, holds both resets low for at least
 32 ``clk`` and 8 ``cfg_clk`` cycles, and releases them in either order.
-``in_ready`` rises no earlier than the third ``clk`` edge after ``rst_n``
-rises, and the first register request may be raised in the first ``cfg_clk``
-cycle after ``cfg_rst_n`` rises. The codebooks are neither reset nor
+``in_ready`` rises no earlier than the third and no later than the fifth
+``clk`` edge after ``rst_n`` rises. The first register request may be raised
+in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises, and one raised in
+the first two cycles takes up to two ``cfg_clk`` cycles more than usual
+(interface specification, section 7.2). The codebooks are neither reset nor
 initialized, so a full reload (section 8) must precede the first decode
 packet.
 
@@ -590,7 +593,8 @@ synchronous to ``cfg_clk``. The requester drives ``reg_we``, ``reg_addr`` and
 ``reg_req``, the block lowers ``reg_ack``, and the next request may be raised
 in the cycle after ``reg_ack`` is seen low. An access to ``ID`` or ``CTRL``
 completes within 4 ``cfg_clk`` cycles and an access to a counter within 12
-while the core runs.
+while the core runs at the functional frequencies, counted as the interface
+specification, section 5.1, states.
 
 The registers are listed below. Addresses are word addresses on
 ``reg_addr``. Unlisted addresses read as 0, ignore writes and acknowledge
@@ -757,7 +761,9 @@ the flip-flops to their functional inputs for the capture cycle, which the
 functional mode's timing covers. ASAP7's scan flip-flop has an inverting
 output, so a chain may invert its data, and each chain's polarity follows
 from the hand-off netlist. The scan outputs are low while ``scan_en`` is low,
-so they can be left unconnected in functional use.
+so they can be left unconnected in functional use. Both resets and a full
+reload must follow a scan shift before decoding (interface specification,
+section 6).
 
 Both modes hold ``scan_en`` constant, so no mode times its network and no
 timing view covers it. ``make scan-enable-routed`` lifts the case analysis in
@@ -1434,7 +1440,7 @@ scan chains are rev C's. The differences are listed below.
    * - Budgets
      - rev B's: ``in_*`` 410 ps, ``me_*`` 590 ps, ``reg_*`` 1.6 ns
      - the same
-   * - Latency, first beat / latest weight
+   * - Latency, first beat of a group that does not wait / latest weight
      - 19 / 26 cycles
      - 20 / 27 cycles (limit 28), 25 on the workload
    * - Drain spacing before a load's first write to stages 2 and 3

@@ -244,11 +244,15 @@ A packet is dropped in each of the cases below. Each drop adds one to
        No codebook entry is written
    * - Packet cut short by a new header
      - Groups whose two code beats arrived are decoded, and load entries whose
-       beats arrived are written. The rest of the packet is lost
+       beats arrived are written. The rest of the packet is lost. A packet
+       that is already discarded (unknown ``KIND``, refused, or past the last
+       entry) is not cut short. The next header ends it and adds only its own
+       drop
 
-``LOAD_EN`` is read when the load header is parsed. A change of ``LOAD_EN``
-reaches the parser within four ``clk`` cycles after the register write is
-acknowledged. A load header that is parsed in that window sees either value.
+A header is parsed in the ``clk`` cycle after the edge that accepts it, and
+``LOAD_EN`` is read then. A change of ``LOAD_EN`` reaches the parser within
+four ``clk`` cycles after the register write is acknowledged. A load header
+that is parsed in that window sees either value.
 
 4. Output bus
 =============
@@ -316,7 +320,9 @@ The latency of a weight is counted in ``clk`` cycles from the rising edge that
 accepts its group's second code beat to the first rising edge at which the
 weight is presented with ``me_valid`` high. With ``me_ready`` held high and no
 load in progress, the first beat of a group is presented 19 cycles after that
-edge, and no weight waits longer than 26 cycles. The limit is 28 cycles.
+edge, or in the cycle after the last beat of the group ahead of it if that is
+later. A group waits at most four cycles, and no weight waits longer than 26
+cycles. The limit is 28 cycles.
 
 With ``me_ready`` held high and decode packets sent back to back, the design
 delivers one beat in every cycle, that is 32 weights per cycle. ``in_ready``
@@ -325,8 +331,10 @@ beats and four output beats.
 
 When ``me_ready`` is low, the beats in flight are held inside the design and
 ``in_ready`` falls once the group buffer is full. No accepted beat is ever
-lost. After ``me_ready`` returns high, later groups see the latency above
-again once the held beats have drained.
+lost. A group whose second code beat is accepted within five cycles after the
+last cycle in which ``me_ready`` refused a beat can be presented up to five
+cycles later than the figures above. Later groups see the figures above. The
+limit of 28 cycles applies without backpressure.
 
 A full reload of the four codebooks, sent without gaps between decode packets
 that are also sent without gaps, leaves at most 516 cycles from the last
@@ -353,7 +361,11 @@ synchronous to ``cfg_clk``. A transfer runs as below.
 ``reg_req`` is seen high. An access to a register in the ``cfg_clk`` domain
 completes within four ``cfg_clk`` cycles. An access to a core register crosses
 to the core and back through two-flop synchronizers, and takes up to twelve
-``cfg_clk`` cycles while the core runs.
+``cfg_clk`` cycles while the core runs, at the functional frequencies
+(``clk`` at 909 ps or 833 ps, ``cfg_clk`` at 4 ns). Both counts run from the
+edge at which ``reg_req`` is first seen high to the edge at which ``reg_ack``
+is first seen high. The design takes 3 cycles for a ``cfg_clk`` register and
+6 to 8 for a counter.
 
 5.2 Register map
 ----------------
@@ -402,12 +414,20 @@ address 0x2 (section 11, Stepping A1).
      - ``STALL_COUNT``
      - core
      - RO, write clears
-     - ``clk`` cycles in which the decoding pipeline is held by backpressure
+     - ``clk`` cycles in which the decoding pipeline is held by backpressure.
+       A run of n consecutive cycles in which ``me_ready`` refuses a beat
+       holds the pipeline for n to n + 4 cycles, and for n + 2 while the
+       output streams
 
 The counters are 32 bits wide and wrap. A write to a counter sets it to 0,
 whatever the write data. When a clear and an event meet in the same ``clk``
 cycle, the clear wins and that event is not counted. A read returns the
 counter's value at one ``clk`` edge between the request and the acknowledge.
+
+Each event is counted within 16 ``clk`` cycles in which the pipeline is not
+held, after the edge that accepts the beat that causes it. That beat is the
+header for a drop, the last payload beat for a load and the second code beat
+for a group.
 
 5.3 Register accesses and other traffic
 ---------------------------------------
@@ -427,9 +447,10 @@ table below.
      - Order free within four ``clk`` cycles after the acknowledge
        (section 3.4)
    * - Core register access while the core is in reset
-     - Not acknowledged until the core reset has ended, unless the core
-       performed it before the reset took effect (section 7.1). The access is
-       then performed
+     - Not acknowledged until the core reset has ended, unless the
+       configuration side saw the acknowledge of an access performed before
+       the reset took effect (section 7.1). Otherwise the access is performed
+       after the reset
    * - Any access while the configuration logic is in reset
      - Not acknowledged. A core register write that was already passed to the
        core may or may not take effect
@@ -443,9 +464,17 @@ Chains 1 and 2 the core registers of the top level, chains 3 to 10 the
 registers of stage partitions 0 to 3 (two chains each) and chains 11 and 12 the
 registers of the scale partition. ``scan_en`` high selects shift and opens
 every clock gate. The scan outputs are forced low while ``scan_en`` is low.
+A scan shift can change every register and the codebooks, so both resets and
+a full reload must follow it before decoding.
 
 7. Resets
 =========
+
+The two clocks may run at any ratio, and either may stop while its domain is
+idle. Both must run while a reset is held. The minimum length of
+``cfg_rst_n`` holds at ratios of the two periods outside 0.8 to 1.33 (WDEC
+specification, section 7.4). Within that range the register port must be idle
+when ``cfg_rst_n`` falls.
 
 7.1 Core reset
 --------------
@@ -455,9 +484,10 @@ register with a reset is then reset synchronously. ``rst_n`` must be held low
 for at least 32 ``clk`` cycles and at least 6 ``cfg_clk`` cycles.
 
 From the fifth ``clk`` edge after ``rst_n`` falls until the reset has ended,
-``in_ready`` and ``me_valid`` are low, and core register accesses that the core
-has not yet performed are not acknowledged. ``in_ready`` rises no earlier than the third ``clk`` edge after
-``rst_n`` rises. The core reset has the outcomes below.
+``in_ready`` and ``me_valid`` are low, and core register accesses that the
+core has not yet performed are not acknowledged. ``in_ready`` rises no earlier
+than the third and no later than the fifth ``clk`` edge after ``rst_n``
+rises. The core reset has the outcomes below.
 
 .. list-table::
    :header-rows: 1
@@ -470,26 +500,31 @@ has not yet performed are not acknowledged. ``in_ready`` rises no earlier than t
    * - Ingress framing
      - Beats are discarded until the next beat with ``in_first`` high
    * - Load in progress
-     - Abandoned. Entries already written stay written
+     - Abandoned. Entries already written stay written. An entry whose
+       payload beat was accepted before the reset holds its whole old or its
+       whole new value, in both stages of its pair
    * - Codebook contents
      - Kept
    * - Core counters
      - Cleared to 0
    * - ``CTRL`` and the register port
-     - Unchanged. A core register access that the core performed before its
-       reset took effect is acknowledged with the value from before the reset,
-       even while the core is still in reset. An access that the core had not
-       yet performed is acknowledged after the reset ends, with the value after
-       it. A read never returns a mix of the two
+     - Unchanged. A core register access that meets a core reset is
+       acknowledged either while the core is in reset, with the value from
+       before the reset, or after the reset ends, with the value after it. A
+       read never returns a mix of the two. An access that the core performed
+       just before its reset took effect can be performed again after the
+       reset. A repeated counter clear has no effect, because the reset has
+       cleared the counters and no event is counted before it
 
 7.2 Configuration reset
 -----------------------
 
 ``cfg_rst_n`` is synchronized to ``cfg_clk`` by two flip-flops.
 ``cfg_rst_n`` must be held low for at least 8 ``cfg_clk`` cycles and at least
-8 ``clk`` cycles. While the configuration logic is in reset, ``reg_ack`` is
-low and the core keeps decoding. The configuration reset has the outcomes
-below.
+8 ``clk`` cycles. From the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
+until the reset has ended, ``reg_ack`` is low. A transfer acknowledged before
+then has completed. The core keeps decoding through the reset. The
+configuration reset has the outcomes below.
 
 .. list-table::
    :header-rows: 1
@@ -506,10 +541,12 @@ below.
    * - Decoding, loads and core counters
      - Unaffected
 
-After either reset ends, the first access or beat is served normally. The
-requester may raise ``reg_req`` in the first ``cfg_clk`` cycle after
-``cfg_rst_n`` has risen, and the sender may present a header in the first
-cycle in which ``in_ready`` is high.
+After either reset ends, the first access or beat is served. The requester
+may raise ``reg_req`` in the first ``cfg_clk`` cycle after ``cfg_rst_n`` has
+risen. A request raised in the first two ``cfg_clk`` cycles after
+``cfg_rst_n`` rises takes up to two ``cfg_clk`` cycles more than section 5.1
+gives. The sender may present a header in the first cycle in which
+``in_ready`` is high.
 
 8. Revision C
 =============
@@ -615,10 +652,12 @@ least 2^32 - 1 cycles, about 3.9 s at 1.1 GHz, to saturate from 0.
 The 1.2 GHz grade implements revision C unchanged, with rev B's ports, pins
 and budgets scaled to an 833 ps ``clk`` (WDEC specification, section 12).
 Every section above applies to it. The latency and throughput of section
-4.3 are counted in ``clk`` cycles and stay as stated: the first beat of a
-group 19 cycles after its second code beat, no weight later than 26 cycles
-(limit 28), and 32 weights per cycle. In time, 26 cycles are 21.7 ns at
-833 ps. ``STALL_COUNT`` then takes at least about 3.6 s to saturate from 0.
+4.3 are counted in ``clk`` cycles and stay as stated. The first beat of a
+group is presented 19 cycles after its second code beat, or in the cycle
+after the last beat of the group ahead of it if that is later. No weight
+waits longer than 26 cycles (limit 28), and the throughput stays 32 weights
+per cycle. In time, 26 cycles are 21.7 ns at 833 ps. ``STALL_COUNT`` then
+takes at least about 3.6 s to saturate from 0.
 
 10. The folded derivative
 =========================
@@ -637,7 +676,8 @@ sum between stages 1 and 2 adds one cycle to the pipeline.
      - Rev C
      - Fold
      - Limit
-   * - First beat of a group after its second code beat
+   * - First beat of a group after its second code beat, if the group does
+       not wait (section 4.3)
      - 19
      - 20
      - 
@@ -663,11 +703,10 @@ sum between stages 1 and 2 adds one cycle to the pipeline.
 
 Throughput stays 32 weights per cycle. The spacing of a load's first write is
 kept by the design itself: a load that follows a decode packet at once, with
-``in_valid`` held high, is accepted at the ingress rate and waits inside the
-design until the spacing has passed, so no sender needs to know it. A full
-reload still starts with stages 0 and 1, whose spacing is unchanged, so its
-issue gap stays 516 cycles. The core reset, the register port and its
-crossing are as in revision C.
+``in_valid`` held high, is held off by ``in_ready`` until the spacing has
+passed, so no sender needs to know it. A full reload still starts with stages
+0 and 1, whose spacing is unchanged, so its issue gap stays 516 cycles. The
+core reset, the register port and its crossing are as in revision C.
 
 11. Stepping A1
 ===============

@@ -1021,8 +1021,8 @@ pins lie on the top's tracks (R22). In the first whole run one pin of the
 scan enable's tree was over its slew limit, and a scripted ECO on the routed
 top sized its driver up, which changed one cell (R23).
 
-The turn's register rank adds one cycle, so the first vector comes 20 cycles
-after the completing beat. A load's first write to stages 2 and 3 waits 10
+The turn's register rank adds one cycle, so the first vector of a group that
+does not wait comes 20 cycles after the completing beat. A load's first write to stages 2 and 3 waits 10
 cycles after the last issue. The directed test ``upper_load`` passes, and it
 fails on four output beats with the spacing left at 9 cycles (``make
 bench-fold-negative``).

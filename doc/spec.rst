@@ -627,8 +627,9 @@ reset. The output register, whose gates ``me_ready`` holds closed while the
 engine refuses a beat, is the case that needs it most.
 
 While the core is in reset, ``in_ready`` and ``me_valid`` are low and core
-register accesses are not acknowledged. While the configuration logic is in
-reset, ``reg_ack`` is low and the core keeps decoding.
+register accesses that the core has not performed are not acknowledged.
+While the configuration logic is in reset, ``reg_ack`` is low and the core
+keeps decoding.
 
 7.3 Register crossing
 ---------------------
@@ -640,7 +641,8 @@ read data into its held-data register and raises an acknowledge level, which
 the configuration side synchronizes before it captures the data and raises
 ``reg_ack``. The configuration side lowers its request level as soon as it has
 seen the acknowledge, without waiting for ``reg_req`` to fall, and the core
-lowers its acknowledge when it sees the request low.
+lowers its acknowledge when it sees the request low or when its reset takes
+effect.
 
 The held-data registers have no reset. A reset of one domain changes only its
 own request or acknowledge level, so it never tears a value that the other
@@ -669,14 +671,17 @@ before its reset took effect, the configuration side may still see it, lower
 its request level and complete the transfer. This takes up to four
 ``cfg_clk`` edges, and the core's request synchronizer needs up to three
 ``clk`` edges more to see the level low. If the core left reset earlier, it
-would see the old request and perform the access a second time, and a second
-counter clear would lose the first events after the reset. The reset must
-therefore last 4 ``cfg_clk`` + 4 ``clk`` cycles, 19.6 ns at the functional
-frequencies. The minimum of 32 ``clk`` cycles (29.1 ns) covers it, and so
-does 6 ``cfg_clk`` cycles (24 ns). Together the two minimums cover it at any
-ratio of the two clocks, because 6 ``cfg_clk`` cycles suffice whenever
-``cfg_clk`` is at least twice as slow as ``clk`` and 32 ``clk`` cycles
-suffice otherwise.
+would see the old request and perform a completed transfer a second time.
+The reset must therefore last 4 ``cfg_clk`` + 4 ``clk`` cycles, 19.6 ns at
+the functional frequencies. The minimum of 32 ``clk`` cycles (29.1 ns)
+covers it, and so does 6 ``cfg_clk`` cycles (24 ns). Together the two
+minimums cover it at any ratio of the two clocks, because 6 ``cfg_clk``
+cycles suffice whenever ``cfg_clk`` is at least twice as slow as ``clk`` and
+32 ``clk`` cycles suffice otherwise.
+
+A reset that clears the core's acknowledge before the configuration side has
+seen it leaves the request level high. The core then performs the access
+again after the reset, as the interface specification allows (section 7.1).
 
 ``cfg_rst_n`` must last until the register crossing is idle, or a request
 raised in the first cycle after the reset could be acknowledged by a stale
@@ -2294,8 +2299,9 @@ The rank adds one cycle before ``u_stage2``. The code skew therefore gives
 stages 2 and 3 one cycle more (7 and 10 registers for their codes), and the
 scale partition's group scale one more (15 registers). The latency and the
 load ordering that follow are in section 10 of the interface specification:
-the first vector of a group 20 cycles after its completing beat, the worst
-weight 27 cycles, and throughput 32 weights per cycle.
+the first vector of a group that does not wait 20 cycles after its
+completing beat, the worst weight 27 cycles, and throughput 32 weights per
+cycle.
 
 **Load ordering (review finding F1).** With the rank, stage 3's code
 register takes the last earlier group's codes at L + 11 for a last issue at
